@@ -38,13 +38,18 @@ module smr_belief (
   end
 
   // --------------------------------------------------------------------------
-  // Stages 2 and 3: least of each vector
+  // Stages 2 and 3: least of each vector, sum of the low message bits
   // --------------------------------------------------------------------------
 
+  // Every N is below 1024, so N = L[9:0] - m[9:0] + 1024 * (L[10] ^ m[10]).
+  // The belief is then the sum of the low message bits, which needs no
+  // minimum, less the sum of the minima, plus 1024 for each wrapped vector.
   logic [VECTORS-1:0][GROUPS-1:0][10:0] group_least;
-  logic [VECTORS-1:0][LABELS-1:0][9:0]  message_two;
-  logic [VECTORS-1:0][9:0]              least;
-  logic [VECTORS-1:0][LABELS-1:0][9:0]  message_three;
+  logic [VECTORS-1:0][10:0]             least;
+  logic [LABELS-1:0][11:0]              total_two;
+  logic [LABELS-1:0][11:0]              total_three;
+  logic [LABELS-1:0][VECTORS-1:0]       top_two;
+  logic [LABELS-1:0][VECTORS-1:0]       top_three;
 
   for (genvar x = 0; x < VECTORS; x++) begin : vector
     for (genvar g = 0; g < GROUPS; g++) begin : group
@@ -61,39 +66,43 @@ module smr_belief (
 
     logic [10:0] half_low;
     logic [10:0] half_high;
-    logic [9:0]  least_next;
 
-    assign half_low   = less(group_least[x][1], group_least[x][0]) ? group_least[x][1] : group_least[x][0];
-    assign half_high  = less(group_least[x][3], group_least[x][2]) ? group_least[x][3] : group_least[x][2];
-    assign least_next = less(half_high, half_low) ? half_high[9:0] : half_low[9:0];
+    assign half_low  = less(group_least[x][1], group_least[x][0]) ? group_least[x][1] : group_least[x][0];
+    assign half_high = less(group_least[x][3], group_least[x][2]) ? group_least[x][3] : group_least[x][2];
 
-    // N < 1024, so only the low ten bits of a message are carried
     always_ff @(posedge clk) begin
-      for (int d = 0; d < LABELS; d++) begin
-        message_two[x][d] <= message[x][d][9:0];
-      end
-      message_three[x] <= message_two[x];
-      least[x]         <= least_next;
+      least[x] <= less(half_high, half_low) ? half_high : half_low;
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < LABELS; d++) begin
+      total_two[d] <= {2'b00, message[0][d][9:0]} + {2'b00, message[1][d][9:0]} + {2'b00, message[2][d][9:0]};
+      top_two[d]   <= {message[2][d][10], message[1][d][10], message[0][d][10]};
+    end
+    total_three <= total_two;
+    top_three   <= top_two;
+  end
+
   // --------------------------------------------------------------------------
-  // Stage 4: normalised messages and belief
+  // Stage 4: belief
   // --------------------------------------------------------------------------
 
   logic [LABELS-1:0][11:0] belief;
+  logic [11:0]             least_negative;
+
+  // -(m_f + m_b + m_d) mod 4096 as three inverted rows plus 3
+  assign least_negative = {2'b11, ~least[0][9:0]} + {2'b11, ~least[1][9:0]} + {2'b11, ~least[2][9:0]} + 12'd3;
 
   for (genvar d = 0; d < LABELS; d++) begin : label
-    logic [9:0] normal_forward;
-    logic [9:0] normal_backward;
-    logic [9:0] normal_down;
+    logic [VECTORS-1:0] wrapped;
+    logic [1:0]         wrap_count;
 
-    assign normal_forward  = message_three[0][d] - least[0];
-    assign normal_backward = message_three[1][d] - least[1];
-    assign normal_down     = message_three[2][d] - least[2];
+    assign wrapped    = top_three[d] ^ {least[2][10], least[1][10], least[0][10]};
+    assign wrap_count = {1'b0, wrapped[0]} + {1'b0, wrapped[1]} + {1'b0, wrapped[2]};
 
     always_ff @(posedge clk) begin
-      belief[d] <= {2'b00, normal_forward} + {2'b00, normal_backward} + {2'b00, normal_down};
+      belief[d] <= total_three[d] + least_negative + {wrap_count, 10'd0};
     end
   end
 

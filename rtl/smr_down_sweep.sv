@@ -60,15 +60,15 @@ module smr_down_sweep (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: least of the row above, J = m + P2
+  // Stage 2: J = m + P2, least of the three step candidates
   // --------------------------------------------------------------------------
 
   logic [GROUPS-1:0][10:0] group_jump;
   logic [GROUPS-1:0]       group_select;
   logic [10:0]             jump_next;
   logic [10:0]             jump;
-  logic [LABELS-1:0][10:0] message_two;
-  logic [LABELS-1:0][10:0] message_step_two;
+  logic [LABELS-1:0][10:0] local_next;
+  logic [LABELS-1:0][10:0] local_least;
   logic [LABELS-1:0][7:0]  cost_two;
   logic                    first_two;
 
@@ -90,20 +90,6 @@ module smr_down_sweep (
     end
   end
 
-  always_ff @(posedge clk) begin
-    jump             <= jump_next;
-    message_two      <= message_one;
-    message_step_two <= message_step_one;
-    cost_two         <= cost_one;
-    first_two        <= first_one;
-  end
-
-  // --------------------------------------------------------------------------
-  // Stage 3: candidate select, cost added
-  // --------------------------------------------------------------------------
-
-  logic [LABELS-1:0][10:0] message_next;
-
   for (genvar d = 0; d < LABELS; d++) begin : label
     localparam bit HAS_LOWER = d > 0;
     localparam bit HAS_UPPER = d < LABELS - 1;
@@ -112,53 +98,65 @@ module smr_down_sweep (
     logic [10:0] lower;
     logic [10:0] upper;
 
-    assign own = message_two[d];
+    assign own = message_one[d];
 
     if (HAS_LOWER) begin : with_lower
-      assign lower = message_step_two[d-1];
+      assign lower = message_step_one[d-1];
     end else begin : without_lower
       assign lower = '0;
     end
 
     if (HAS_UPPER) begin : with_upper
-      assign upper = message_step_two[d+1];
+      assign upper = message_step_one[d+1];
     end else begin : without_upper
       assign upper = '0;
     end
 
-    // pairwise wins, an absent candidate never wins
+    // one-hot select, ties to the earlier candidate
     logic lower_beats_own;
     logic upper_beats_own;
-    logic jump_beats_own;
     logic upper_beats_lower;
-    logic jump_beats_lower;
-    logic jump_beats_upper;
-
-    assign lower_beats_own   = HAS_LOWER & less(lower, own);
-    assign upper_beats_own   = HAS_UPPER & less(upper, own);
-    assign jump_beats_own    = less(jump, own);
-    assign upper_beats_lower = HAS_UPPER & (!HAS_LOWER | less(upper, lower));
-    assign jump_beats_lower  = !HAS_LOWER | less(jump, lower);
-    assign jump_beats_upper  = !HAS_UPPER | less(jump, upper);
-
-    // one-hot select, ties to the earlier candidate; the first row selects none
     logic select_own;
     logic select_lower;
     logic select_upper;
-    logic select_jump;
-    logic [10:0] least;
 
-    assign select_own   = !first_two & !lower_beats_own & !upper_beats_own & !jump_beats_own;
-    assign select_lower = !first_two & lower_beats_own & !upper_beats_lower & !jump_beats_lower;
-    assign select_upper = !first_two & upper_beats_own & upper_beats_lower & !jump_beats_upper;
-    assign select_jump  = !first_two & jump_beats_own & jump_beats_lower & jump_beats_upper;
+    assign lower_beats_own   = HAS_LOWER & less(lower, own);
+    assign upper_beats_own   = HAS_UPPER & less(upper, own);
+    assign upper_beats_lower = HAS_UPPER & (!HAS_LOWER | less(upper, lower));
 
-    assign least = ({11{select_own}}   & own)
-                 | ({11{select_lower}} & lower)
-                 | ({11{select_upper}} & upper)
-                 | ({11{select_jump}}  & jump);
+    assign select_own   = !lower_beats_own & !upper_beats_own;
+    assign select_lower = lower_beats_own & !upper_beats_lower;
+    assign select_upper = upper_beats_own & upper_beats_lower;
 
-    assign message_next[d] = least + {3'b000, cost_two[d]};
+    assign local_next[d] = ({11{select_own}}   & own)
+                         | ({11{select_lower}} & lower)
+                         | ({11{select_upper}} & upper);
+  end
+
+  always_ff @(posedge clk) begin
+    jump        <= jump_next;
+    local_least <= local_next;
+    cost_two    <= cost_one;
+    first_two   <= first_one;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 3: jump or step candidate, cost added
+  // --------------------------------------------------------------------------
+
+  // Both sums are formed beside the compare, so no adder follows the select.
+  logic [LABELS-1:0][10:0] message_next;
+
+  for (genvar d = 0; d < LABELS; d++) begin : result
+    logic [10:0] cost_wide;
+    logic        take_jump;
+
+    assign cost_wide = {3'b000, cost_two[d]};
+    assign take_jump = less(jump, local_least[d]);
+
+    assign message_next[d] = ({11{!first_two & !take_jump}} & (cost_wide + local_least[d]))
+                           | ({11{!first_two & take_jump}}  & (cost_wide + jump))
+                           | ({11{first_two}}               & cost_wide);
   end
 
   always_ff @(posedge clk) begin
