@@ -1,0 +1,779 @@
+==========================
+Noakhali-SMR Specification
+==========================
+
+1 Design
+========
+
+Noakhali-SMR regularizes the focus-stack selection map of the camera ISP. For every
+pixel it takes 16 unsigned 8-bit focus costs, one for each frame of a burst, and
+returns the label of least belief with an 8-bit margin over the next best label.
+Beliefs come from semi-global min-sum message passing inside tiles of 128 columns.
+Each tile row is swept forward and back, and a downward sweep carries messages from
+row to row within a strip of rows.
+
+The block is one ASAP7 hard macro, ``smr``, with one functional clock at 1.35 GHz,
+16 two-port SRAM macros (``fakeregfile_128x64``) and about 78,000 placed cells. It
+is implemented flat, as one level. The cell estimate lies well below the 110,000
+synthesized cells that sign-off handles in one level, and one level keeps the
+L-shaped floorplan, the clock tree and the power grid in one database.
+
+The block processes ``LANES`` tiles in lockstep, and each lane takes one pixel a
+cycle. Two lanes deliver two 128-pixel tile rows every 136 cycles. The ports, the
+stream formats and the configuration word are specified in Noakhali-SMR Interface.
+
+2 Parameters and formats
+========================
+
+The parameters and number formats are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - ``LANES``
+     - 2, accepted 1 to 2 (the sizing parameter)
+   * - labels
+     - 16
+   * - tile width
+     - 128 columns
+   * - cost C
+     - 8 bits, unsigned
+   * - step penalty P1, jump penalty P2
+     - 8 bits each, unsigned
+   * - message
+     - 11 bits, modulo 2048
+   * - normalized message N
+     - 10 bits, unsigned
+   * - belief B
+     - 12 bits, unsigned, never wraps
+   * - label, margin
+     - 4 bits, 8 bits saturating
+
+A message a is less than a message b when bit 10 of (a - b) mod 2048 is 1. This is
+called a wrapped comparison. Section 4 shows that it always gives the true order.
+
+3 Recursions
+============
+
+The forward sweep visits the columns of a tile row in ascending order (pixel
+p = column). The backward sweep visits them in descending order (p = 127 - column).
+Both use the same row recursion for pixel p and label d, with all sums modulo 2048::
+
+   L(p,d) = C(p,d) + min( L(p-1,d),
+                          L(p-1,d-1) + P1,
+                          L(p-1,d+1) + P1,
+                          m(p-3) + P2 )
+
+   m(q)   = least element of L(q), by wrapped comparisons
+
+Candidates that do not exist are left out. These are the labels -1 and 16, and the
+jump term for p < 3. Pixel 0 of a sweep takes L = C. The jump term uses the minimum
+from three pixels back because the 16-input minimum is two register stages deep
+(section 13).
+
+The downward recursion runs over the rows r of a strip, for column c and label d::
+
+   Ld(r,c,d) = C(r,c,d) + min( Ld(r-1,c,d),
+                               Ld(r-1,c,d-1) + P1,
+                               Ld(r-1,c,d+1) + P1,
+                               md(r-1,c) + P2 )
+
+Here md(r-1,c) is the exact wrapped minimum of Ld(r-1,c). Row 0 of a strip takes
+Ld = C.
+
+Each message vector x (forward f, backward b, downward d) is normalized by its own
+least element, N_x(d) = (L_x(d) - min_e L_x(e)) mod 2048. The belief is
+B(d) = N_f(d) + N_b(d) + N_d(d). The label is the least B, ties going to the lower
+label. The margin is min(255, B2 - B1), where B1 is the least B and B2 is the least
+B over the other 15 labels, so two equal bests give a margin of 0.
+
+4 Wrapped comparisons
+=====================
+
+A wrapped comparison gives the true order of two unwrapped values when their
+difference a - b lies between -1024 and 1023. This section shows that every two
+values that the design compares differ by at most 1020, over the full ranges of the
+costs (0 to 255) and of P1 and P2 (0 to 255). By induction over the pixels, every
+comparison then decides as it would on unwrapped integers, and every stored message
+equals its unwrapped value modulo 2048. The proof therefore works on unwrapped
+integers.
+
+4.1 Notation
+------------
+
+For the row recursion, M(p) is the least element of L(p) and S(p) = max L(p) - M(p)
+is its spread. A(p,d) is the selected candidate, so L(p,d) = C(p,d) + A(p,d), and
+J(p) = M(p-3) + P2 is the jump candidate of pixel p (for p >= 3).
+
+4.2 Steps of the proof
+----------------------
+
+The bound follows from seven steps.
+
+a. Growth. M(p) <= M(p-1) + 255, because the label of M(p-1) keeps its own candidate
+   and adds a cost of at most 255.
+
+b. Fall. Every candidate of pixel p but J(p) is at least M(p-1), and costs are not
+   negative. So M(p) >= M(p-1), or else p >= 3 and M(p) >= M(p-3) + P2.
+
+c. Drop. M(p-1) - M(p) <= 510 - P2 and M(p-2) - M(p) <= 510 - P2. For the first,
+   either M(p) >= M(p-1), or M(p) >= M(p-3) + P2 while (a) twice gives
+   M(p-1) <= M(p-3) + 510. For the second, either M(p) >= M(p-3) + P2 and
+   M(p-2) <= M(p-3) + 255, or M(p) >= M(p-1) and the first inequality at p-1
+   applies. Both right-hand sides are at least 0, because P2 <= 255.
+
+d. Jump height. J(p) - M(p-1) <= 510 for p >= 3, by the second inequality of (c) at
+   p-1.
+
+e. Spread. If J(p) <= M(p-1), every label selects a value equal to J(p), and A(p) is
+   flat. Otherwise the least candidate is M(p-1), and A(p,d) is at most L(p-1,d) and
+   at most J(p) where the jump term exists. So S(p) <= 255 + S(p-1) for p < 3 and
+   S(p) <= 255 + min(S(p-1), 510) after, using (d). With S(0) <= 255 this gives
+   S(1) <= 510 and S(p) <= 765 for every p.
+
+f. Neighbours. For neighbouring labels d and e, L(p,e) - L(p,d) <= 765 - P1. L(p,e)
+   is at most 255 + min(L(p-1,e), L(p-1,d) + P1, J(p)), and L(p,d) is at least
+   A(p,d). If A(p,d) is its own L(p-1,d), the difference is at most 255 + P1. If it
+   is L(p-1,e) + P1 or J(p), it is at most 255. If it is the far neighbour
+   L(p-1,f) + P1, it is at most 255 - P1 + min(L(p-1,e), J(p)) - L(p-1,f), and the
+   last two terms differ by at most 510 (by S(p-1) for p <= 2 and by (d) after).
+   Because P1 <= 255, the largest case is 765 - P1. At p = 0 the difference is at
+   most 255.
+
+g. Envelope. max L(p-1) - M(p-3) <= 765 for p >= 3. At p = 3, L(2,e) is at most
+   C(0,e) + 510, and C(0,e) <= M(0) + 255. For p >= 4, every L(p-1,e) is at most
+   255 + M(p-4) + P2, and (c) gives M(p-4) - M(p-3) <= 510 - P2.
+
+4.3 Bounds
+----------
+
+The pairs compared at pixel p, with candidates taken from pixel p-1, have these
+differences a - b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - compared pair
+     - a - b lies in
+     - from step
+   * - L(d) and K(d-1) or K(d+1)
+     - -765 to 765 - 2 P1
+     - f
+   * - K(d-1) and K(d+1)
+     - -765 to 765
+     - e
+   * - L(d), K(d-1) or K(d+1) and J
+     - -510 to 765 + P1 - P2
+     - d, g
+   * - two elements in the minimum tree
+     - -765 to 765
+     - e
+
+K(d) stands for L(p-1,d) + P1 and J for J(p). The downward sweep takes the exact
+minimum of the row above, so its spread obeys Sd(r) <= 255 + min(Sd(r-1), P2), which
+is at most 510. Its step comparisons then differ by at most Sd + P1 <= 765, its jump
+comparisons lie between -P2 and Sd + P1 - P2, and its other pairs differ by at most
+510. The belief unit compares elements of one vector only, so at most 765 apart.
+
+Every wrapped comparison in the design therefore satisfies this bound, which the
+reference model checks::
+
+   abs(a - b) <= 765 + max(0, P1 - P2) <= 1020
+
+The bound is reached. With P1 = 255 and P2 = 0, let every cost be 255 but
+C(0,0) = 0. Then M(0) = 0, L(2,e) = 765 for e >= 1, and at pixel 3 label 2 compares
+K(1) = 1020 with J = 0.
+
+Earlier searches over extreme inputs found the largest compared difference to be
+1020 - P2 with P1 = 255, so 1020 at P2 = 0 at pixel 3, and the largest spread to be
+765. The derivation gives the same figures, since 765 + max(0, 255 - P2) is
+1020 - P2, and extends them to every P1. The normalized messages are at most 765
+(forward and backward) and 510 (downward), so they fit 10 bits, and B <= 2040 fits
+12 bits.
+
+5 Configuration
+===============
+
+A configuration packet is a single beat on the input stream. It carries P1, P2, the
+rows per strip and the lanes enabled. Its bit layout and the rules that make it
+legal are given in Noakhali-SMR Interface, section 3.
+
+A legal beat is queued in stream order. It becomes the pending configuration when it
+reaches the head of the input queue, and the active configuration is loaded from the
+pending one when the first row of a strip starts. A legal beat therefore takes
+effect at the first strip whose first row follows it in the stream. An illegal beat
+is dropped, ``err_cfg`` pulses, and the pending configuration is unchanged. Each row
+period stores the configuration of its row (P1, P2, lanes enabled, first-row flag,
+parity), and the return sweep of a row uses that stored copy, so every row is
+finished with its own strip's configuration.
+
+Both the pending and the active configuration take these values at reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - field
+     - reset value
+   * - P1
+     - 8
+   * - P2
+     - 32
+   * - rows per strip
+     - 1
+   * - lanes enabled
+     - every lane of ``LANES`` (2'b11 for 2, 2'b01 for 1)
+
+6 Units
+=======
+
+The top ``smr`` holds the shared units and ``LANES`` copies of ``smr_lane``. Each
+module stands in a file of its own, and the units are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 12 46
+
+   * - unit
+     - module
+     - copies
+     - function
+   * - input slice
+     - ``smr_input``
+     - 1
+     - input queue of two entries, configuration decoder, row length rules
+   * - sequencer
+     - ``smr_sequencer``
+     - 1
+     - row periods, strip count, addresses, step enable, gate enables
+   * - forward engine
+     - ``smr_row_sweep``
+     - 1 a lane
+     - single-cycle loop, ascending columns
+   * - backward engine
+     - ``smr_row_sweep``
+     - 1 a lane
+     - single-cycle loop, descending columns
+   * - downward engine
+     - ``smr_down_sweep``
+     - 1 a lane
+     - pipelined, row to row
+   * - belief unit
+     - ``smr_belief``
+     - 1 a lane
+     - normalization, three-way sum, label and margin, seven stages
+   * - output slice
+     - ``smr_output``
+     - 1
+     - output FIFO of four entries, lane packing, ``m_axis_tlast``
+   * - buffer
+     - ``smr_buffer``
+     - 8 a lane
+     - wrapper of ``fakeregfile_128x64``
+   * - clock gate
+     - ``smr_clock_gate``
+     - 7 a lane
+     - wrapper of ``ICGx1_ASAP7_75t_L``
+   * - reset
+     - ``smr_reset``
+     - 1
+     - reset input register and distribution
+
+The input queue of two entries holds columns and configuration entries in stream
+order, which lets ``s_axis_tready`` come from a flip-flop at full rate. Rows of
+wrong length are completed or cut to 128 columns inside the input slice, as
+Noakhali-SMR Interface, section 5 specifies, so the datapath always sees rows of
+exactly 128 columns.
+
+7 Row periods
+=============
+
+Work is done in row periods of 136 steps, s = 0 to 135. A step is a cycle in which
+every stepped stage advances and its clock gate is open. A period may have a forward
+row (F) and may have a return row (R), and R is always the row that was F in the
+previous period.
+
+In F, column s of the row leaves the input queue for the lanes' input registers at
+steps 0 to 127. In R, column 127 - s of the previous row is read from the buffers at
+steps 0 to 127, and the backward engine, the downward engine and the belief unit
+process it. Steps 128 to 135 take no input and issue no read.
+
+The sequencer chooses the period at s = 0 by these rules, in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - condition at s = 0
+     - period
+     - starts when
+   * - previous period had F, and its row was the last of its strip
+     - R only
+     - at once, without input
+   * - previous period had F inside a strip
+     - F and R
+     - a column is at the head of the input queue
+   * - otherwise
+     - F only, first row of a new strip
+     - a column is at the head of the input queue
+
+Configuration entries at the head of the queue are consumed into the pending
+configuration while the sequencer waits. An F-only period loads the active
+configuration as it starts. With no column the sequencer rests at s = 0.
+
+A new strip's first row never shares a period with the previous strip's last return
+sweep, so each strip costs one extra period. A strip of n rows takes n + 1 periods
+plus the pipeline latency when the input is always valid and ``m_axis_tready`` is
+always high. Inside a strip one output row leaves every 136 cycles, and the
+sustained workload prints this as ``FIGURE row_cycles``, measured between the last
+beats of successive output rows of one strip.
+
+7.1 Turnaround
+--------------
+
+The eight turnaround steps let every gated path of a period finish inside that
+period. The last events of a period fall on these step edges (section 10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - event for the last column (step 127)
+     - step edge
+   * - forward engine output register
+     - 130
+   * - forward write reaches the cost and forward-message macros
+     - 132
+   * - backward and downward output registers
+     - 132
+   * - downward write reaches the downward-message macro
+     - 134
+   * - first read of the next period reaches a macro (T + 1, T = 136)
+     - 137
+
+Two needs follow for a period of T steps. The next period reads first the address
+that the forward engine wrote last (column 127 of the row just written), so its read
+at edge T + 1 must follow the write at edge 132, and T must be at least 132. Every
+gated path must also reach its macro while its own gate is open, because the next
+period may close it. An R-only period closes the forward gates and an F-only period
+closes the return gates. The downward write at edge 134 then needs 135 steps, that
+is 7 turnaround steps. The period has 8, so step 135 is spare. The belief unit is
+not bound by the period, because it also advances on drain cycles (section 8).
+
+8 Step and stall rules
+======================
+
+The step of cycle t+1 is decided in cycle t from registered state only. It is taken
+when all of these hold.
+
+1. If the period has F and s(t+1) < 128, the input queue holds a column at t+1,
+   counting the pop of cycle t (entries(t) - pop(t) >= 1).
+2. Output room holds, occupancy(t) + adv(t) + 1 <= 4, where adv is the belief
+   advance below.
+3. At s = 0, the period rules of section 7 allow the start.
+
+The belief unit and its tag line advance on adv = step or drain. A drain is a cycle
+without a step in which the tag line holds a valid beat and output room holds by the
+same rule. The belief unit samples its inputs at every advance, but only a step edge
+that carries a return column makes the entering tag valid. Drains let the last beats
+of a row leave when the input stops.
+
+The output FIFO has four entries and is pushed only on advances that carry a valid
+tag. Because the advance of cycle t+1 is fixed in cycle t, a beat refused in cycle t
+cannot stop the push at edge t+1. The room rule therefore counts the push of edge t
+(adv(t)) and that of edge t+1 (the 1), so no push finds the FIFO full. With
+``m_axis_tready`` high the FIFO holds one beat, so three entries keep full rate. The
+fourth entry lets a single refused cycle pass without stopping the steps.
+
+9 Buffers
+=========
+
+Each lane has eight buffers, two for costs, three for forward messages and three for
+downward messages. At two lanes these are the 16 macros of the block, in these
+groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 24 24
+
+   * - group
+     - macros a lane
+     - word
+     - address
+   * - cost
+     - 2 (labels 0-7, 8-15), 64 live bits each
+     - C, 128 bits
+     - serpentine
+   * - forward message
+     - 3 (64, 64, 48 live bits)
+     - L_f, 176 bits, label l at [11l+10:11l]
+     - serpentine
+   * - downward message
+     - 3 (64, 64, 48 live bits)
+     - L_d, 176 bits
+     - column, in place
+
+A serpentine parity bit toggles at the start of every F period, across strips and
+idle time, and is reset to 0. A row written with parity q puts column c at address c
+when q = 0 and at 127 - c when q = 1, and its return sweep reads with the same
+parity, stored with the row. At step s the forward engine of row x+1 then writes the
+address that the return sweep of row x read at step s, whatever the strip length.
+The downward buffer is addressed by column and is read and rewritten in place during
+R. Row 0 of a strip reads it too, but takes Ld = C and ignores the data.
+
+The wrapper ``smr_buffer`` registers the write request (enable, address, live data)
+on the write clock and the read request and read data on the read clock, all beside
+the macro. It ties ``wmask_in`` high and the unused data bits low and leaves unused
+read data open, so at most 80 inputs of a macro are registered. A write request
+sampled at edge k writes the macro at edge k+1. A read request sampled at edge k
+reads the macro at edge k+1 and loads the read data register at edge k+2. The
+project's own two-port model of the macro writes each bit whose mask is 1, reads on
+the read clock when ``ren_in`` is high and otherwise holds its read data.
+
+No cycle reads and writes one address of a macro. In an F and R period the forward
+write of an address reaches the macro four step edges after its read, and in the
+downward buffer a read and the write in the same cycle are six columns apart. In
+simulation the wrapper asserts this, and a shadow tag array (row, column, lane)
+written with every word is compared on every read with the tag that the reader
+expects. Synthesis removes both, since only assertions read them.
+
+10 Pipelines
+============
+
+Edges are counted in steps, and edge s+k is the k-th step edge after step s. The
+forward path of column s takes these edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - forward stage
+     - edge
+   * - lane input register F1, the same single register in both lanes
+     - s
+   * - row sweep stage A (C, C + P1, start flag)
+     - s+1
+   * - row sweep loop registers L and K
+     - s+2
+   * - row sweep output register (message and cost)
+     - s+3
+   * - write request registered in the cost and forward-message wrappers
+     - s+4
+   * - macro write
+     - s+5
+
+The return path of read step s, column 127 - s, takes these edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - return stage
+     - edge
+   * - read request registered in all three wrapper groups
+     - s
+   * - macro read
+     - s+1
+   * - read data registers
+     - s+2
+   * - backward and downward engines sample their inputs
+     - s+3
+   * - backward and downward output registers, forward message delayed to match
+     - s+5
+   * - downward write request registered, belief stage 1 (an advance edge)
+     - s+6
+   * - downward macro write
+     - s+7
+
+The forward message read data pass three delay registers (edges s+3 to s+5) so that
+all three messages reach the belief unit together. The belief unit has seven stages,
+so without drain edges its result is valid after edge s+12 and is pushed at the next
+advance edge. Both lanes have exactly one input register, so one address and one
+write enable serve both halves of every word.
+
+11 Reset
+========
+
+Reset is synchronous and active low on ``rst_n``. The input register of
+``smr_reset`` samples ``rst_n``, and a distribution register drives the active-high
+internal reset to every unit. The internal reset rises two cycles after ``rst_n`` is
+sampled low and falls two cycles after it is sampled high. The port handshake
+registers (``s_axis_tready``, ``m_axis_tvalid``) are cleared from the first stage,
+so neither port accepts a transfer while the logic behind it is in reset.
+
+Every clock gate is enabled while the internal reset is high, so every register
+behind a gate sees the reset. Control registers are reset. Wide datapath registers
+and the macros are not, because no result depends on them before valid data reaches
+them. The downward read of row 0 returns old data, which the downward engine ignores
+(Ld = C).
+
+``rst_n`` must be held low for at least 2 cycles. A synchronous reset needs one edge
+at every register, and the gates pass that edge because they open on the reset
+itself, so one cycle would be enough. The second cycle is margin, and the bench
+tests resets of exactly 2 cycles. The reset values at the ports are given in
+Noakhali-SMR Interface, section 9.
+
+12 Clocks and clock gates
+=========================
+
+The block has one clock, ``clk``. In the functional mode it runs at 1.35 GHz (740.7
+ps) with ``scan_en`` held at 0. In the scan shift mode it runs at 200 MHz with
+``scan_en`` held at 1. Setup is timed at SS (0.63 V, 100 C), hold at SS and FF (0.77
+V, 0 C), with 22 ps of setup and 8 ps of hold uncertainty and a 5% derate. The SRAM
+view is typical only, so its arcs take a 10% derate (218 ps clock to output, 50 ps
+setup and hold), and figures that rest on it are estimates.
+
+Each lane has seven clock gates, 14 in all. Each gate is an ``ICGx1_ASAP7_75t_L``
+with its enable ORed with the internal reset and its test enable on ``scan_en``. The
+enables are registered a cycle ahead, like the step, so every enable pin sees a
+flip-flop output ORed with the reset. The gates and the registers they clock are
+these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - gate
+     - enable
+     - clocks
+   * - forward
+     - ``step & F & lanes_f[l]``
+     - lane input register F1, forward engine
+   * - buffer_write
+     - ``step & F & lanes_f[l]``
+     - write side of the cost and forward-message wrappers and macros
+   * - buffer_read
+     - ``step & R & lanes_r[l]``
+     - read side of those wrappers and macros, forward message delay registers
+   * - backward
+     - ``step & R & lanes_r[l]``
+     - backward engine
+   * - down
+     - ``step & R & lanes_r[l]``
+     - downward engine
+   * - down_buffer
+     - ``step & R & lanes_r[l]``
+     - both sides of the downward-message wrappers and macros
+   * - belief
+     - ``adv & lanes_b[l]``
+     - belief unit
+
+Here lanes_f and lanes_r are the lanes enabled of the strips of the F and R rows,
+and lanes_b those of the beat in the belief unit, which travel in its tag line. A
+stalled step freezes the loops and the macros' read data without any hold
+multiplexer. The SRAM clock pins hang on the register tree behind their group's
+gate.
+
+13 Row-sweep loop
+=================
+
+The four row-sweep loops, two a lane, set the clock. Each pixel's message vector is
+formed from the previous one in one cycle, and no pipeline register may enter the
+loop.
+
+Each label d holds two registers, L(d) and K(d) = L(d) + P1. The jump term
+J = m(p-3) + P2 comes from the second stage of a two-stage 16-input minimum tree, in
+four copies, one for each group of four labels. Every comparison then has two
+register operands: L(d) with K(d-1), L(d) with K(d+1), L(d) with J, K(d-1) with
+K(d+1), K(d-1) with J, and K(d+1) with J. The wrapped comparison is the sign bit of
+an 11-bit difference, formed by a prefix carry tree (Something is adding up, section
+Kogge-Stone network). A third operand would need a carry-save stage before it
+(Something is adding up, section Carry-save adders). A first estimate from the SS
+tables put that form 63 ps over the period at LVT on the jump path.
+
+In parallel with the comparisons, the sums C + L(d), C + K(d-1), C + K(d+1) and
+C + J form the next L, and the same candidates plus the registered C + P1 form the
+next K. A one-hot AND-OR then selects one sum, so no adder follows the selection
+(Re: P64 Math, section Carry Select adder). Where two candidates are equal both may
+be selected, which is harmless because their sums are equal. Pixel 0 takes L = C and
+K = C + P1, and the jump term is left out until three pixels of the sweep have been
+produced.
+
+The budget of a loop path at SS is derived below. The launching scan flip-flop
+drives the loads of a label register, about twelve inputs or 11.5 fF with wire, and
+sees a 40 ps clock slew. The 5% derate is taken on the clock to output and the
+logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item (ps)
+     - SDFHx2
+     - SDFHx4
+   * - clock period
+     - 740.7
+     - 740.7
+   * - setup uncertainty
+     - -22.0
+     - -22.0
+   * - setup time of D
+     - -23
+     - -24
+   * - left for the derated path
+     - 695.7
+     - 694.7
+   * - after the 5% derate
+     - 662.6
+     - 661.6
+   * - clock to QN
+     - -106
+     - -76
+   * - logic and wire
+     - 557
+     - 586
+
+Every other unit is pipelined to stages of at most about 450 ps of logic. The SRAM
+read data is registered beside the macro, and every macro input is driven from a
+flip-flop beside it, with room for hold buffers.
+
+14 Floorplan
+============
+
+The outline is a rectangle of about equal sides with its north-east quarter removed
+for the ISP statistics block. Its area is the standard-cell and macro area over a
+utilization of 0.63, and it is fixed at RTL freeze. For a square of side W the L has
+an area of 3 W²/4, and the main sizes follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - quantity
+     - value
+   * - macro area, 16 x 8.36 um x 33.6 um
+     - 4,494 um²
+   * - standard-cell area A_cell
+     - (to be filled from the first synthesis run)
+   * - core area A = (A_cell + 4,494 um²) / 0.63
+     - (to be filled from the first synthesis run)
+   * - side W = sqrt(4 A / 3)
+     - (to be filled from the first synthesis run)
+
+A quarter must hold a column of two upright macros, 67.2 um tall, so W must be at
+least 134.4 um. That holds when A_cell is at least 4,041 um², which the first
+synthesis run must confirm.
+
+The die outline is a six-vertex polygon. No pin, cell or wire lies in the notch or
+on its two edges. Where a tool cannot take the polygon, the bounding box with
+placement and routing blockages over the notch on every layer stands in. Signals use
+M1 to M7, and M8 and M9 carry power.
+
+The quarters hold these units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - region
+     - contents
+   * - north-west
+     - lane 1 forward and backward engines, belief unit, cost and forward-message
+       buffers
+   * - south-east
+     - lane 0, the same
+   * - south-west
+     - both downward engines and their six buffers, input slice and sequencer at
+       the west edge, output slice at the south edge, reset
+
+The south-west quarter meets both lane quarters, so each downward engine sits
+between its lane's cost buffers and belief unit. Lane 1's costs enter on the upper
+half of the west edge and lane 0's on the lower half, in label order, and lane 0's
+costs are registered once on their way east. The input handshake sits at the middle
+of the west edge. The output, status, error and scan pins lie on the south edge near
+its middle.
+
+The clock pin lies on the south edge below the centroid of the L. The three quarters
+have their centres at (W/4, W/4), (W/4, 3W/4) and (3W/4, W/4), so the centroid is at
+(5W/12, 5W/12), and the pin sits 5W/12 from the west corner.
+
+The macro is 8.36 um wide and 33.6 um tall, with all 210 signal pins on its west
+edge on M4. Its obstruction covers M1 to M4 only, so wires can leave over it on M5
+to M7. The pins must face east or west, so the macros stand upright in R0 or MY. A
+lane's five macros stand in columns of at most two (2, 2 and 1, three macro widths
+or 25.1 um, plus the pin channels) against an outer vertical edge of its quarter,
+with the pins towards the lane's logic. Lane 1 stands against the west edge of the
+notch and lane 0 against the east edge of the die, both in R0. The six downward
+buffers stand in three columns of two near the inner corner of the south-west
+quarter, with the pins towards the downward engines. The region boundaries and macro
+sites are then adjusted from the first placement's density and congestion maps so
+that the regions reach about the same utilization.
+
+15 Power grid
+=============
+
+The grid runs M1 rails, M5 straps over every macro onto its M4 supply pins, and an
+M8 and M9 mesh that also carries the block's power pins. Static IR drop must stay
+within 3% of the supply on each rail at the workload's activity.
+
+The grid over each macro is sized for about 9 mW. The macro's Liberty charges 1.345
+pJ on each edge of ``rclk`` and ``wclk``, and four edges a cycle at 1.35 GHz give
+7.3 mW. Its data and address pins (0.013 pJ a transition) add about 0.7 mW at one
+transition every other cycle, so the Liberty accounts for about 8 mW at full rate.
+Sign-off adds the specification's 1.0 mW for each macro on top of the Liberty's
+figure. The 16 macros thus draw about 144 mW. The logic's share comes from the
+workload's activity (to be filled from the first routed run).
+
+16 Scan and threshold voltages
+==============================
+
+The design has 16 scan chains whose lengths differ by at most one flip-flop. They
+are stitched along one serpentine order by location over the whole block and cut
+into 16 equal parts, so few chains cross a region boundary. The macros are not in
+the chains. Every clock gate's test enable is ``scan_en``, so every clock runs in
+shift. The ASAP7 scan flip-flop has only an inverted output, so a chain inverts at
+each flip-flop, and the shift simulation allows for it. The chain length comes from
+the flip-flop count (to be filled from the first synthesis run).
+
+LVT cells are used freely. SLVT cells are at most 25% of all cells. The loops get
+SLVT first, and the per-loop timing report gives each loop's worst slack and SLVT
+share at SS.
+
+17 Verification
+===============
+
+The self-checking top-level testbench compares every output beat with the reference
+model and runs the cases below. Each run is selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - content
+   * - workload
+     - sustained strips, input always valid, ``m_axis_tready`` high, prints
+       ``FIGURE row_cycles`` and gives the activity for power
+   * - strips
+     - 1, 3 and 4095 rows per strip, back to back, with the buffer tag checks
+   * - lanes
+     - lanes enabled 11, 01, 10, 11 at 1 and 2 rows per strip, different costs in
+       each lane
+   * - backpressure
+     - random drops of ``m_axis_tready`` of 1 to 3 cycles and gaps in
+       ``s_axis_tvalid``, no beat lost or repeated
+   * - rows
+     - short and long rows, a last row of a strip with ``tlast`` on beat 100, a
+       configuration beat inside a row and while a long row is dropped
+   * - config
+     - configuration beats between strips and between rows, every kind of illegal
+       field, several beats in a row
+   * - boundary
+     - a strip fully delivered, the next strip's first beat during its turnaround,
+       then a long pause of the source, with the first strip's last row leaving
+       in full
+   * - extremes
+     - costs of 0 and 255 and penalties of 0 and 255, including the example of
+       section 4.3
+   * - reset
+     - resets of the minimum length in mid-row, during a stall and in each cycle of
+       a transfer, each followed by an access in the first cycle after it
+
+Besides the bench, a four-state simulation from an unknown start with a reset of the
+minimum length shows no unknown on a control output, and a shift simulation runs
+through every chain. A test of the macro model writes all ones and then all zeros to
+one address and reads zeros.
