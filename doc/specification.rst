@@ -179,14 +179,15 @@ is at most 510. Its step comparisons then differ by at most Sd + P1 <= 765, its 
 comparisons lie between -P2 and Sd + P1 - P2, and its other pairs differ by at most
 510. The belief unit compares elements of one vector only, so at most 765 apart.
 
-Every wrapped comparison in the design therefore satisfies this bound, which the
-reference model checks::
+Every wrapped comparison in the design therefore satisfies this bound::
 
    abs(a - b) <= 765 + max(0, P1 - P2) <= 1020
 
-The bound is reached. With P1 = 255 and P2 = 0, let every cost be 255 but
-C(0,0) = 0. Then M(0) = 0, L(2,e) = 765 for e >= 1, and at pixel 3 label 2 compares
-K(1) = 1020 with J = 0.
+The reference model carries the exact values beside the wrapped ones, and at every
+comparison it checks that they differ by less than 1024 and that the wrapped order
+is the exact one. The bound is reached. With P1 = 255 and P2 = 0, let every cost be
+255 but C(0,0) = 0. Then M(0) = 0, L(2,e) = 765 for e >= 1, and at pixel 3 label 2
+compares K(1) = 1020 with J = 0.
 
 Earlier searches over extreme inputs found the largest compared difference to be
 1020 - P2 with P1 = 255, so 1020 at P2 = 0 at pixel 3, and the largest spread to be
@@ -328,9 +329,9 @@ configuration as it starts. With no column the sequencer rests at s = 0.
 A new strip's first row never shares a period with the previous strip's last return
 sweep, so each strip costs one extra period. A strip of n rows takes n + 1 periods
 plus the pipeline latency when the input is always valid and ``m_axis_tready`` is
-always high. Inside a strip one output row leaves every 136 cycles, and the
-sustained workload prints this as ``FIGURE row_cycles``, measured between the last
-beats of successive output rows of one strip.
+always high. Inside a strip one output row leaves every 136 cycles. The sustained
+workload prints this as ``FIGURE row_cycles``, the mean spacing of the first beats
+of successive output rows inside one strip.
 
 7.1 Turnaround
 --------------
@@ -737,7 +738,8 @@ share at SS.
 ===============
 
 The self-checking top-level testbench compares every output beat with the reference
-model and runs the cases below. Each run is selected with ``+test=NAME``.
+model, counts the ``err_cfg`` and ``err_row`` pulses, and runs the cases below. Each
+run is selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -746,34 +748,37 @@ model and runs the cases below. Each run is selected with ``+test=NAME``.
    * - run
      - content
    * - workload
-     - sustained strips, input always valid, ``m_axis_tready`` high, prints
-       ``FIGURE row_cycles`` and gives the activity for power
+     - a long strip with the input always valid and ``m_axis_tready`` high. It
+       prints ``FIGURE row_cycles`` and gives the activity for power.
    * - strips
-     - 1, 3 and 4095 rows per strip, back to back, with the buffer tag checks
+     - strips of 1, 3 and 4095 rows back to back, with the buffer tag checks
+   * - stalls
+     - random refusals on ``m_axis_tready`` and gaps in ``s_axis_tvalid``, no beat
+       lost or repeated
    * - lanes
-     - lanes enabled 11, 01, 10, 11 at 1 and 2 rows per strip, different costs in
-       each lane
-   * - backpressure
-     - random drops of ``m_axis_tready`` of 1 to 3 cycles and gaps in
-       ``s_axis_tvalid``, no beat lost or repeated
-   * - rows
-     - short and long rows, a last row of a strip with ``tlast`` on beat 100, a
-       configuration beat inside a row and while a long row is dropped
+     - lanes enabled 11, 01, 10 and 11 in turn, at 1 and 2 rows per strip
+   * - lane_costs
+     - different cost patterns in the two lanes
+   * - row_length
+     - short and long rows inside a strip and as its last row, lengths 1 to 200,
+       configuration beats inside a row and while a long row is dropped
    * - config
-     - configuration beats between strips and between rows, every kind of illegal
-       field, several beats in a row
-   * - boundary
-     - a strip fully delivered, the next strip's first beat during its turnaround,
-       then a long pause of the source, with the first strip's last row leaving
-       in full
+     - configuration beats between rows, with illegal fields, back to back, over
+       idle time and during a strip's last return sweep
+   * - pause
+     - a completed strip whose last row must leave while the next strip's first
+       beat waits, the beat arriving from 0 to 150 cycles after the strip
    * - extremes
-     - costs of 0 and 255 and penalties of 0 and 255, including the example of
-       section 4.3
+     - penalties of 0, 1, 128 and 255 with extreme cost patterns. It fails unless
+       the largest compared difference reaches 1020.
    * - reset
-     - resets of the minimum length in mid-row, during a stall and in each cycle of
-       a transfer, each followed by an access in the first cycle after it
+     - resets of the minimum length with a beat offered as each ends, in
+       mid-traffic, during a stall and while a long row is dropped, and a longer
+       reset
+   * - random
+     - random strips, row lengths, configurations and stalls
 
 Besides the bench, a four-state simulation from an unknown start with a reset of the
 minimum length shows no unknown on a control output, and a shift simulation runs
-through every chain. A test of the macro model writes all ones and then all zeros to
+through every chain. The buffer wrapper test writes all ones and then all zeros to
 one address and reads zeros.
