@@ -1,0 +1,129 @@
+==========================
+Noakhali-SMR Design Review
+==========================
+
+1 Findings
+==========
+
+The plan of the block was reviewed twice before design work, by working concrete
+cases through it and recomputing its budgets. Each finding below is a fault that a
+case showed. R1 to R11 come from the first review and S1 to S3 from the second, and
+every fix is part of Noakhali-SMR Specification. A finding is closed when the run
+named beside it passes. The findings are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 27 23
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - With 3-row strips back to back, row 2 of one strip and row 0 of the next
+       were both even rows, so the forward engine overwrote columns 0 to about 62
+       of the row still being swept back.
+     - a serpentine parity that toggles on every row written, across strips and
+       idle time, stored with the row
+     - bench run strips, with the buffer tag checks
+   * - R2
+     - high
+     - A step is committed a cycle ahead, so with ``m_axis_tready`` low for two
+       cycles in mid-row a two-entry output buffer lost a beat, and a rule safe for
+       two entries stepped only two cycles in three.
+     - an output FIFO of four entries and the room rule of the step
+     - bench runs stalls and workload, the output FIFO overflow assertion
+   * - R3
+     - high
+     - Lanes 11 and then 01 with the next strip straight after sent the previous
+       strip's last row out with lane 1 zero, and 01 then 11 swept back words that
+       lane 1 had never written.
+     - every row carries its own configuration into the return sweep, the
+       downward engine, the belief unit, the output and the gate enables
+     - bench run lanes
+   * - R4
+     - high
+     - In reset the step and ``scan_en`` are 0, so the 14 gates passed no edge and
+       registers behind them kept unknown or stale valid bits that pushed old beats
+       out after reset.
+     - every clock gate is enabled while the internal reset is high
+     - four-state reset check, bench run reset
+   * - R5
+     - medium
+     - The kit's model of ``fakeregfile_128x64`` has single-port pins and ORs each
+       write into the old word, so a wrapper on the Liberty's pins could not bind
+       and words went wrong after the first row.
+     - the project's own two-port model with plain masked writes
+     - buffer wrapper test, four-state reset check
+   * - R6
+     - medium
+     - An extra register on lane 0's costs made lane 0 write column k-1 where
+       lane 1 wrote column k under the shared address.
+     - exactly one input register in each lane
+     - bench run lane_costs, the buffer tag checks
+   * - R7
+     - medium
+     - The loop leaves about 557 ps for logic and wire, and the three-operand jump
+       comparison added up to 63 ps over the period at LVT.
+     - m(p-3) + P2 registered in the minimum tree's second stage, in four copies
+     - placed timing of the row-sweep loop at SS, with its SLVT share
+   * - R8
+     - medium
+     - Five upright macros against the east edge needed 168 um of a quarter about
+       80 to 88 um tall, and a row of macros under the north edge faced its pins
+       into narrow channels.
+     - columns of at most two upright macros against an outer vertical edge, pins
+       towards the logic
+     - floorplan run with the macros placed, the floorplan check, global-route
+       congestion at the pin edges
+   * - R9
+     - medium
+     - The macro's Liberty charges 1.345 pJ on every clock edge, so sign-off
+       counted about 9 mW for each macro, 144 mW in all, against the 16 mW first
+       assumed.
+     - the grid over each macro sized for about 9 mW
+     - power of the first placed netlist, sign-off power and IR-drop checks of the
+       first routed layout
+   * - R10
+     - low
+     - With about 3,000 flip-flops in each lane quarter and 5,500 in the
+       south-west, no split of 16 chains between regions gave lengths within one
+       flip-flop (a 4, 4, 8 split gave 750 and 684).
+     - one serpentine order by location over the whole block, cut into 16 equal
+       chains
+     - floorplan and scan check, shift simulation through every chain
+   * - R11
+     - low
+     - Registering every macro input included 16 x 64 constant ``wmask_in`` pins,
+       about 1,000 scan flip-flops and thousands of hold buffers.
+     - ``wmask_in`` and unused data bits tied in the wrapper, only live inputs
+       registered
+     - cell count of the wrappers after synthesis, hold buffer count after the
+       clock tree
+   * - S1
+     - high
+     - A last row of a strip with ``tlast`` on beat 100 had no defined outcome.
+       Counting 128 columns shifted every later row by 28 beats, and ending at
+       ``tlast`` swept back 28 stale words.
+     - zero fill to 128 columns, drop past the 128th up to ``tlast``, one
+       ``err_row`` pulse, 128 output beats, the row counted once
+     - bench runs row_length and random
+   * - S2
+     - high
+     - With the next strip's first beat arriving in the turnaround and the source
+       then pausing, the last row of a completed strip waited for the next strip's
+       whole first row, a deadlock for a source that waits for the output.
+     - a strip's last row returns in a period of its own without input, and the
+       belief unit drains on its own advance
+     - bench run pause
+   * - S3
+     - medium
+     - The step comparisons L(d) against L(d-1) + P1 and L(d+1) + P1 kept the
+       three-operand form estimated 63 ps short, in every label of all four
+       loops, and a later fix would add at least 704 flip-flops after the outline
+       was sized.
+     - K(d) = L(d) + P1 registered for every label, so every loop comparison has
+       two operands, included from the first synthesis
+     - placed timing of the row-sweep loop at SS, first synthesis area
