@@ -683,9 +683,10 @@ The quarters hold these units.
 
 The south-west quarter meets both lane quarters, so each downward engine sits
 between its lane's cost buffers and belief unit. Lane 1's costs enter on the upper
-half of the west edge and lane 0's on the lower half, in label order, and lane 0's
-costs are registered once on their way east. The input handshake sits at the middle
-of the west edge. The output, status, error and scan pins lie on the south edge near
+half of the west edge and lane 0's on the lower half, in label order. Each lane's
+costs pass exactly one register, its input register F1, on the way to its engine,
+and lane 0's is placed on its way east. The input handshake sits at the middle of
+the west edge. The output, status, error and scan pins lie on the south edge near
 its middle.
 
 The clock pin lies on the south edge below the centroid of the L. The three quarters
