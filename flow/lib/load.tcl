@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------------
+# load.tcl : read settings, views and constraints
+# ----------------------------------------------------------------------------
+
+source flow/smr/setup.tcl
+set_thread_count $threads
+
+# ============================================================================
+# Views
+# ============================================================================
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+
+# The macro's Liberty goes last, so the session keeps the cells' ps and fF.
+foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty $lib
+}
+
+# ============================================================================
+# Design
+# ============================================================================
+
+if {[info exists ::env(FLOW_NETLIST)]} {
+    read_verilog $::env(FLOW_NETLIST)
+    link_design $design
+} else {
+    read_db $::env(FLOW_DB)
+}
+
+read_sdc $func_sdc
+set_dont_use $dont_use
+
+# ============================================================================
+# Wire values
+# ============================================================================
+
+source $rc_script
+
+# The platform leaves M8 and M9 without resistance, which stops drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------------
+# place.tcl : placement stage, with scan stitching
+# ----------------------------------------------------------------------------
+
+source flow/lib/load.tcl
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+source flow/lib/scan_stitch.tcl
+global_connect
+
+# ============================================================================
+# Repair and legalization
+# ============================================================================
+
+estimate_parasitics -placement
+
+# scan_en is held by case analysis in this mode, and still needs its tree.
+repair_design -case_ports
+detailed_placement
+check_placement
+
+# ============================================================================
+# Timing at SS
+# ============================================================================
+
+estimate_parasitics -placement
+
+set srams [get_cells -hierarchical -filter "ref_name == $macro_master"]
+group_path -name input     -from [all_inputs -no_clocks]
+group_path -name output    -to   [all_outputs]
+group_path -name to_sram   -to   $srams
+group_path -name from_sram -from $srams
+
+report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout} -digits 1 \
+    > $::env(FLOW_OUT)_setup.rpt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_design_area
+
+# ============================================================================
+# Results
+# ============================================================================
+
+write_db  $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def

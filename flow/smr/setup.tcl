@@ -1,0 +1,116 @@
+# ----------------------------------------------------------------------------
+# setup.tcl : flow settings of the smr block
+# ----------------------------------------------------------------------------
+# Plain settings only, so that every stage and the synthesis script can read
+# them. Lengths in um, times in ps.
+
+# ============================================================================
+# Design
+# ============================================================================
+
+set design          smr
+set threads         6
+set platform_dir    $::env(FLOW_HOME)/platforms/asap7
+set lib_dir         $platform_dir/lib/NLDM
+set lef_dir         $platform_dir/lef
+set func_sdc        constraints/func.sdc
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+# LVT first, so that it gives the flip-flops, clock gates and tie cells
+set vt_tags         {LVT SLVT}
+set lib_groups      {AO INVBUF OA SIMPLE SEQ}
+set lib_dates       {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+
+set slow_libs {}
+foreach vt $vt_tags {
+    foreach group $lib_groups {
+        set name asap7sc7p5t_${group}_${vt}_SS_nldm_[dict get $lib_dates $group].lib
+        if {$group ne "SEQ"} { append name .gz }
+        lappend slow_libs $lib_dir/$name
+    }
+}
+
+set macro_master    fakeregfile_128x64
+set macro_libs      [list $lib_dir/$macro_master.lib]
+
+set tech_lef        $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+    $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs      [list $lef_dir/$macro_master.lef]
+set rc_script       $platform_dir/setRC.tcl
+set tracks_script   $platform_dir/openRoad/make_tracks.tcl
+
+# Weak cells (*xp*, *x1p*) crowd the pin tracks, scan flip-flops come in by
+# the swap after the floorplan, and DFFHQx4 has no scan twin.
+set dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    SDF*
+    DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Core of L shape: a square with its north-east quarter removed. The
+# floorplan sizes it from the netlist until die_side is set here, which
+# fixes the outline.
+set core_utilization 0.63
+set core_margin      1.08
+set site_name        asap7sc7p5t
+set row_height       0.27
+set site_width       0.054
+
+# macro grid: rows and M4 tracks in x and y
+set macro_step_x     0.432
+set macro_step_y     2.16
+set macro_halo       2.16
+set macro_channel    12.96
+set macro_gap_y      4.32
+
+# macro groups by instance name, brackets escaped or not
+set macro_groups {
+    lane_1 {^g_lane\\?\[1\\?\]\.u_lane\.g_(cost|forward)\\?\[}
+    lane_0 {^g_lane\\?\[0\\?\]\.u_lane\.g_(cost|forward)\\?\[}
+    down_1 {^g_lane\\?\[1\\?\]\.u_lane\.g_down\\?\[}
+    down_0 {^g_lane\\?\[0\\?\]\.u_lane\.g_down\\?\[}
+}
+
+# notch clearance of wires and pins beyond its edges
+set notch_clearance  0.5
+
+set tap_master       TAPCELL_ASAP7_75t_L
+set tap_distance     25
+
+# pins: M4 on the west edge, M5 on the south edge, on the tracks of both
+set pin_layer_h      M4
+set pin_layer_v      M5
+set pin_track_offset 0.012
+set pin_track_pitch  0.048
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+set signal_layers    M2-M7
+set supply_layers    {M8 M9}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chains      16
+set scan_band        8.64
+set scan_swap        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_buffer      BUFx2_ASAP7_75t_L
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density    0.70
+set place_seed       1
