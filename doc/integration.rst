@@ -87,10 +87,9 @@ Signal pins lie on the west and south edges only. The edges carry these pins.
      - none
      - 0
 
-The pin layers and exact positions are given in the LEF
-(to be filled from the first floorplan run). The power pins ``VDD`` and ``VSS`` are
-the straps of the M8 and M9 mesh over the L, at a pitch
-(to be filled from the power grid run).
+West pins lie on M4 and south pins on M5, each on a track of its layer, and their
+exact positions are given in the LEF. The power pins ``VDD`` and ``VSS`` are the
+straps of the M8 and M9 mesh over the L, 1.6 um wide at a pitch of 21.6 um.
 
 5 Power
 =======
@@ -116,9 +115,10 @@ must arrive at those registers together with the clock of the neighbouring block
 The budgets assume 22 ps of setup and 8 ps of hold uncertainty.
 
 ``rst_n`` is synchronous and active low, and the macro does not synchronize it. The
-chip must drive it from a register on ``clk``, hold it low for at least 2 cycles and
-keep the clock running meanwhile. While the logic is in reset neither stream accepts
-a transfer (Noakhali-SMR Interface, section 9).
+chip must drive it from a register on ``clk``, hold it low for at least its minimum
+length (Noakhali-SMR Specification, section 11) and keep the clock running
+meanwhile. While the logic is in reset neither stream accepts a transfer
+(Noakhali-SMR Interface, section 9).
 
 ``scan_en`` is held at 0 in the functional mode and at 1 in shift, and it enables
 every clock gate of the macro. The 16 chains run from ``scan_in[i]`` to
@@ -173,8 +173,8 @@ The chip team must do the following.
    notch.
 2. Connect the chip grid to the M8 and M9 power pins, and route no signal across the
    L.
-3. Drive ``rst_n`` from a register on ``clk``, at least 2 cycles low, with the clock
-   running.
+3. Drive ``rst_n`` from a register on ``clk``, low for at least its minimum length,
+   with the clock running.
 4. Balance the chip clock to the macro's registers, using its insertion delay.
 5. Keep each port path within its budget, drive every input with at least the
    strength of a ``BUFx2_ASAP7_75t_L`` and buffer every output next to its pin to

@@ -24,7 +24,7 @@ input port to an output port. The widths do not change with ``LANES``. With
    * - ``clk``
      - in
      - 1
-     - clock, 1.35 GHz in the functional mode, 200 MHz in scan shift
+     - clock, every port on its rising edge
    * - ``rst_n``
      - in
      - 1

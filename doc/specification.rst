@@ -635,10 +635,12 @@ flip-flop beside it, with room for hold buffers.
 14 Floorplan
 ============
 
-The outline is a rectangle of about equal sides with its north-east quarter removed
-for the ISP statistics block. Its area is the standard-cell and macro area over a
-utilization of 0.63, and it is fixed at RTL freeze. For a square of side W the L has
-an area of 3 W²/4, and the main sizes follow.
+The outline is a square of side W with its north-east quarter removed for the ISP
+statistics block. The core is the die less a margin of 1.08 um on every edge, the
+notch's included, so the L core has an area of (W - 2.16 um)² - (W/2)². The core
+area is the standard-cell and macro area over a utilization of 0.63, W is rounded to
+whole pairs of rows (0.54 um), and the outline is fixed at RTL freeze. The main
+sizes follow.
 
 .. list-table::
    :header-rows: 1
@@ -648,16 +650,17 @@ an area of 3 W²/4, and the main sizes follow.
      - value
    * - macro area, 16 x 8.36 um x 33.6 um
      - 4,494 um²
-   * - standard-cell area A_cell
+   * - standard-cell area A_cell, flip-flops counted as scan flip-flops
      - (to be filled from the first synthesis run)
    * - core area A = (A_cell + 4,494 um²) / 0.63
      - (to be filled from the first synthesis run)
-   * - side W = sqrt(4 A / 3)
+   * - die side W, from (W - 2.16 um)² - (W/2)² = A
      - (to be filled from the first synthesis run)
 
-A quarter must hold a column of two upright macros, 67.2 um tall, so W must be at
-least 134.4 um. That holds when A_cell is at least 4,041 um², which the first
-synthesis run must confirm.
+The south-east quarter must hold a column of two upright macros with a 4.32 um gap
+between them, 71.5 um, inside its core height of W/2 - 2.16 um. W must therefore be
+at least 147.4 um, which holds when A_cell is at least about 5,400 um². The first
+synthesis run must confirm this.
 
 The die outline is a six-vertex polygon. No pin, cell or wire lies in the notch or
 on its two edges. Where a tool cannot take the polygon, the bounding box with
