@@ -501,10 +501,12 @@ write enable serve both halves of every word.
 
 Reset is synchronous and active low on ``rst_n``. The input register of
 ``smr_reset`` samples ``rst_n``, and a distribution register drives the active-high
-internal reset to every unit. The internal reset rises two cycles after ``rst_n`` is
-sampled low and falls two cycles after it is sampled high. The port handshake
-registers (``s_axis_tready``, ``m_axis_tvalid``) are cleared from the first stage,
-so neither port accepts a transfer while the logic behind it is in reset.
+internal reset to every unit. When ``rst_n`` is first sampled low at edge k, the
+input register is high after edge k and the internal reset after edge k+1, so every
+register is reset from edge k+2 on. The release takes the same two edges. The port
+handshake registers (``s_axis_tready``, ``m_axis_tvalid``) are cleared from the
+first stage until the internal reset falls, so neither port accepts a transfer while
+the logic behind it is in reset.
 
 Every clock gate is enabled while the internal reset is high, so every register
 behind a gate sees the reset. Control registers are reset. Wide datapath registers
