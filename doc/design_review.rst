@@ -60,7 +60,7 @@ named beside it passes. The findings are these.
    * - R6
      - medium
      - An extra register on lane 0's costs made lane 0 write column k-1 where
-       lane 1 wrote column k under the shared address.
+       lane 1 wrote column k under the common address.
      - exactly one input register in each lane
      - bench run lane_costs, the buffer tag checks
    * - R7

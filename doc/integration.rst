@@ -40,7 +40,7 @@ Make builds every view from a clean checkout of the project. The views are these
    * - SDC
      - the block's constraints in the functional and scan shift modes
 
-The SRAM model is typical only. Every timing figure through a macro is therefore an
+The SRAM model is typical only. Every timing figure through an SRAM is therefore an
 estimate, derated by 10% (Noakhali-SMR Specification, section 12). The sign-off
 status of the delivered views is (to be filled at hand-off).
 

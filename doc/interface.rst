@@ -125,7 +125,7 @@ bits.
    * - [15:0], [31:16]
      - lane 0, lane 1
 
-The half of a lane that is not enabled is zero, and the input half of such a lane is
+The output half of a lane that is not enabled is zero, and its input half is
 ignored. The label, the margin and the beliefs are defined in Noakhali-SMR
 Specification, section 3.
 

@@ -232,7 +232,7 @@ Both the pending and the active configuration take these values at reset.
 6 Units
 =======
 
-The top ``smr`` holds the shared units and ``LANES`` copies of ``smr_lane``. Each
+The top ``smr`` holds the common units and ``LANES`` copies of ``smr_lane``. Each
 module stands in a file of its own, and the units are these.
 
 .. list-table::
@@ -301,7 +301,7 @@ previous period.
 In F, column s of the row leaves the input queue for the lanes' input registers at
 steps 0 to 127. In R, column 127 - s of the previous row is read from the buffers at
 steps 0 to 127, and the backward engine, the downward engine and the belief unit
-process it. Steps 128 to 135 take no input and issue no read.
+process it. Steps 128 to 135 take no input and read nothing.
 
 The sequencer chooses the period at s = 0 by these rules, in order.
 
