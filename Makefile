@@ -5,7 +5,7 @@
 # output has a .sum file beside it with the hashes of its inputs and its
 # command, and the .sum is rewritten only when these differ.
 
-THREADS          := 6
+THREADS          := $(shell sed -n 's/^set threads *//p' flow/smr/setup.tcl)
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk

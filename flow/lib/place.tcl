@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/lib/load.tcl
+set_routing_layers -signal $signal_layers
 
 # ============================================================================
 # Global placement
@@ -11,6 +12,10 @@ source flow/lib/load.tcl
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 source flow/lib/scan_stitch.tcl
+
+# Tied SRAM pins (write masks, unused data bits) get a tie cell each, beside
+# the pin, in place of one tie cell wired across the block.
+repair_tie_fanout
 global_connect
 
 # ============================================================================
