@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# vt_share.tcl : SLVT share of the standard cells
+# ----------------------------------------------------------------------------
+# CHECK_DB (placed or routed DEF, or .odb), CHECK_REPORT
+
+source flow/smr/setup.tcl
+
+proc fail {message} {
+    puts "vt_share: FAIL: $message"
+    exit 1
+}
+
+set db_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : ""}]
+set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : ""}]
+if {$db_file eq "" || ![file exists $db_file]} {
+    fail "no database '$db_file' (set CHECK_DB)"
+}
+
+# SLVT cells at most 25% of all cells, from the ISP leakage budget
+set slvt_limit 0.25
+
+# ============================================================================
+# Design
+# ============================================================================
+
+if {[file extension $db_file] eq ".odb"} {
+    read_db $db_file
+} else {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_def $db_file
+}
+set block [ord::get_db_block]
+
+# ============================================================================
+# Cells by threshold voltage
+# ============================================================================
+
+# Fillers and decaps (CORE SPACER), taps (CORE WELLTAP) and antenna diodes
+# serve no logic and are left out. Tie cells count as standard cells.
+set physical_types {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}
+
+set counts [dict create SLVT 0 LVT 0 RVT 0 other 0]
+set physical 0
+set macros 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {$type eq "BLOCK"} {
+        incr macros
+        continue
+    }
+    if {![string match "CORE*" $type]} {
+        fail "instance [$inst getName] of [$master getName] has class $type"
+    }
+    if {$type in $physical_types} {
+        incr physical
+        continue
+    }
+    switch -glob -- [$master getName] {
+        *_SL    { dict incr counts SLVT }
+        *_L     { dict incr counts LVT }
+        *_R     { dict incr counts RVT }
+        default { dict incr counts other }
+    }
+}
+
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+if {$cells == 0} {
+    fail "no standard cell in $db_file"
+}
+set share [expr {double([dict get $counts SLVT]) / $cells}]
+
+# ============================================================================
+# Report
+# ============================================================================
+
+set verdict [expr {$share > $slvt_limit ? "FAIL" : "PASS"}]
+set lines {}
+lappend lines "vt share: $db_file"
+lappend lines "standard cells, without fillers, decaps, taps and antenna diodes ($physical left out) and macros ($macros)"
+lappend lines ""
+lappend lines [format "%-24s %10s %9s" vt cells share]
+dict for {vt count} $counts {
+    lappend lines [format "%-24s %10d %8.2f%%" $vt $count [expr {100.0 * $count / $cells}]]
+}
+lappend lines [format "%-24s %10d" all $cells]
+lappend lines [format "%-24s %19.2f%%" "SLVT limit" [expr {100.0 * $slvt_limit}]]
+lappend lines ""
+if {$verdict eq "FAIL"} {
+    lappend lines [format "vt_share: FAIL: SLVT share %.2f%% is over %.0f%%" [expr {100.0 * $share}] \
+        [expr {100.0 * $slvt_limit}]]
+} else {
+    lappend lines [format "vt_share: PASS: SLVT share %.2f%%" [expr {100.0 * $share}]]
+}
+
+set text [join $lines "\n"]
+puts $text
+if {$report_file ne ""} {
+    file mkdir [file dirname $report_file]
+    set channel [open $report_file w]
+    puts $channel $text
+    close $channel
+}
+if {$verdict eq "FAIL"} {
+    exit 1
+}
