@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# check_cases.sh : the project's checks against their bad inputs
+# ----------------------------------------------------------------------------
+# Each case names the check, how it runs, and the line it must print.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/check_cases
+mkdir -p "$log_dir"
+passed=0
+failed=0
+
+# $1 case name, $2 expected outcome (fail or pass), $3 line that must appear,
+# then the command
+expect() {
+    local name=$1 outcome=$2 line=$3
+    shift 3
+    local status=0
+    "$@" > "$log_dir/$name.log" 2>&1 || status=$?
+    if [ "$outcome" = fail ] && [ "$status" -eq 0 ]; then
+        echo "case $name: FAILED, the check passed"
+        failed=$((failed + 1))
+    elif [ "$outcome" = pass ] && [ "$status" -ne 0 ]; then
+        echo "case $name: FAILED, the check failed with exit $status"
+        failed=$((failed + 1))
+    elif ! grep -qF -- "$line" "$log_dir/$name.log"; then
+        echo "case $name: FAILED, no line '$line' in $log_dir/$name.log"
+        failed=$((failed + 1))
+    else
+        echo "case $name: ok, $(grep -F -m1 -- "$line" "$log_dir/$name.log")"
+        passed=$((passed + 1))
+    fi
+}
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+expect xcheck_tvalid_unreset fail "m_axis_tvalid unknown" \
+    tools/xcheck.sh 1 tests/cases/xcheck_tvalid_unreset.patch
+
+expect loop_report_no_loop fail "matches no L register" \
+    env CHECK_DB=tests/cases/small_block.def CHECK_LOG=$log_dir/loop_report.run scripts/run_check.sh loop_report
+
+expect vt_share_over fail "SLVT share 40.00% is over 25%" \
+    env CHECK_DB=tests/cases/small_block.def CHECK_LOG=$log_dir/vt_share.run scripts/run_check.sh vt_share
+
+expect clock_report_no_tree fail "no clock tree" \
+    env CHECK_DB=tests/cases/small_block.def CHECK_LOG=$log_dir/clock_report.run scripts/run_check.sh clock_report
+
+expect scan_small pass "SCAN SHIFT PASS" \
+    tools/scan_shift.sh tests/cases/scan_small.v
+
+expect scan_small_broken fail "chain 9: scan_out[9] does not follow scan_in[9]" \
+    tools/scan_shift.sh tests/cases/scan_small_broken.v
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
