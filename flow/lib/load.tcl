@@ -14,9 +14,14 @@ foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 
-# The macro's Liberty goes last, so the session keeps the cells' ps and fF.
+# SS for setup and FF for hold. The macro has one typical view, which both
+# corners take. Its Liberty goes last, so the session keeps the cells' ps and fF.
+define_corners ss ff
 foreach lib [concat $slow_libs $macro_libs] {
-    read_liberty $lib
+    read_liberty -corner ss $lib
+}
+foreach lib [concat $fast_libs $macro_libs] {
+    read_liberty -corner ff $lib
 }
 
 # ============================================================================

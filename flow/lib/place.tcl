@@ -27,6 +27,12 @@ estimate_parasitics -placement
 # scan_en is held by case analysis in this mode, and still needs its tree.
 repair_design -case_ports
 detailed_placement
+
+# Setup repair may take SLVT cells, whose share the floorplan check holds
+# to 25%. The margin covers what routing adds to the wires.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
 check_placement
 
 # ============================================================================

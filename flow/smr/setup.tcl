@@ -9,7 +9,7 @@
 # ============================================================================
 
 set design          smr
-set threads         6
+set threads         8
 set platform_dir    $::env(FLOW_HOME)/platforms/asap7
 set lib_dir         $platform_dir/lib/NLDM
 set lef_dir         $platform_dir/lef
@@ -32,6 +32,8 @@ foreach vt $vt_tags {
         lappend slow_libs $lib_dir/$name
     }
 }
+
+set fast_libs       [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 
 set macro_master    fakeregfile_128x64
 set macro_libs      [list $lib_dir/$macro_master.lib]
@@ -112,5 +114,6 @@ set scan_buffer      BUFx2_ASAP7_75t_L
 # Placement
 # ============================================================================
 
-set place_density    0.70
-set place_seed       1
+set place_density      0.70
+set place_seed         1
+set place_setup_margin 10
