@@ -1,8 +1,7 @@
 # ----------------------------------------------------------------------------
 # clock_report.tcl : clock insertion delay and skew at SS, TT and FF
 # ----------------------------------------------------------------------------
-# CHECK_DB (DEF or .odb after the clock tree), CHECK_SPEF or CHECK_SPEF_SS,
-# CHECK_SPEF_TT and CHECK_SPEF_FF (optional), CHECK_REPORT
+# CHECK_DB (after the clock tree), CHECK_SPEF or CHECK_SPEF_SS/_TT/_FF, CHECK_REPORT
 
 source flow/smr/setup.tcl
 
@@ -134,9 +133,9 @@ foreach corner $corners {
 if {[dict size $parasitics] == 0} {
     source $rc_script
     estimate_parasitics -placement
-    set parasitics_text "placement estimate"
+    set parasitics_text "parasitics estimated from placement"
 } elseif {[dict size $parasitics] == [llength $corners]} {
-    set parasitics_text "extracted ([join [dict values $parasitics] {, }])"
+    set parasitics_text "parasitics of [join [dict values $parasitics] {, }]"
 } else {
     fail "parasitics for [dict keys $parasitics] only"
 }

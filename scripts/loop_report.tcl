@@ -93,11 +93,11 @@ if {$spef_file ne ""} {
         fail "no parasitics file $spef_file"
     }
     read_spef $spef_file
-    set parasitics "extracted ([file tail $spef_file])"
+    set parasitics "parasitics of [file tail $spef_file]"
 } else {
     source $rc_script
     estimate_parasitics -placement
-    set parasitics "placement estimate"
+    set parasitics "parasitics estimated from placement"
 }
 
 # A clock port that drives a buffer or an inverter has a built tree.
