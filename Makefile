@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile : build of the smr block from RTL to placed layout
+# Makefile : build of the smr block from RTL to GDS
 # ----------------------------------------------------------------------------
 # A stage runs again when the content of one of its inputs changes: each
 # output has a .sum file beside it with the hashes of its inputs and its
@@ -12,7 +12,8 @@ include tools/tools.mk
 
 SHELL            := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place image early check-floorplan test ci clean FORCE
+.PHONY: all synth floorplan place cts route final gds image layout-image clock-report early check-floorplan \
+        test ci clean FORCE
 
 BUILD            := build/smr
 DESIGN           := smr
@@ -20,7 +21,7 @@ RTL              := $(shell python3 -c 'import json; print(" ".join(json.load(op
 SETUP            := flow/smr/setup.tcl
 LOAD             := flow/lib/load.tcl $(SETUP) constraints/func.sdc tools/tools.mk
 
-all: image check-floorplan
+all: image check-floorplan gds layout-image clock-report
 
 # ============================================================================
 # Input hashes
@@ -87,6 +88,96 @@ $(BUILD)/2_place.odb $(BUILD)/2_place.def $(BUILD)/2_place_setup.rpt &: $(BUILD)
 	$(call timed,place,FLOW_DB=$(BUILD)/1_floorplan.odb FLOW_OUT=$(BUILD)/2_place \
 	    $(LAYOUT) flow/lib/place.tcl > $(BUILD)/2_place.log 2>&1)
 	@grep -E "^(worst slack|tns|Design area)" $(BUILD)/2_place.log
+
+# ============================================================================
+# Clock tree, with setup and hold repair
+# ============================================================================
+
+CTS_INPUTS       := $(BUILD)/2_place.odb $(LOAD) flow/lib/cts.tcl flow/smr/clock.tcl
+
+cts: $(BUILD)/3_cts.odb
+
+$(BUILD)/3_cts.sum: $(CTS_INPUTS) FORCE
+	$(call inputs,$(CTS_INPUTS),$(LAYOUT))
+
+$(BUILD)/3_cts.odb $(BUILD)/3_cts.def &: $(BUILD)/3_cts.sum
+	$(call timed,cts,FLOW_DB=$(BUILD)/2_place.odb FLOW_OUT=$(BUILD)/3_cts \
+	    $(LAYOUT) flow/lib/cts.tcl > $(BUILD)/3_cts.log 2>&1)
+	@grep -E "^(worst slack|tns|Design area)" $(BUILD)/3_cts.log
+
+# ============================================================================
+# Global and detailed route
+# ============================================================================
+
+ROUTE_INPUTS     := $(BUILD)/3_cts.odb $(LOAD) flow/lib/route.tcl flow/smr/clock.tcl
+
+route: $(BUILD)/4_route.odb
+
+$(BUILD)/4_route.sum: $(ROUTE_INPUTS) FORCE
+	$(call inputs,$(ROUTE_INPUTS),$(LAYOUT))
+
+$(BUILD)/4_route.odb $(BUILD)/4_route.def &: $(BUILD)/4_route.sum
+	$(call timed,route,FLOW_DB=$(BUILD)/3_cts.odb FLOW_OUT=$(BUILD)/4_route \
+	    $(LAYOUT) flow/lib/route.tcl > $(BUILD)/4_route.log 2>&1)
+	@grep -E "^(worst slack|tns)" $(BUILD)/4_route.log
+
+# ============================================================================
+# Fill, final database, netlist and parasitics
+# ============================================================================
+
+FINAL_INPUTS     := $(BUILD)/4_route.odb $(LOAD) flow/lib/final.tcl
+
+final: $(BUILD)/final.odb
+
+$(BUILD)/final.sum: $(FINAL_INPUTS) FORCE
+	$(call inputs,$(FINAL_INPUTS),$(LAYOUT))
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/final.sum
+	$(call timed,final,FLOW_DB=$(BUILD)/4_route.odb FLOW_OUT=$(BUILD)/final \
+	    $(LAYOUT) flow/lib/final.tcl > $(BUILD)/final.log 2>&1)
+	@grep -E "^(worst slack|tns|Design area)" $(BUILD)/final.log
+
+# ============================================================================
+# GDS, from the DEF and the cells' layouts
+# ============================================================================
+
+GDS_INPUTS       := $(BUILD)/final.def $(SETUP) flow/lib/gds.py
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds.sum: $(GDS_INPUTS) FORCE
+	$(call inputs,$(GDS_INPUTS),klayout)
+
+$(BUILD)/final.gds: $(BUILD)/final.gds.sum
+	$(call timed,gds,klayout -zz -rd def=$(BUILD)/final.def -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	    -r flow/lib/gds.py > $(BUILD)/final_gds.log 2>&1 || { tail -5 $(BUILD)/final_gds.log; false; })
+
+# ============================================================================
+# Clock report and picture of the routed layout
+# ============================================================================
+
+CLOCK_INPUTS     := $(BUILD)/final.def $(BUILD)/final.spef $(SETUP) scripts/clock_report.tcl
+
+clock-report: $(BUILD)/clock_report.txt
+
+$(BUILD)/clock_report.sum: $(CLOCK_INPUTS) FORCE
+	$(call inputs,$(CLOCK_INPUTS),$(VIEWER))
+
+$(BUILD)/clock_report.txt: $(BUILD)/clock_report.sum
+	@CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_REPORT=$@ \
+	    $(VIEWER) scripts/clock_report.tcl > $(BUILD)/clock_report.log 2>&1 || { tail -5 $(BUILD)/clock_report.log; false; }
+	@cat $@
+
+LAYOUT_IMAGE_INPUTS := $(BUILD)/final.def $(SETUP) flow/lib/image.tcl tools/tools.mk
+
+layout-image: doc/smr_layout.png
+
+$(BUILD)/final.png.sum: $(LAYOUT_IMAGE_INPUTS) FORCE
+	$(call inputs,$(LAYOUT_IMAGE_INPUTS),$(VIEWER))
+
+doc/smr_layout.png: $(BUILD)/final.png.sum
+	$(call timed,layout-image,FLOW_DEF=$(BUILD)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_WIRES=1 FLOW_IMAGE_WIDTH=900 \
+	    $(VIEWER) flow/lib/image.tcl > $(BUILD)/final_image.log 2>&1)
 
 # ============================================================================
 # Picture of the placed layout

@@ -11,16 +11,22 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(FLOW_DEF)
 
-# cells, macros and blockages, without wires
-set hidden {Nets/Signal Nets/Power Nets/Ground Nets/Clock}
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] in {ROUTING CUT}} {
-        lappend hidden Layers/[$layer getName]
+# Cells, macros and blockages, without wires, unless FLOW_IMAGE_WIRES is set.
+# The routed picture leaves out the supply mesh, which would cover the rest.
+set wires [expr {[info exists ::env(FLOW_IMAGE_WIRES)] && $::env(FLOW_IMAGE_WIRES)}]
+set hidden {Nets/Power Nets/Ground}
+if {!$wires} {
+    lappend hidden Nets/Signal Nets/Clock
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] in {ROUTING CUT}} {
+            lappend hidden Layers/[$layer getName]
+        }
     }
 }
+set width [expr {[info exists ::env(FLOW_IMAGE_WIDTH)] ? $::env(FLOW_IMAGE_WIDTH) : 1600}]
 
 set options {}
 foreach control $hidden {
     lappend options -display_option [list $control false]
 }
-save_image -width 1600 {*}$options $::env(FLOW_IMAGE)
+save_image -width $width {*}$options $::env(FLOW_IMAGE)

@@ -101,6 +101,9 @@ set pin_track_pitch  0.048
 set signal_layers    M2-M7
 set supply_layers    {M8 M9}
 
+set route_layer_adjustment      0.25
+set route_congestion_iterations 50
+
 # ============================================================================
 # Scan
 # ============================================================================
@@ -117,3 +120,23 @@ set scan_buffer      BUFx2_ASAP7_75t_L
 set place_density      0.70
 set place_seed         1
 set place_setup_margin 10
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+set cts_setup_margin   10
+set cts_hold_margin    10
+set route_setup_margin 5
+set route_hold_margin  5
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# Plain fillers only: they go in after detailed routing, where the metal of
+# decap cells could meet the wires.
+set fill_cells {
+    FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}

@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clock tree stage, with repair at SS and FF
+# ----------------------------------------------------------------------------
+
+source flow/lib/load.tcl
+source flow/smr/clock.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The platform's clock wire value is about 2.7 times that of M5, on which
+# the trunks are routed.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ============================================================================
+# Tree
+# ============================================================================
+
+set detached [detach_sram_clocks $macro_master]
+
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
+    -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+
+attach_sram_clocks $detached $sram_clock_cell $sram_clock_gap
+global_connect
+
+# Port budgets follow the mean clock arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold  -hold_margin  $cts_hold_margin
+detailed_placement
+check_placement
+
+# ============================================================================
+# Timing at SS and FF
+# ============================================================================
+
+estimate_parasitics -placement
+
+report_clock_skew -setup -corner ss
+report_clock_skew -hold  -corner ff
+report_checks -path_delay max -corner ss -fields {slew capacitance fanout} -digits 1 \
+    > $::env(FLOW_OUT)_setup.rpt
+report_checks -path_delay min -corner ff -fields {slew capacitance fanout} -digits 1 \
+    > $::env(FLOW_OUT)_hold.rpt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
+
+# ============================================================================
+# Results
+# ============================================================================
+
+write_db  $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def
