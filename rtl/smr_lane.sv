@@ -146,9 +146,8 @@ module smr_lane #(
     .cost_out     (forward_cost)
   );
 
-  // The write tag follows a column through the input register and the
-  // engine's three stages, so a lane whose data path is a register longer
-  // writes tags of the wrong column.
+  // The write tag takes as many registers as the cost, the input register
+  // and the engine's three stages.
   logic [23:0] forward_tag_line [4];
 
   always_ff @(posedge forward_clock) begin
