@@ -176,7 +176,7 @@ $(BUILD)/final.png.sum: $(LAYOUT_IMAGE_INPUTS) FORCE
 	$(call inputs,$(LAYOUT_IMAGE_INPUTS),$(VIEWER))
 
 doc/smr_layout.png: $(BUILD)/final.png.sum
-	$(call timed,layout-image,FLOW_DEF=$(BUILD)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_WIRES=1 FLOW_IMAGE_WIDTH=900 \
+	$(call timed,layout-image,FLOW_DEF=$(BUILD)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_WIRES=1 FLOW_IMAGE_WIDTH=480 \
 	    $(VIEWER) flow/lib/image.tcl > $(BUILD)/final_image.log 2>&1)
 
 # ============================================================================
