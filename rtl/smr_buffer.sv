@@ -95,6 +95,16 @@ module smr_buffer #(
   logic [TAG_WIDTH-1:0] read_tag_q;
   logic                 read_check_q;
 
+  // Registers start at random values in simulation, so the checks wait for
+  // the first reset edge.
+  logic                 checks_armed = 1'b0;
+
+  always_ff @(posedge read_clock) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge write_clock) begin
     write_tag_q <= write_tag;
     if (write_request) begin
@@ -109,20 +119,20 @@ module smr_buffer #(
 
   // tag of every checked read
   always_ff @(posedge read_clock) begin
-    if (!rst && read_request && read_check_q) begin
+    if (checks_armed && !rst && read_request && read_check_q) begin
       assert (shadow_tag[read_address_q] == read_tag_q);
     end
   end
 
   // no read and write of one address at one edge
   always_ff @(posedge read_clock) begin
-    if (!rst && read_request && write_request) begin
+    if (checks_armed && !rst && read_request && write_request) begin
       assert (read_address_q != write_address_q);
     end
   end
 
   always_ff @(posedge write_clock) begin
-    if (!rst && read_request && write_request) begin
+    if (checks_armed && !rst && read_request && write_request) begin
       assert (read_address_q != write_address_q);
     end
   end

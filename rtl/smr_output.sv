@@ -106,8 +106,18 @@ module smr_output #(
 
   assign occupancy = {2'b00, m_axis_tvalid} + {1'b0, storage_count};
 
+  // Registers start at random values in simulation, so the check waits for
+  // the first reset edge.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst_port && push) begin
+    if (rst_port) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst_port && push) begin
       assert (occupancy < 3'(OUTPUT_DEPTH));
     end
   end
