@@ -22,7 +22,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=strips +seed=2",
+      "+test=stalls +seed=3",
+      "+test=lanes +seed=4",
+      "+test=reset +seed=5",
+      "+test=reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=lane_costs +seed=7",
+      "+test=extremes +seed=8",
+      "+test=config +seed=9",
+      "+test=row_length +seed=10",
+      "+test=pause +seed=11",
+      "+test=random +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/smr_model_pkg.sv",
