@@ -22,6 +22,9 @@ global_connect
 # Repair and legalization
 # ============================================================================
 
+# Every port that switches gets its own buffer, which later repairs keep.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 
 # scan_en is held by case analysis in this mode, and still needs its tree.
