@@ -21,6 +21,13 @@ synth = "build/smr/synth.v"
 def   = "build/smr/final.def"
 gds   = "build/smr/final.gds"
 
+# the four top bits of each lane's half of an output beat
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]",
+          "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]"]
+reason = "the interface defines bits 16k+15 to 16k+12 of m_axis_tdata as zero"
+
 # scan flip-flops are swapped in after the floorplan and stitched after placement
 [[inserted]]
 hold   = { scan_en = 0 }
