@@ -50,7 +50,8 @@ module smr_output #(
   // FIFO: output register at the head, three entries behind it
   // --------------------------------------------------------------------------
 
-  logic [WIDTH-1:0] head;
+  logic [WIDTH-2:0] head;
+  logic             head_last;
   logic [WIDTH-1:0] storage [STORAGE];
   logic [1:0]       storage_count;
   logic [1:0]       write_pointer;
@@ -78,21 +79,27 @@ module smr_output #(
       storage[write_pointer] <= push_data;
     end
     if (unload) begin
-      head <= storage[read_pointer];
+      head <= storage[read_pointer][WIDTH-2:0];
     end else if (bypass & push) begin
-      head <= push_data;
+      head <= push_data[WIDTH-2:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_port) begin
       m_axis_tvalid <= 1'b0;
+      head_last     <= 1'b0;
       storage_count <= 2'd0;
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
     end else begin
       if (head_load) begin
         m_axis_tvalid <= unload | push;
+      end
+      if (unload) begin
+        head_last <= storage[read_pointer][WIDTH-1];
+      end else if (bypass & push) begin
+        head_last <= push_last;
       end
       if (store) begin
         write_pointer <= next_slot(write_pointer);
@@ -123,7 +130,7 @@ module smr_output #(
   end
 
   assign m_axis_tdata = {4'd0, head[23:12], 4'd0, head[11:0]};
-  assign m_axis_tlast = head[24];
+  assign m_axis_tlast = head_last;
 
   // --------------------------------------------------------------------------
   // Busy status
