@@ -41,16 +41,19 @@ Make builds every view from a clean checkout of the project. The views are these
      - the block's constraints in the functional and scan shift modes
 
 The SRAM model is typical only. Every timing figure through an SRAM is therefore an
-estimate, derated by 10% (Noakhali-SMR Specification, section 12). The sign-off
-status of the delivered views is (to be filled at hand-off).
+estimate, derated by 10% (Noakhali-SMR Specification, section 12). The last full
+sign-off run on record, signoff_001_first_route, was of the first routed layout,
+before every port was buffered, and did not sign it off. The routed layout delivered
+has since passed every sign-off check but the run record, which a recorded sign-off
+run must still close before the views are released.
 
 3 Outline and layers
 ====================
 
 The die is L-shaped, a square of side W without its north-east quarter. Its six
 vertices, from the south-west corner counterclockwise, are (0, 0), (W, 0), (W, W/2),
-(W/2, W/2), (W/2, W) and (0, W). W is (to be filled from the first synthesis run),
-derived in Noakhali-SMR Specification, section 14.
+(W/2, W/2), (W/2, W) and (0, W). W is 175.50 um, derived in Noakhali-SMR
+Specification, section 14, so the notch is 87.75 um square.
 
 The LEF gives the bounding box, W by W, because the tools cannot take the polygon.
 Placement and routing blockages cover the notch on every layer. No cell, wire or pin
@@ -96,9 +99,12 @@ straps of the M8 and M9 mesh over the L, 1.6 um wide at a pitch of 21.6 um.
 
 The macro has one supply, nominally 0.7 V, timed at 0.63 V (SS) and 0.77 V (FF). By
 sign-off's count each SRAM macro draws about 9 mW, 144 mW for the 16 (Noakhali-SMR
-Specification, section 15). The logic draws (to be filled from the first routed run)
-at the workload's activity, and the whole macro
-(to be filled from the first routed run).
+Specification, section 15). That count is for full rate. In the sign-off power
+check of the routed layout at the workload's activity, the Liberty views at TT give
+114 mW for the 16 macros, an estimate from the typical-only SRAM view, and 66 mW
+for the logic. With the 1.0 mW that sign-off adds for each macro, the whole macro
+draws about 196 mW. The first routed layout gave 197 mW in sign-off run
+signoff_001_first_route.
 
 Static IR drop inside the macro stays within 3% on each rail. The chip grid's own
 drop to the M8 and M9 pins adds to it, so the chip's budget must leave that share to
@@ -108,8 +114,10 @@ the macro.
 =======================
 
 ``clk`` runs at 1.35 GHz in the functional mode and at 200 MHz in scan shift. The
-macro's clock tree starts at its pin, and its insertion delay is
-(to be filled from the clock tree run), as the Liberty gives it. The port budgets
+macro's clock tree starts at its pin. In the sign-off timing of the routed layout
+the mean clock arrival at its registers is 237 ps at SS, 177 ps at TT and 144 ps at
+FF. The clock report of the routed layout puts the earliest and latest arrivals at
+SS at 208 ps and 282 ps, the latest at the SRAM clock pins. The port budgets
 are counted from the mean clock arrival at the macro's registers, so the chip clock
 must arrive at those registers together with the clock of the neighbouring blocks.
 The budgets assume 22 ps of setup and 8 ps of hold uncertainty.
@@ -123,8 +131,9 @@ meanwhile. While the logic is in reset neither stream accepts a transfer
 ``scan_en`` is held at 0 in the functional mode and at 1 in shift, and it enables
 every clock gate of the macro. The 16 chains run from ``scan_in[i]`` to
 ``scan_out[i]``. Each chain inverts at every flip-flop, because the scan flip-flop
-has only an inverted output. The chain lengths and the polarity of each chain are
-(to be filled from the scan stitching run).
+has only an inverted output. The routed layout's
+13,470 flip-flops make chains 0 and 8 of 841 flip-flops, which invert, and the
+other 14 chains of 842 flip-flops, which do not.
 
 7 Port budgets
 ==============

@@ -180,11 +180,11 @@ Every input row gives one output row of 128 beats in descending column order. Co
 order of their input rows. Inside a strip the return sweep of row r advances with
 the input of row r+1, one column of each per step, so the output of row r is paced
 by the input of row r+1. The last row of a strip leaves without any further input.
-With no stall, the first beat of an output row is valid
-(cycle count to be taken from the RTL) cycles after the edge that takes column 0 of
-the next input row, or for the last row of a strip
-(cycle count to be taken from the RTL) cycles after the edge that takes its own
-column 127.
+With no stall, the first beat of an output row is valid 23 cycles after the edge
+that takes column 0 of the next input row, or for the last row of a strip 24 cycles
+after the edge that takes its own column 127. From an idle block, the first output
+beat of a strip of two or more rows is taken 152 edges after the edge that takes
+its column 0.
 
 With ``s_axis_tvalid`` and ``m_axis_tready`` always high, the block takes one row
 and gives one row per row period, and a strip of n rows takes n + 1 periods
@@ -220,10 +220,12 @@ these outcomes.
    * - long, dropping ended by a configuration beat
      - the dropping ends, and the beat is judged. ``err_row`` does not pulse again.
 
-The output beats of zero-filled columns are the results of those zero costs. The
-``err_row`` pulse comes (cycle count to be taken from the RTL) cycles after the edge
-that takes the short row's last beat, and for a long row after the edge that takes
-column 127 or the first dropped beat (cycle count to be taken from the RTL).
+The output beats of zero-filled columns are the results of those zero costs.
+``err_row`` is high for the cycle after the edge at which the beat that ends the row
+leaves the head of the input queue. With no stall this is two cycles after the edge
+that takes the short row's last beat, or column 127 of a long row. Dropped beats do
+not raise it. A configuration beat that ends a row raises ``err_row`` in the cycle
+after it reaches the head of the queue.
 
 6 Configuration beats
 =====================
@@ -232,8 +234,10 @@ A legal configuration beat applies to the first strip whose first row beat follo
 it in the stream, and to every later strip until another legal beat replaces it.
 This depends on stream order only, never on timing. The configuration of a strip
 holds for all its rows, their return sweeps and their output beats. An illegal beat
-is taken and dropped, ``err_cfg`` pulses once (cycle count to be taken from the RTL)
-after the edge that takes it, and the configuration that would apply is unchanged.
+is taken and dropped, and the configuration that would apply is unchanged.
+``err_cfg`` is high for the cycle after the edge at which the beat leaves the head
+of the input queue, which is one cycle after the edge that takes it when the queue
+is empty.
 The place of a beat in the stream decides its outcome as follows.
 
 .. list-table::
@@ -278,16 +282,17 @@ arrived.
 
 ``sts_busy`` is registered. It is high while the input queue holds a column, the
 sequencer is in a row period or owes a return sweep, the belief unit holds a valid
-beat, or the output FIFO is not empty. It follows these conditions
-(cycle count to be taken from the RTL) later. A configuration beat alone in the
-queue does not make the block busy. ``sts_busy`` is low once every output beat of
+beat, or the output FIFO is not empty. It follows these conditions one cycle later. It rises one cycle after the edge that
+takes the first row beat and falls one cycle after the edge that takes the last
+output beat. Configuration beats alone never make the block busy. ``sts_busy`` is low once every output beat of
 every row taken has left and no column waits.
 
 ``err_cfg`` and ``err_row`` are high for exactly one cycle for each event, so the
 number of cycles in which one of them is high equals the number of its events, even
 when events follow each other closely. An illegal configuration beat inside a row
-gives one pulse on each, and ``err_cfg`` comes
-(cycle count to be taken from the RTL) cycles after ``err_row``.
+gives one pulse on each. ``err_cfg`` follows once the zero-filled columns have
+passed, 130 - k cycles after ``err_row`` with no stall, where k is the number of row
+beats taken before the configuration beat.
 
 9 Reset
 =======
@@ -303,19 +308,19 @@ behave as follows.
    * - time
      - behaviour at the ports
    * - entering reset
-     - ``s_axis_tready`` and ``m_axis_tvalid`` fall
-       (cycle count to be taken from the RTL)
-       after the first edge that samples ``rst_n`` low. No transfer is accepted at
-       either port while the logic behind it is in reset.
+     - ``s_axis_tready`` and ``m_axis_tvalid`` fall at the edge after the first
+       edge that samples ``rst_n`` low. A beat taken at that edge is discarded.
+       No transfer is accepted at either port while the logic behind it is in
+       reset.
    * - during reset
-     - ``s_axis_tready`` and ``m_axis_tvalid`` are low. ``sts_busy``, ``err_cfg``
-       and ``err_row`` are low from
-       (cycle count to be taken from the RTL)
-       after the first edge that samples ``rst_n`` low.
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``sts_busy``, ``err_cfg`` and
+       ``err_row`` are low from the edge after the first edge that samples
+       ``rst_n`` low, through the edge after the first edge that samples it high
+       again.
    * - leaving reset
-     - ``s_axis_tready`` rises
-       (cycle count to be taken from the RTL)
-       after the first edge that samples ``rst_n`` high
+     - ``s_axis_tready`` rises at the second edge after the first edge that
+       samples ``rst_n`` high, so four edges after the first low sample for a
+       reset of 2 cycles
    * - after reset
      - the configuration holds its reset values, the serpentine parity is 0, the
        input queue and output FIFO are empty, and the first beat taken starts a new

@@ -653,16 +653,19 @@ sizes follow.
    * - macro area, 16 x 8.36 um x 33.6 um
      - 4,494 um²
    * - standard-cell area A_cell, flip-flops counted as scan flip-flops
-     - (to be filled from the first synthesis run)
+     - 9,606.7 um² (8,624.7 um² as synthesized)
    * - core area A = (A_cell + 4,494 um²) / 0.63
-     - (to be filled from the first synthesis run)
+     - 22,382.5 um²
    * - die side W, from (W - 2.16 um)² - (W/2)² = A
-     - (to be filled from the first synthesis run)
+     - 175.64 um, rounded to 175.50 um
+   * - L core area at W = 175.50 um, and its utilization
+     - 22,346.7 um², 0.631
 
 The south-east quarter must hold a column of two upright macros with a 4.32 um gap
 between them, 71.5 um, inside its core height of W/2 - 2.16 um. W must therefore be
-at least 147.4 um, which holds when A_cell is at least about 5,400 um². The first
-synthesis run must confirm this.
+at least 147.4 um, which holds when A_cell is at least about 5,400 um². The
+synthesis of the routed layout (57,354 cells, 13,470 of them flip-flops) meets this
+with a margin of 28 um.
 
 The die outline is a six-vertex polygon. No pin, cell or wire lies in the notch or
 on its two edges. Where a tool cannot take the polygon, the bounding box with
@@ -722,8 +725,9 @@ pJ on each edge of ``rclk`` and ``wclk``, and four edges a cycle at 1.35 GHz giv
 7.3 mW. Its data and address pins (0.013 pJ a transition) add about 0.7 mW at one
 transition every other cycle, so the Liberty accounts for about 8 mW at full rate.
 Sign-off adds the specification's 1.0 mW for each macro on top of the Liberty's
-figure. The 16 macros thus draw about 144 mW. The logic's share comes from the
-workload's activity (to be filled from the first routed run).
+figure. The 16 macros thus draw about 144 mW at full rate. At the workload's
+activity, the sign-off power check of the routed layout at TT gives 114 mW for the
+macros by their typical-only Liberty, an estimate, and 66 mW for the logic.
 
 16 Scan and threshold voltages
 ==============================
@@ -733,8 +737,9 @@ are stitched along one serpentine order by location over the whole block and cut
 into 16 equal parts, so few chains cross a region boundary. The macros are not in
 the chains. Every clock gate's test enable is ``scan_en``, so every clock runs in
 shift. The ASAP7 scan flip-flop has only an inverted output, so a chain inverts at
-each flip-flop, and the shift simulation allows for it. The chain length comes from
-the flip-flop count (to be filled from the first synthesis run).
+each flip-flop, and the shift simulation allows for it. The synthesis of the routed
+layout has 13,470 flip-flops, so chains 0 and 8 hold 841 and the other 14 hold
+842.
 
 LVT cells are used freely. SLVT cells are at most 25% of all cells. The loops get
 SLVT first, and the per-loop timing report gives each loop's worst slack and SLVT
