@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# eqcheck.sh : equivalence of a smr netlist with the RTL
+# ----------------------------------------------------------------------------
+# tools/eqcheck.sh NETLIST.v [RUN_NAME]
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+netlist="${1:-}"
+name="${2:-$(basename "${netlist:-none}" .v)}"
+threads=8
+wall_s="${EQCHECK_WALL_S:-2400}"
+export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
+
+fail() { echo "eqcheck: FAIL: $*" >&2; exit 1; }
+
+for command in gatesyn eqcheck python3 tclsh; do
+    command -v "$command" >/dev/null || fail "$command not found"
+done
+[ -n "$netlist" ] || fail "usage: tools/eqcheck.sh NETLIST.v [RUN_NAME]"
+[ -f "$netlist" ] || fail "no netlist $netlist"
+[ -f design.json ] || fail "no design.json"
+
+# eqcheck refuses a path through a symbolic link, and build/ is one.
+mkdir -p build/eqcheck
+run="$(realpath build/eqcheck)/$name"
+rm -rf "$run"
+mkdir -p "$run/in" "$run/synth"
+
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+libs=$(tclsh <<'TCL'
+source flow/smr/setup.tcl
+puts [join [concat $slow_libs $macro_libs] \n]
+TCL
+) || fail "libraries not read from flow/smr/setup.tcl"
+mapfile -t libs <<< "$libs"
+
+# ============================================================================
+# Synthesis with stages, and reference
+# ============================================================================
+
+gatesyn tools/eqcheck_synth.tcl "$run/in/stages" "$run/synth" "${rtl[@]}" > "$run/synth.log" 2>&1 \
+    || { tail -5 "$run/synth.log"; fail "synthesis with stages failed, see $run/synth.log"; }
+
+# scan_out is tied low in the RTL and carries the chains in the layout.
+gatesyn ref --top smr $(printf -- '--lib %s ' "${libs[@]}") --remove-port scan_out \
+    --findings "$run/ref_findings.txt" -o "$run/in/ref.v" "${rtl[@]}" > "$run/ref.log" 2>&1 \
+    || { tail -5 "$run/ref.log"; fail "reference not written, see $run/ref.log"; }
+
+# ============================================================================
+# Netlist copy without the scan outputs
+# ============================================================================
+
+python3 - "$netlist" "$run/in/net.v" <<'PY' || fail "scan_out not taken off $netlist"
+import re, sys
+text = open(sys.argv[1]).read()
+header_end = text.index(");")
+header, body = text[:header_end], text[header_end:]
+header, ports = re.subn(r",\s*scan_out\b|\bscan_out\s*,\s*", "", header, count=1)
+body, outputs = re.subn(r"^(\s*)output(\s+\[15:0\]\s+scan_out\s*;)", r"\1wire\2", body, count=1, flags=re.M)
+if ports != 1 or outputs != 1:
+    sys.exit("no scan_out port")
+open(sys.argv[2], "w").write(header + body)
+PY
+
+# ============================================================================
+# Job and run
+# ============================================================================
+
+liberty="[$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
+sed -e '/^#/d' -e "s|@LIBERTY@|$liberty|" -e "s|@THREADS@|$threads|" -e "s|@WALL_S@|$wall_s|" \
+    tools/eqcheck.yaml > "$run/job.yaml"
+
+start=$(date +%s)
+status=0
+(cd "$run" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
+seconds=$(( $(date +%s) - start ))
+
+case $status in
+    0) verdict="equivalent" ;;
+    1) verdict="not equivalent" ;;
+    2) verdict="no answer" ;;
+    3) verdict="netlist refused" ;;
+    4) verdict="job, library or reference refused" ;;
+    *) verdict="tool could not run" ;;
+esac
+tail -5 "$run/run.log"
+if [ "$status" -ne 0 ]; then
+    fail "$netlist: $verdict (exit $status) after $seconds s, see $run"
+fi
+echo "eqcheck: PASS: $netlist equivalent to the RTL in $seconds s"
