@@ -229,7 +229,56 @@ $(BUILD)/check_floorplan.log: $(BUILD)/check_floorplan.sum
 test: $(BUILD)/2_place.def $(BUILD)/synth.v
 	@tests/run_check_floorplan.sh $(BUILD)/2_place.def $(BUILD)/synth_figures.txt $(VIEWER)
 
-ci: check-floorplan early test
+# ============================================================================
+# Project checks of the routed layout and the RTL
+# ============================================================================
+
+.PHONY: check-final xcheck buffer-test scan-shift loop-report vt-share check-cases \
+        eqcheck signoff-function signoff
+
+# slack and router violations of the final stage, unless pending
+check-final: $(BUILD)/final.odb
+	@scripts/check_final.sh $(BUILD)/final.log signoff/pending
+
+# four-state run: no control output unknown after reset
+xcheck:
+	@tools/xcheck.sh 1
+
+# wrapper of the SRAM model: plain writes, held read data
+buffer-test:
+	@tb/run_buffer_test.sh
+
+# shift through every chain of the final netlist
+scan-shift: $(BUILD)/final.odb
+	@tools/scan_shift.sh $(BUILD)/final.v
+
+# worst slack and SLVT share of the four row-sweep loops at SS
+loop-report: $(BUILD)/final.odb
+	@CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_REPORT=$(BUILD)/loop_report.txt \
+	    scripts/run_check.sh loop_report
+
+# SLVT share of all standard cells
+vt-share: $(BUILD)/final.odb
+	@CHECK_DB=$(BUILD)/final.def CHECK_REPORT=$(BUILD)/vt_share.txt scripts/run_check.sh vt_share
+
+# every project check against its bad inputs
+check-cases:
+	@tests/check_cases.sh
+
+# final netlist against the RTL
+eqcheck: $(BUILD)/final.odb
+	@tools/eqcheck.sh $(BUILD)/final.v
+
+# the RTL and testbench groups of sign-off, in their own folder
+signoff-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# the whole sign-off run, with the figures recorded
+signoff: gds check-final clock-report loop-report vt-share scan-shift xcheck buffer-test eqcheck
+	signoff run signoff/$(DESIGN).toml --record
+
+ci: gds check-final check-floorplan test early clock-report loop-report vt-share scan-shift \
+    xcheck buffer-test check-cases eqcheck signoff-function
 
 clean:
 	rm -rf $(BUILD)

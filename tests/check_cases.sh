@@ -55,5 +55,17 @@ expect scan_small pass "SCAN SHIFT PASS" \
 expect scan_small_broken fail "chain 9: scan_out[9] does not follow scan_in[9]" \
     tools/scan_shift.sh tests/cases/scan_small_broken.v
 
+expect final_negative_setup fail "setup slack -3.2 ps is negative" \
+    scripts/check_final.sh tests/cases/check_final/negative_setup.log tests/cases/check_final/empty_pending
+
+expect final_router_violations fail "4 router violations" \
+    scripts/check_final.sh tests/cases/check_final/router_violations.log tests/cases/check_final/empty_pending
+
+expect final_missing_hold fail "no hold slack line" \
+    scripts/check_final.sh tests/cases/check_final/missing_hold.log tests/cases/check_final/empty_pending
+
+expect eqcheck_inverted_output fail "not equivalent (exit 1)" \
+    tests/cases/netlist_inverted_output.sh build/smr/final.v tools/eqcheck.sh
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
