@@ -41,11 +41,9 @@ Make builds every view from a clean checkout of the project. The views are these
      - the block's constraints in the functional and scan shift modes
 
 The SRAM model is typical only. Every timing figure through an SRAM is therefore an
-estimate, derated by 10% (Noakhali-SMR Specification, section 12). The last full
-sign-off run on record, signoff_001_first_route, was of the first routed layout,
-before every port was buffered, and did not sign it off. The routed layout delivered
-has since passed every sign-off check but the run record, which a recorded sign-off
-run must still close before the views are released.
+estimate, derated by 10% (Noakhali-SMR Specification, section 12). The routed layout
+of the frozen RTL passed a whole sign-off run (run 006, SIGNOFF PASS), whose
+figures stand in the run record.
 
 3 Outline and layers
 ====================
@@ -103,10 +101,9 @@ Specification, section 15). That count is for full rate. In the sign-off power
 check of the routed layout at the workload's activity, the Liberty views at TT give
 114 mW for the 16 macros, an estimate from the typical-only SRAM view, and 66 mW
 for the logic. With the 1.0 mW that sign-off adds for each macro, the whole macro
-draws about 196 mW. The first routed layout gave 197 mW in sign-off run
-signoff_001_first_route.
+draws about 196 mW (run 006: 196.1 mW, 130.6 mW of it in the SRAM macros).
 
-Static IR drop inside the macro stays within 3% on each rail. The chip grid's own
+Static IR drop inside the macro stays within 3% on each rail (run 006: 1.57%). The chip grid's own
 drop to the M8 and M9 pins adds to it, so the chip's budget must leave that share to
 the macro.
 
