@@ -8,7 +8,11 @@ VIEW_CORNERS     := ss ff
 VIEW_FILES       := $(VIEWS)/smr.gds $(VIEWS)/smr.lef $(VIEWS)/smr.v \
                     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/smr_$(corner).lib $(VIEWS)/smr_$(corner).spef \
                         $(VIEWS)/smr_func_$(corner).sdc $(VIEWS)/smr_shift_$(corner).sdc)
-COMMITTED_VIEWS  := views/smr.lef views/smr_ss.lib views/smr_ff.lib
+# each grade's committed LEF and Liberty, as the chip team receives them
+VIEWS_DIR_smr    := views
+VIEWS_DIR_smr_1500 := views/smr_1500
+VIEWS_DIR        := $(VIEWS_DIR_$(GRADE))
+COMMITTED_VIEWS  := $(VIEWS_DIR)/smr.lef $(VIEWS_DIR)/smr_ss.lib $(VIEWS_DIR)/smr_ff.lib
 
 .PHONY: views copy-views abstract-check
 
@@ -32,7 +36,7 @@ $(VIEWS)/smr.lef: $(VIEWS)/smr.lef.sum
 # Liberty and integration constraints, one session a corner
 # ============================================================================
 
-TIMING_VIEW_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef $(SETUP) constraints/func.sdc \
+TIMING_VIEW_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef $(SETUP) $(FUNC_SDC) \
                       constraints/shift.sdc flow/lib/views.tcl tools/tools.mk
 TIMING_VIEW_SUMS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/smr_$(corner).lib.sum)
 
@@ -74,14 +78,15 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/smr_$(corner).spef): $(VIEWS)/%: $(VIE
 # Committed views and the load check
 # ============================================================================
 
-# the LEF and Liberty views under views/, as the chip team receives them
+# the LEF and Liberty views of the grade, as the chip team receives them
 copy-views: $(addprefix $(VIEWS)/,$(notdir $(COMMITTED_VIEWS)))
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $^ $(VIEWS_DIR)/
 
 # the committed abstract and Liberty views in a chip of their own
 abstract-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/smr_func_$(corner).sdc)
-	@scripts/abstract_check.sh
+	@CHECK_LEF=$(VIEWS_DIR)/smr.lef CHECK_LIB_SS=$(VIEWS_DIR)/smr_ss.lib CHECK_LIB_FF=$(VIEWS_DIR)/smr_ff.lib \
+	    CHECK_SDC_DIR=$(VIEWS) CHECK_OUT=$(BUILD)/abstract_check scripts/abstract_check.sh
 
 # The bad Liberty case reads the integration SDC of SS.
 check-cases: $(VIEWS)/smr_func_ss.sdc $(VIEWS)/smr_func_ff.sdc

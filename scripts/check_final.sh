@@ -2,20 +2,21 @@
 # ----------------------------------------------------------------------------
 # check_final.sh : slack and router violations of the final layout
 # ----------------------------------------------------------------------------
-# scripts/check_final.sh FINAL_LOG [PENDING]
+# scripts/check_final.sh FINAL_LOG [PENDING [NAME]]
 set -uo pipefail
 
 log="${1:-}"
 pending="${2:-signoff/pending}"
+name="${3:-smr}"
 
 fail() { echo "check_final: FAIL: $*" >&2; exit 1; }
 
-[ -n "$log" ] || fail "usage: scripts/check_final.sh FINAL_LOG [PENDING]"
+[ -n "$log" ] || fail "usage: scripts/check_final.sh FINAL_LOG [PENDING [NAME]]"
 [ -f "$log" ] || fail "no log $log"
 [ -f "$pending" ] || fail "no pending list $pending"
 
 # A miss passes only while the pending list names its check.
-listed() { grep -qE "^smr:$1([: ]|$)" "$pending"; }
+listed() { grep -qE "^$name:$1([: ]|$)" "$pending"; }
 
 setup=$(sed -n 's/^worst slack max \(-\?[0-9.]\+\)$/\1/p' "$log" | tail -1)
 hold=$(sed -n 's/^worst slack min \(-\?[0-9.]\+\)$/\1/p' "$log" | tail -1)

@@ -13,7 +13,23 @@ set threads         8
 set platform_dir    $::env(FLOW_HOME)/platforms/asap7
 set lib_dir         $platform_dir/lib/NLDM
 set lef_dir         $platform_dir/lef
-set func_sdc        constraints/func.sdc
+
+# ============================================================================
+# Speed grade
+# ============================================================================
+
+# The build names the grade: smr at 1.35 GHz, the default, or smr_1500 at
+# 1.5 GHz. The grades share the RTL, outline, pins and flow, and differ in
+# the functional period and the closure settings further down.
+set grade           smr
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    set grade $::env(FLOW_GRADE)
+}
+set grade_sdc       {smr constraints/func.sdc smr_1500 constraints/func_1500.sdc}
+if {![dict exists $grade_sdc $grade]} {
+    error "setup: no speed grade '$grade', only [dict keys $grade_sdc]"
+}
+set func_sdc        [dict get $grade_sdc $grade]
 
 # ============================================================================
 # Libraries
@@ -59,9 +75,10 @@ set dont_use {
 # ============================================================================
 
 # Core of L shape: a square with its north-east quarter removed. The
-# floorplan sizes it from the netlist until die_side is set here, which
-# fixes the outline.
+# floorplan sized it from the first netlists at 63% utilization. The side
+# was fixed at RTL freeze, so both grades keep the outline.
 set core_utilization 0.63
+set die_side         175.50
 set core_margin      1.08
 set site_name        asap7sc7p5t
 set row_height       0.27

@@ -1,0 +1,50 @@
+# smr_1500 sign-off configuration, the 1.5 GHz speed grade
+
+include = "signoff/smr_1500.limits.toml"
+design  = "design_1500.json"
+
+# The chip keeps 0.75% of the 3% drop limit for its own grid, as for the
+# 1.35 GHz grade, so the block's own drop must stay within 2.25%. Sign-off
+# refuses a second ir_drop_pct beside the included one, so the project's
+# drop check holds the grade to 2.25% (signoff/pending).
+
+# functional mode first: it is the main mode
+[[mode]]
+name = "func"
+sdc  = ["constraints/func_1500.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[files]
+synth = "build/smr_1500/synth.v"
+def   = "build/smr_1500/final.def"
+gds   = "build/smr_1500/final.gds"
+
+# the four top bits of each lane's half of an output beat
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]",
+          "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]"]
+reason = "the interface defines bits 16k+15 to 16k+12 of m_axis_tdata as zero"
+
+# scan flip-flops are swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added by the layout flow, after synthesis"
+
+# hand-off views: make GRADE=smr_1500 views builds them, copy-views refreshes the committed copies
+[[rebuilt]]
+committed = "views/smr_1500/smr.lef"
+built     = "build/smr_1500/views/smr.lef"
+
+[[rebuilt]]
+committed = "views/smr_1500/smr_*.lib"
+built     = "build/smr_1500/views/smr_*.lib"
