@@ -302,7 +302,7 @@ test: $(BUILD)/2_place.def $(BUILD)/synth.v
 # ============================================================================
 
 .PHONY: check-final xcheck buffer-test scan-shift loop-report vt-share hold-report check-cases \
-        equivalence signoff-function signoff
+        equivalence signoff-function signoff ci-layout unit-timing
 
 # slack and router violations of the final stage, unless pending
 check-final: $(BUILD)/final.odb
@@ -325,6 +325,11 @@ loop-report: $(BUILD)/final.odb
 	@CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_REPORT=$(BUILD)/loop_report.txt \
 	    scripts/run_check.sh loop_report
 
+# setup slack by unit at SS: loops, minimum trees, belief units, slices, SRAM pins, ports
+unit-timing: $(BUILD)/final.odb
+	@CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_REPORT=$(BUILD)/unit_timing.txt \
+	    scripts/run_check.sh unit_timing
+
 # hold buffers by endpoint kind, and the skew of the scan links at FF
 hold-report: $(BUILD)/final.odb
 	@CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_REPORT=$(BUILD)/hold_report.txt \
@@ -342,17 +347,32 @@ check-cases:
 equivalence: $(BUILD)/final.odb
 	@$(EQUIV_CHECK) $(BUILD)/final.v $(GRADE)
 
-# the RTL and testbench groups of sign-off, in their own folder
+# The RTL and testbench groups of sign-off, in their own folder. The grades
+# share the RTL and the bench, so coverage and mutants run for smr alone.
+FUNCTION_GROUPS_smr      := lock,design,bench,coverage,mutants
+FUNCTION_GROUPS_smr_1500 := lock,design,bench
+
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function_$(GRADE)
+	signoff run $(CONFIG) --only $(FUNCTION_GROUPS_$(GRADE)) --out build/signoff/function_$(GRADE)
+
+# The chip keeps 0.75% of the 3% drop limit, so the 1.5 GHz grade holds its
+# own drop to 2.25% on each rail, read from the whole sign-off run.
+IR_SHARE_smr_1500 := 2.25
 
 # the whole sign-off run, with the figures recorded
 signoff: gds views check-final clock-report loop-report vt-share hold-report scan-shift xcheck buffer-test \
          equivalence abstract-check
 	signoff run $(CONFIG) --record
+	$(if $(IR_SHARE_$(GRADE)),@scripts/ir_share.sh build/signoff/$(GRADE)/report.json $(IR_SHARE_$(GRADE)))
 
-ci: gds views check-final check-floorplan test early clock-report loop-report vt-share hold-report \
-    scan-shift xcheck buffer-test check-cases equivalence abstract-check signoff-function
+# the layout of one grade from the RTL to GDS and its views, with its checks
+ci-layout: gds views check-final check-floorplan early clock-report loop-report vt-share hold-report \
+           scan-shift equivalence abstract-check signoff-function
+
+# both grades, and the checks of the RTL and of the project's own checks
+ci:
+	$(MAKE) GRADE=smr ci-layout test xcheck buffer-test check-cases
+	$(MAKE) GRADE=smr_1500 ci-layout
 
 clean:
 	rm -rf $(BUILD)

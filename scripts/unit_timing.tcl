@@ -32,19 +32,17 @@ if {$db_file eq "" || ![file exists $db_file]} {
 foreach lib [concat $slow_libs $macro_libs] {
     read_liberty $lib
 }
-switch -- [file extension $db_file] {
-    .odb {
-        read_db $db_file
+if {[file extension $db_file] eq ".odb"} {
+    read_db $db_file
+} else {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
     }
-    .v {
+    if {[file extension $db_file] eq ".v"} {
         read_verilog $db_file
         link_design $design
-    }
-    default {
-        read_lef $tech_lef
-        foreach lef [concat $cell_lefs $macro_lefs] {
-            read_lef $lef
-        }
+    } else {
         read_def $db_file
     }
 }
