@@ -29,6 +29,7 @@ merge_tree_roots $region_nets
 set_propagated_clock [all_clocks]
 
 attach_sram_clocks $detached $sram_clock_cell $sram_clock_gap
+move_clock_cells_onto_straps
 global_connect
 
 estimate_parasitics -placement

@@ -31,6 +31,106 @@ proc net_driver {net} {
 }
 
 # ============================================================================
+# Clock cells on straps
+# ============================================================================
+
+# Clock gates and buffers switch every cycle and draw the largest currents of
+# any standard cells. Where one stands between two M5 straps, up to 5.4 um of
+# M1 and M2 rail carries its current, and at a row that ends at an SRAM halo
+# the rail is fed from one side only. In the 1.5 GHz grade each clock cell is
+# therefore moved onto the nearest strap of its own row. At 1.35 GHz the
+# release layout stays as it is.
+set clock_on_straps    [dict get {smr 0 smr_1500 1} $grade]
+set clock_strap_layer  M5
+set clock_strap_reach  0.5
+
+# Vertical straps of VDD on the strap layer, as {x yMin yMax} in DBU
+proc strap_columns {} {
+    global clock_strap_layer
+    set columns {}
+    foreach swire [[[ord::get_db_block] findNet VDD] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $clock_strap_layer} continue
+            if {[$box getDY] <= [$box getDX]} continue
+            lappend columns [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
+    }
+    return $columns
+}
+
+# Row at the height of a point that holds it, or else the nearest one, as
+# {xMin yMin xMax yMax} in DBU. A centroid can fall into a macro's halo.
+proc row_at {x y} {
+    set best {}
+    set best_distance {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$y < [$box yMin] || $y >= [$box yMax]} continue
+        set distance [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+        if {$best eq {} || $distance < $best_distance} {
+            set best [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Moves a cell onto the nearest strap that crosses its row, unless it stands
+# within the reach of one already. Returns 1 when it moved.
+proc move_onto_strap {inst columns} {
+    global clock_strap_reach
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row [row_at $center_x $center_y]
+    if {$row eq {}} {
+        return 0
+    }
+    lassign $row low - high -
+    set best {}
+    foreach column $columns {
+        lassign $column x bottom top
+        if {$center_y < $bottom || $center_y > $top} continue
+        if {$x - $width / 2 < $low || $x + $width / 2 > $high} continue
+        if {$best eq {} || abs($x - $center_x) < abs($best - $center_x)} {
+            set best $x
+        }
+    }
+    if {$best eq {} || abs($best - $center_x) <= [to_dbu $clock_strap_reach]} {
+        return 0
+    }
+    $inst setLocation [expr {$best - $width / 2}] [$box yMin]
+    return 1
+}
+
+# Clock gates, SRAM clock buffers and the buffers of the trees. The trunk
+# was placed by hand and stays.
+proc move_clock_cells_onto_straps {} {
+    global clock_on_straps
+    if {!$clock_on_straps} {
+        return
+    }
+    set columns [strap_columns]
+    set moved 0
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match clktrunk_* $name]} continue
+        set master [[$inst getMaster] getName]
+        set clock_cell [string match ICG* $master]
+        if {!$clock_cell && [tree_cell $inst]} {
+            set net [[$inst findITerm Y] getNet]
+            set clock_cell [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+        }
+        if {!$clock_cell} continue
+        incr cells
+        incr moved [move_onto_strap $inst $columns]
+    }
+    puts "clock cells on straps: $moved of $cells moved onto an M5 strap"
+}
+
+# ============================================================================
 # SRAM clock pins
 # ============================================================================
 
@@ -77,6 +177,7 @@ proc attach_sram_clocks {detached cell spacing} {
         $net setSigType CLOCK
         dict incr counts $name
         set index [expr {[dict get $counts $name] - 1}]
+
         $buffer setLocation [expr {$x + ($index % 2) * $step}] [expr {$y + ($index / 2 - 1) * $step}]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $gate_net
