@@ -197,6 +197,26 @@ foreach {group label} $groups {
         lappend lines [format "  %-14s %s" $group [dict get $stats $group path]]
     }
 }
+
+# The handshake inputs steer many registers each: the output FIFO and the
+# step enable (m_axis_tready), the input skid buffer (s_axis_tvalid).
+lappend lines ""
+lappend lines "handshake inputs:"
+foreach port {m_axis_tready s_axis_tvalid} {
+    set ends [find_timing_paths -from [get_ports $port] -path_delay max -sort_by_slack \
+        -group_path_count 100000 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+        fail "no timed path from $port"
+    }
+    set failing 0
+    foreach path_end $ends {
+        if {[get_property $path_end slack] < 0} {
+            incr failing
+        }
+    }
+    lappend lines [format "  %-14s %5d endpoints, %4d failing, worst %7.1f ps to %s" $port [llength $ends] \
+        $failing [get_property [lindex $ends 0] slack] [get_full_name [get_property [lindex $ends 0] endpoint]]]
+}
 lappend lines ""
 lappend lines "unit_timing: PASS ([llength $path_ends] endpoints)"
 
