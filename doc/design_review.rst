@@ -6,10 +6,11 @@ Noakhali-SMR Design Review
 ==========
 
 The plan of the block was reviewed twice before design work, by working concrete
-cases through it and recomputing its budgets. Each finding below is a fault that a
-case showed. R1 to R11 come from the first review and S1 to S3 from the second, and
-every fix is part of Noakhali-SMR Specification. A finding is closed when the run
-named beside it passes. The findings are these.
+cases through it and recomputing its budgets, and the plan of the 1.5 GHz speed
+grade once more before its build. Each finding below is a fault that a case showed.
+R1 to R11 come from the first review, S1 to S3 from the second and G1 to G3 from the
+review of the grade, and every fix is part of Noakhali-SMR Specification. A finding
+is closed when the run named beside it passes. The findings are these.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +128,33 @@ named beside it passes. The findings are these.
      - K(d) = L(d) + P1 registered for every label, so every loop comparison has
        two operands, included from the first synthesis
      - placed timing of the row-sweep loop at SS, first synthesis area
+   * - G1
+     - high
+     - At 666.6 ps the belief units and the minimum trees of release 1.0 fall
+       43 to 52 ps short, worse than the loops (30 to 41 ps), while the grade's
+       plan closed only the loops and gave them all spare SLVT.
+     - a budget by unit of the release database at 666.6 ps first, then each
+       group closed at its cause with the SLVT headroom shared, and an RTL stage
+       only after a report shows the need
+     - runs 021 and 022 (``make unit-timing``, ``make loop-report``,
+       ``make vt-share``)
+   * - G2
+     - medium
+     - From the SS view of release 1.0, the setup arc of ``m_axis_tready`` is
+       54.1 ps against a limit of 18.7 ps at 666.6 ps, and that of
+       ``s_axis_tvalid``, the write enable of 512 skid flip-flops, 97.2 ps against
+       92.7 ps. A later capture clock for either would use up the FF hold margin.
+     - both inputs closed by the flow's placement and repair at the grade's
+       period, with no later capture clock
+     - run 022's unit timing of the handshake inputs, the grade's slack check at
+       SS and FF and the load check of its views (``make GRADE=smr_1500
+       abstract-check``)
+   * - G3
+     - medium
+     - The drop scales from 2.25% to about 2.50% at 220 mW, which leaves the chip
+       0.50% of the 3% limit against the 0.75% of release 1.0's integration notes.
+     - the grade's own drop held to 2.25% on each rail. The drop map put the
+       worst cells at clock cells between M5 straps, so every clock cell of the
+       grade stands on a strap.
+     - runs 022 to 024 (sign-off's IR check and ``scripts/ir_share.sh`` at
+       2.25%)

@@ -814,3 +814,62 @@ Besides the bench, a four-state simulation from an unknown start with a reset of
 minimum length shows no unknown on a control output, and a shift simulation runs
 through every chain. The buffer wrapper test writes all ones and then all zeros to
 one address and reads zeros.
+
+18 Speed grade smr_1500
+=======================
+
+The block has a second speed grade, ``smr_1500``, at 1.5 GHz (666.6 ps) for a faster
+part of the SoC. It is the same design as ``smr``: the same RTL with ``LANES`` = 2,
+the 16 SRAM macros, the outline of section 14, the pins and their edges, the modes,
+the clock, the reset and the scan chains. Only the functional period differs. The
+uncertainty (22 ps setup, 8 ps hold), the 5% derate, the 10% SRAM derate and scan
+shift at 200 MHz stay, and so do the port budgets in ps, because the neighbours'
+wires and logic do not shrink with the clock. ``make GRADE=smr_1500`` builds the
+grade into its own folder, and ``constraints/func_1500.sdc`` is the functional SDC
+with the shorter period. The 1.35 GHz grade remains the default build.
+
+The loop budget of section 13 becomes the following at 666.6 ps, 71 ps less for
+logic and wire than at 740.7 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item (ps)
+     - SDFHx2
+     - SDFHx4
+   * - clock period
+     - 666.6
+     - 666.6
+   * - setup uncertainty
+     - -22.0
+     - -22.0
+   * - setup time of D
+     - -23
+     - -24
+   * - left for the derated path
+     - 621.6
+     - 620.6
+   * - after the 5% derate
+     - 592.0
+     - 591.0
+   * - clock to QN
+     - -106
+     - -76
+   * - logic and wire
+     - 486
+     - 515
+
+Synthesis at 666.6 ps meets this with more SLVT cells than at 740.7 ps (about 19%
+against 10% of the synthesized cells), within the limit of section 16. The rest of
+the flow is that of ``smr`` with one difference. Every clock gate and clock buffer
+but the trunk stands on an M5 strap of the core grid. A clock cell switches every
+cycle and draws more current than any other standard cell, and between two straps
+up to 5.4 um of M1 and M2 rail would carry it, fed from one side only where the row
+ends at an SRAM halo.
+
+The macro draws about 10% more power than at 1.35 GHz. Each SRAM macro takes the
+Liberty's 1.345 pJ an edge, about 8.9 mW at full rate, and sign-off adds the
+specification's estimate of 1.11 mW, the 1.0 mW of section 15 scaled with the
+clock. The chip keeps 0.75% of the 3% drop limit for its own grid, as for ``smr``, so
+the grade's own static drop must stay within 2.25% on each rail.

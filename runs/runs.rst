@@ -34,6 +34,11 @@ Run    Name                    Stage        WNS     TNS     Hold   Overflow  DRC
 018    clean checkout, whole   sign-off     +16.9   0       +9.3   41 / 15   0    15045
 019    SRAM clock buffers      sign-off     +28.0   0       +9.4   14 / 7    0    15052
 020    clean checkout, whole   sign-off     +28.0   0       +9.4   14 / 7    0    15052
+021    release at 666.6 ps     timing       -51.6   -20852  n/a    n/a       n/a  15052
+022    grade, first build      sign-off     +20.2   0       +8.5   24 / 6    0    15174
+023    clocks off row ends     final        +16.6   0       +9.9   n/r       n/r  15156
+024    clock cells on straps   final        +12.4   0       +8.8   26 / 18   0    15168
+025    grade, whole run        sign-off     +21.8   0       +7.6   26 / 18   0    15168
 =====  ======================  ===========  ======  ======  =====  ========  ===  ==========
 
 Runs 007 to 013 were made on the frozen RTL. Run 007 is a sign-off run of
@@ -61,6 +66,17 @@ is the whole sign-off run of that flow from a clean checkout,
 the loop report excerpt in ``loop_report_020.txt``. Its commit is the one
 of release 1.0.
 
+Runs 021 to 025 concern the 1.5 GHz grade ``smr_1500``, at 666.6 ps, and
+its table rows give slack at that period. Run 021 timed release 1.0's routed
+database at 666.6 ps without repair, and run 022 is the grade's first build
+from the same RTL with sign-off's slack, electrical, power and IR-drop
+checks, both in ``021_grade_budget.rst`` with their slack by unit. Runs 022
+to 024 took the grade's static drop from 3.36% to 1.16%,
+``023_grade_drop.rst``, with the final stage's slack in the table for runs
+023 and 024 and sign-off's drop in the record. Run 025 is a whole sign-off
+run of run 024's layout in the work tree, which passed every check but the
+record, since ``runs/signoff.csv`` had no row of the grade yet.
+
 The ECO stage runs between detailed routing and the final stage from run
 010 on (``eco_stage.rst``). The table gives its figures: the slack that it
 reads on its own extraction, and its changes.
@@ -77,6 +93,10 @@ Run    Setup ps   Hold ps   Cells    Resized   Nets
 018    +14.1      +9.8      0        0         0
 019    +22.5      +9.8      0        0         0
 020    +22.5      +9.8      0        0         0
+022    +13.4      +9.0      0        0         0
+023    +16.6      +9.9      0        0         0
+024    +12.4      +8.8      0        0         0
+025    +12.4      +8.8      0        0         0
 =====  =========  ========  =======  ========  =======
 
 Its two trials on run 006's routed database, one with margins raised to
