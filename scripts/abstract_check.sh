@@ -4,6 +4,8 @@
 # ----------------------------------------------------------------------------
 # scripts/abstract_check.sh [LIMIT_S]
 # CHECK_LEF, CHECK_LIB_SS, CHECK_LIB_FF and CHECK_SDC_DIR name other views.
+# Every step runs, each in a session of its own, and a failed step fails the
+# check after the last one.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -18,24 +20,36 @@ fail() { echo "abstract_check: FAIL: $*"; exit 1; }
 command -v "$tool" >/dev/null || fail "$tool not found"
 mkdir -p "$out"
 
-# one session for the abstract, then one for each Liberty view alone
-for step in layout ss ff; do
+# the abstract alone, the abstract with a neighbour in its notch and nets
+# routed past it, then each Liberty view alone
+failed=""
+for step in layout neighbour ss ff; do
+    lib=""
+    report="$out/arcs_$step.txt"
     case $step in
         ss) lib="${CHECK_LIB_SS:-views/smr_ss.lib}" ;;
         ff) lib="${CHECK_LIB_FF:-views/smr_ff.lib}" ;;
-        *)  lib="" ;;
+        neighbour) report="$out/neighbour_drc.rpt" ;;
     esac
     log="$out/$step.log"
     status=0
     CHECK_STEP=$step CHECK_LEF="$lef" CHECK_LIB="$lib" CHECK_SDC="$sdc_dir/smr_func_$step.sdc" \
-        CHECK_REPORT="$out/arcs_$step.txt" \
+        CHECK_REPORT="$report" \
         timeout "$limit_s" "$tool" -no_init -no_splash -threads 1 -exit scripts/abstract_check.tcl \
         > "$log" 2>&1 || status=$?
 
     grep '^abstract_check' "$log"
-    [ "$status" -ne 124 ] || fail "$step: time-out after $limit_s s"
-    [ "$status" -eq 0 ] || fail "$step: exit $status, see $log"
-    grep -q "^abstract_check: PASS" "$log" || fail "$step: no pass line in $log"
+    if [ "$status" -eq 124 ]; then
+        echo "abstract_check: FAIL: $step: time-out after $limit_s s"
+    elif [ "$status" -ne 0 ]; then
+        echo "abstract_check: FAIL: $step: exit $status, see $log"
+    elif ! grep -qi "^abstract_check: PASS $step " "$log"; then
+        echo "abstract_check: FAIL: $step: no pass line in $log"
+    else
+        continue
+    fi
+    failed="$failed $step"
 done
 
-echo "abstract_check: PASS (layout, SS and FF)"
+[ -z "$failed" ] || fail "failed steps:$failed"
+echo "abstract_check: PASS (layout, neighbour, SS and FF)"

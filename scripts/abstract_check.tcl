@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # abstract_check.tcl : load check of the block's LEF and Liberty views
 # ----------------------------------------------------------------------------
-# CHECK_STEP (layout, ss or ff), CHECK_LEF, CHECK_LIB, CHECK_SDC, CHECK_REPORT
+# CHECK_STEP (layout, neighbour, ss or ff), CHECK_LEF, CHECK_LIB, CHECK_SDC,
+# CHECK_REPORT
 
 source flow/smr/setup.tcl
 
@@ -36,8 +37,8 @@ set step        [env_or CHECK_STEP ""]
 set lef_file    [need_file [env_or CHECK_LEF views/smr.lef]]
 set netlist     [need_file [env_or CHECK_NETLIST tests/cases/abstract_top.v]]
 set report_file [env_or CHECK_REPORT ""]
-if {$step ni {layout ss ff}} {
-    fail "CHECK_STEP is '$step', not layout, ss or ff"
+if {$step ni {layout neighbour ss ff}} {
+    fail "CHECK_STEP is '$step', not layout, neighbour, ss or ff"
 }
 
 # The outline was frozen at RTL freeze (Noakhali-SMR Specification, section 14).
@@ -93,7 +94,7 @@ proc inside_square {box} {
 
 # A Liberty view goes in before the netlist is linked, or the macro has no
 # timing cell.
-if {$step ne "layout"} {
+if {$step in {ss ff}} {
     set lib_file [need_file [env_or CHECK_LIB ""]]
     read_liberty $lib_file
 }
@@ -116,4 +117,4 @@ set ports [lsort -dictionary $ports]
 # Checks of the step
 # ============================================================================
 
-source scripts/abstract_check_[expr {$step eq "layout" ? "layout" : "timing"}].tcl
+source scripts/abstract_check_[dict get {layout layout neighbour neighbour ss timing ff timing} $step].tcl

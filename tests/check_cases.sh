@@ -79,6 +79,10 @@ expect abstract_late_output fail "output m_axis_tvalid clock to output is" \
     env CHECK_OUT=$log_dir/abstract_late_output \
     tests/cases/abstract_late_output.sh views/smr_ss.lib scripts/abstract_check.sh
 
+expect abstract_into_notch fail "neighbour: obstruction of u_smr (OVERLAP 10.032 97.782 98.782 185.532) overlaps u_neighbour by 1.000 by 87.750 um" \
+    env CHECK_OUT=$log_dir/abstract_into_notch \
+    tests/cases/abstract_into_notch.sh views/smr.lef scripts/abstract_check.sh
+
 expect hold_report_no_tree fail "hold_report: FAIL: no clock tree" \
     env CHECK_DB=tests/cases/small_block.def CHECK_LOG=$log_dir/hold_report.run scripts/run_check.sh hold_report
 
