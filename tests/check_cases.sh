@@ -83,6 +83,12 @@ expect abstract_into_notch fail "neighbour: obstruction of u_smr (OVERLAP 10.032
     env CHECK_OUT=$log_dir/abstract_into_notch \
     tests/cases/abstract_into_notch.sh views/smr.lef scripts/abstract_check.sh
 
+expect ir_share_over fail "ir_share: FAIL: 1 rail(s) over 2.25%" \
+    scripts/ir_share.sh tests/cases/ir_share/over_share.json 2.25
+
+expect ir_share_unparsed fail "unparsed drop of drop/VDD" \
+    scripts/ir_share.sh tests/cases/ir_share/unparsed.json 2.25
+
 expect hold_report_no_tree fail "hold_report: FAIL: no clock tree" \
     env CHECK_DB=tests/cases/small_block.def CHECK_LOG=$log_dir/hold_report.run scripts/run_check.sh hold_report
 
