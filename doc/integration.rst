@@ -339,9 +339,22 @@ integration SDC of its corner, and every arc is read at a 20 ps input transition
 a port missing from the LEF or the Liberty view, a pin off the west and south edges
 or in the notch, an obstruction in the notch, a size other than the frozen outline's,
 an arc outside its limit, a missing file, an unparsed line or a crash. On the views
-of run 020 it passed with 646 arcs of 332 ports. Its bad cases, a LEF with
-``scan_out[3]`` moved into the notch and an SS view with the clock to output of
-``m_axis_tvalid`` 250 ps late, both fail it.
+of run 020 it passed with 646 arcs of 332 ports.
+
+A second session places a neighbour in the notch, as the statistics block will
+stand. The test abstract ``tests/cases/notch_neighbour.lef`` is an 87.75 um square
+block with M1 to M7 closed over it, placed with its south-west corner on the macro's
+inner notch corner, so that it abuts both notch edges. No obstruction, ``OVERLAP``
+box or pin shape of the macro may reach into it. Twelve chip nets then run from
+ports on the chip's north and east edges, past the neighbour, to six of the
+macro's west pins (M4) and six of its south pins (M5), and are routed on M2 to M7 by
+the global and detailed routers. The session fails on an overlap, a router error, a
+violation, or a net that is not connected from its port to its pin. On the views of
+run 020 the 12 nets routed with 2,734 um of wire and no violation.
+
+Its bad cases, a LEF with ``scan_out[3]`` moved into the notch, an SS view with
+the clock to output of ``m_axis_tvalid`` 250 ps late, and a LEF whose west arm
+reaches 1 um into the notch, each fail it.
 
 7 Power
 =======
@@ -427,11 +440,147 @@ SRAM, but the minimum period that ``clk`` carries covers the SRAM paths too. The
 arcs hold the macro's early arrival without its derate, and the chip's early derate
 applies to them.
 
-The load check placed the macro alone. A neighbour in the notch has not been placed
-against the ``OVERLAP`` polygon with the chip's tools. The kit has no antenna rules,
-so the LEF gives no antenna areas.
+The load check places a test abstract in the notch and routes chip nets past it,
+but not the statistics block itself, whose abstract the project does not have. The
+kit has no antenna rules, so the LEF gives no antenna areas.
 
-10 Tasks of the integrator
+10 Speed grade smr_1500
+=======================
+
+The 1.5 GHz grade ``smr_1500`` is the same macro with ``clk`` at 666.6 ps in the
+functional mode (Noakhali-SMR Specification, section 18). Its outline, pins,
+obstructions, supply pins, port budgets in ps, scan shift and reset are those of
+sections 3 to 8, and its LEF is byte for byte that of ``smr``. ``make GRADE=smr_1500
+views`` builds its views into ``build/smr_1500/views/`` under the same file names,
+and ``make GRADE=smr_1500 copy-views`` commits the LEF and Liberty views under
+``views/smr_1500/``. The figures in this section come from run 025, a whole sign-off
+run of the grade's routed layout that passed every check but the record, which needs
+the grade's first recorded run.
+
+The grade's clock tree is built like that of ``smr``. Its insertion delays from
+the ``clk`` pin are these (views of run 025, with a 20 ps transition at the pin for
+the Liberty figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - figure
+     - SS
+     - FF
+   * - earliest sink, ``min_clock_tree_path``
+     - 221.0 ps
+     - 140.0 ps
+   * - latest sink, ``max_clock_tree_path``
+     - 281.4 ps
+     - 185.6 ps
+   * - mean arrival at the registers, the insertion delay to balance to
+     - 256.8 ps
+     - 166.8 ps
+   * - reference register of the budgets, early and late arrival
+     - 236.9 / 276.6 ps
+     - 155.0 / 178.7 ps
+
+Sign-off puts the mean arrival at 272.0 ps at SS, 210.3 ps at TT and 175.6 ps at
+FF, 19 ps, 16 ps and 13 ps later than in ``smr``. ``clk`` carries a minimum period
+of 654.2 ps at SS and 386.5 ps at FF.
+
+The arc limits of section 6 hold with P = 666.6 ps and the reference arrivals
+above. The worst arc of each group in the grade's views is the following, with
+its limit (all in ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 12 12 12 12
+
+   * - arc
+     - ports
+     - limit SS
+     - worst SS
+     - limit FF
+     - worst FF
+   * - input setup
+     - ``s_axis_*``, ``rst_n``, ``scan_in``
+     - 72.0
+     - 33.1
+     - 169.9
+     - 7.0
+   * - input setup
+     - ``m_axis_tready``
+     - -2.0
+     - -45.7
+     - 95.9
+     - -33.0
+   * - input hold
+     - every input
+     - 228.9
+     - 224.2
+     - 147.0
+     - 140.1
+   * - clock to output, late
+     - ``s_axis_tready``, ``scan_out``
+     - 585.5
+     - 521.4
+     - 503.6
+     - 310.3
+   * - clock to output, late
+     - ``m_axis_*``
+     - 511.5
+     - 443.6
+     - 429.6
+     - 260.7
+   * - clock to output, late
+     - ``sts_busy``, ``err_*``
+     - 548.5
+     - 435.9
+     - 466.6
+     - 262.7
+   * - clock to output, early
+     - every output
+     - 284.6 (least)
+     - 373.6
+     - 186.7 (least)
+     - 225.4
+
+The least margins are 4.7 ps for input hold at SS and 6.9 ps at FF (both
+``s_axis_tdata[39]``), against 19.1 ps and 15.0 ps in ``smr``, so the chip's
+input paths to the grade need their hold checked with care. The setup of
+``m_axis_tready`` keeps 43.7 ps and that of ``s_axis_tvalid`` 38.8 ps at SS.
+``make GRADE=smr_1500 abstract-check`` holds every arc of the grade's views to
+these limits.
+
+Sign-off's power check of the grade at TT, at the workload's activity, gives these
+figures (run 025). The groups add up to the whole, and leakage is part of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - group
+     - power
+   * - whole macro
+     - 219.6 mW
+   * - 16 SRAM macros, an estimate with 1.11 mW added for each
+     - 144.7 mW
+   * - registers
+     - 36.9 mW
+   * - combinational logic
+     - 22.0 mW
+   * - clock tree and gates
+     - 16.0 mW
+   * - leakage, within the groups above
+     - 2.2 mW
+
+Every clock gate and clock buffer of the grade stands on an M5 strap, and the
+grade's own static drop is 1.16% (8.1 mV) on VDD and 1.27% (8.9 mV) on VSS. The
+grade is held to 2.25% of its own, so the chip keeps the same 0.75% (5.2 mV) for
+its grid as with ``smr``.
+
+In the grade's routed netlist chains 0 and 8 hold 841 flip-flops and invert from
+end to end, and the other 14 hold 842 and do not (``make GRADE=smr_1500
+scan-shift``).
+
+11 Tasks of the integrator
 ==========================
 
 The chip team must do the following.
@@ -444,7 +593,7 @@ The chip team must do the following.
 3. Drive ``rst_n`` from a register on ``clk``, low for at least 2 cycles, with the
    clock running.
 4. Balance the ``clk`` pin to the mean insertion delay, 236.7 ps at SS and 153.4 ps
-   at FF.
+   at FF, or 256.8 ps and 166.8 ps for the grade ``smr_1500``.
 5. Keep each port path within its budget, drive every input with at least the
    strength of a ``BUFx2_ASAP7_75t_L`` and buffer every output next to its pin to
    keep its load within 3 fF.
