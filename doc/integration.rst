@@ -453,12 +453,11 @@ obstructions, supply pins, port budgets in ps, scan shift and reset are those of
 sections 3 to 8, and its LEF is byte for byte that of ``smr``. ``make GRADE=smr_1500
 views`` builds its views into ``build/smr_1500/views/`` under the same file names,
 and ``make GRADE=smr_1500 copy-views`` commits the LEF and Liberty views under
-``views/smr_1500/``. The figures in this section come from run 025, a whole sign-off
-run of the grade's routed layout that passed every check but the record, which needs
-the grade's first recorded run.
+``views/smr_1500/``. The figures in this section come from run 026, the grade's
+whole sign-off run from a clean checkout, which passed (SIGNOFF PASS).
 
 The grade's clock tree is built like that of ``smr``. Its insertion delays from
-the ``clk`` pin are these (views of run 025, with a 20 ps transition at the pin for
+the ``clk`` pin are these (views of run 026, with a 20 ps transition at the pin for
 the Liberty figures).
 
 .. list-table::
@@ -550,7 +549,7 @@ input paths to the grade need their hold checked with care. The setup of
 these limits.
 
 Sign-off's power check of the grade at TT, at the workload's activity, gives these
-figures (run 025). The groups add up to the whole, and leakage is part of them.
+figures (run 026). The groups add up to the whole, and leakage is part of them.
 
 .. list-table::
    :header-rows: 1

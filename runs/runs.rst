@@ -39,6 +39,9 @@ Run    Name                    Stage        WNS     TNS     Hold   Overflow  DRC
 023    clocks off row ends     final        +16.6   0       +9.9   n/r       n/r  15156
 024    clock cells on straps   final        +12.4   0       +8.8   26 / 18   0    15168
 025    grade, whole run        sign-off     +21.8   0       +7.6   26 / 18   0    15168
+026    grade, clean checkout   sign-off     +21.8   0       +7.6   26 / 18   0    15168
+027    smr, clean checkout     sign-off     +28.0   0       +9.4   14 / 7    0    15052
+028    grade, beside the lock  sign-off     +21.8   0       +7.6   26 / 18   0    15168
 =====  ======================  ===========  ======  ======  =====  ========  ===  ==========
 
 Runs 007 to 013 were made on the frozen RTL. Run 007 is a sign-off run of
@@ -75,7 +78,13 @@ to 024 took the grade's static drop from 3.36% to 1.16%,
 ``023_grade_drop.rst``, with the final stage's slack in the table for runs
 023 and 024 and sign-off's drop in the record. Run 025 is a whole sign-off
 run of run 024's layout in the work tree, which passed every check but the
-record, since ``runs/signoff.csv`` had no row of the grade yet.
+record, since ``runs/signoff.csv`` had no row of the grade yet. Runs 026
+and 027 are the whole sign-off runs of both grades from a clean checkout of
+commit bc40b29, the commit of release 1.1, and run 028 repeated run 026's
+sign-off where the lock check could run, all in ``026_clean_signoff.rst``
+with their summaries in ``signoff_007_clean_1500.txt`` and
+``signoff_008_clean.txt`` and the grade's loop and clock reports in
+``loop_report_026.txt`` and ``clock_report_026.txt``.
 
 The ECO stage runs between detailed routing and the final stage from run
 010 on (``eco_stage.rst``). The table gives its figures: the slack that it
@@ -97,6 +106,8 @@ Run    Setup ps   Hold ps   Cells    Resized   Nets
 023    +16.6      +9.9      0        0         0
 024    +12.4      +8.8      0        0         0
 025    +12.4      +8.8      0        0         0
+026    +12.4      +8.8      0        0         0
+027    +22.5      +9.8      0        0         0
 =====  =========  ========  =======  ========  =======
 
 Its two trials on run 006's routed database, one with margins raised to

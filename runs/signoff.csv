@@ -12,3 +12,16 @@ smr,setup_slack_ns,0.028006
 smr,synth_cells,57257
 smr,timed_endpoints,56432
 smr,wire_length_um,452822
+smr_1500,bench_row_cycles,136
+smr_1500,cell_area_um2,10516
+smr_1500,core_area_um2,30046.8
+smr_1500,die_area_um2,30800.2
+smr_1500,excepted_endpoints,0
+smr_1500,exceptions,2
+smr_1500,hold_slack_ns,0.007611
+smr_1500,period_ns,0.6666
+smr_1500,power_mw,219.597
+smr_1500,setup_slack_ns,0.021785
+smr_1500,synth_cells,57995
+smr_1500,timed_endpoints,56432
+smr_1500,wire_length_um,452810
