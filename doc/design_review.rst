@@ -155,6 +155,6 @@ is closed when the run named beside it passes. The findings are these.
        0.50% of the 3% limit against the 0.75% of release 1.0's integration notes.
      - the grade's own drop held to 2.25% on each rail. The drop map put the
        worst cells at clock cells between M5 straps, so every clock cell of the
-       grade stands on a strap.
+       grade is moved onto the nearest strap of its row.
      - runs 022 to 024 (sign-off's IR check and ``scripts/ir_share.sh`` at
        2.25%)

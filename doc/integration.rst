@@ -570,7 +570,7 @@ figures (run 026). The groups add up to the whole, and leakage is part of them.
    * - leakage, within the groups above
      - 2.2 mW
 
-Every clock gate and clock buffer of the grade stands on an M5 strap, and the
+Every clock gate and clock buffer of the grade is moved onto an M5 strap, and the
 grade's own static drop is 1.16% (8.1 mV) on VDD and 1.27% (8.9 mV) on VSS. The
 grade is held to 2.25% of its own, so the chip keeps the same 0.75% (5.2 mV) for
 its grid as with ``smr``.

@@ -863,7 +863,8 @@ logic and wire than at 740.7 ps.
 Synthesis at 666.6 ps meets this with more SLVT cells than at 740.7 ps (about 19%
 against 10% of the synthesized cells), within the limit of section 16. The rest of
 the flow is that of ``smr`` with one difference. Every clock gate and clock buffer
-but the trunk stands on an M5 strap of the core grid. A clock cell switches every
+but the trunk is moved onto the nearest M5 strap of the core grid
+that crosses its row, unless it stands within 0.5 um of one already. A clock cell switches every
 cycle and draws more current than any other standard cell, and between two straps
 up to 5.4 um of M1 and M2 rail would carry it, fed from one side only where the row
 ends at an SRAM halo.

@@ -63,5 +63,5 @@ and the hold buffers on data pins rose by 665, while those before SRAM pins
 fell by 285. A trial with the tree builder's skew bound at 20 ps in place of
 30 gave a layout equal to run 024's byte for byte, so the bound is not the
 cause, and the cause was not traced further. The drop is lower than release
-1.0's, because every clock cell of the grade stands on an M5 strap
+1.0's since every clock cell of the grade was moved onto an M5 strap
 (``023_grade_drop.rst``).

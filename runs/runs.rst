@@ -10,39 +10,39 @@ that the layout tool reports. From run 008 on, the overflow column gives
 the edges after the first global route and those left at the start of
 detailed routing.
 
-=====  ======================  ===========  ======  ======  =====  ========  ===  ==========
-Run    Name                    Stage        WNS     TNS     Hold   Overflow  DRC  Area (um2)
-=====  ======================  ===========  ======  ======  =====  ========  ===  ==========
-000    placement as found      place        -17.6   -30.5   n/a    n/a       n/a  14497
-001    setup repair at place   place        +42.2   0       n/a    n/a       n/a  14567
-002    SRAM clocks on leaves   cts          +29.7   0       +9.8   n/a       n/a  15526
-003    SRAM clock buffers      cts          +30.9   0       +9.9   n/a       n/a  15320
-004    first route             sign-off     +21.6   0       +3.7   25        0    15388
-005    port buffers            sign-off     +19.4   0       +5.2   24        0    15399
-006    RTL freeze, whole run   sign-off     +37.5   0       +6.7   77        0    15343
-007    mutants, bench          sign-off     n/a     n/a     n/a    n/a       n/a  n/a
-008    SRAM channels           route        +24.4   0       +7.4   40 / 22   0    15345
-009    scan order by leaf      cts          +25.0   0       +10.0  n/a       n/a  15076
-010    clock trunk             final        +20.3   0       +9.8   78 / 41   0    15060
-011    SRAM clock by gate      final        +20.3   0       +9.7   69 / 44   0    15084
-012    SRAM grid M6 pitch      final        +23.4   0       +9.3   33 / 9    0    15090
-013    clean checkout, whole   sign-off     +33.6   0       +8.3   33 / 9    0    15090
-014    same, committed again   sign-off     +33.6   0       +8.3   33 / 9    0    15090
-015    trunk roots merged      final        +14.1   0       +9.8   41 / 15   0    15045
-016    lane 0 down SRAMs MY    route        +18.4   0       +9.5   622 / 537 n/r  n/r
-017    down rows 8.64 apart    route        +14.2   0       +9.1   28 / 20   0    n/r
-018    clean checkout, whole   sign-off     +16.9   0       +9.3   41 / 15   0    15045
-019    SRAM clock buffers      sign-off     +28.0   0       +9.4   14 / 7    0    15052
-020    clean checkout, whole   sign-off     +28.0   0       +9.4   14 / 7    0    15052
-021    release at 666.6 ps     timing       -51.6   -20852  n/a    n/a       n/a  15052
-022    grade, first build      sign-off     +20.2   0       +8.5   24 / 6    0    15174
-023    clocks off row ends     final        +16.6   0       +9.9   n/r       n/r  15156
-024    clock cells on straps   final        +12.4   0       +8.8   26 / 18   0    15168
-025    grade, whole run        sign-off     +21.8   0       +7.6   26 / 18   0    15168
-026    grade, clean checkout   sign-off     +21.8   0       +7.6   26 / 18   0    15168
-027    smr, clean checkout     sign-off     +28.0   0       +9.4   14 / 7    0    15052
-028    grade, beside the lock  sign-off     +21.8   0       +7.6   26 / 18   0    15168
-=====  ======================  ===========  ======  ======  =====  ========  ===  ==========
+=====  ======================  ===========  ======  ======  =====  =========  ===  ==========
+Run    Name                    Stage        WNS     TNS     Hold   Overflow   DRC  Area (um2)
+=====  ======================  ===========  ======  ======  =====  =========  ===  ==========
+000    placement as found      place        -17.6   -30.5   n/a    n/a        n/a  14497
+001    setup repair at place   place        +42.2   0       n/a    n/a        n/a  14567
+002    SRAM clocks on leaves   cts          +29.7   0       +9.8   n/a        n/a  15526
+003    SRAM clock buffers      cts          +30.9   0       +9.9   n/a        n/a  15320
+004    first route             sign-off     +21.6   0       +3.7   25         0    15388
+005    port buffers            sign-off     +19.4   0       +5.2   24         0    15399
+006    RTL freeze, whole run   sign-off     +37.5   0       +6.7   77         0    15343
+007    mutants, bench          sign-off     n/a     n/a     n/a    n/a        n/a  n/a
+008    SRAM channels           route        +24.4   0       +7.4   40 / 22    0    15345
+009    scan order by leaf      cts          +25.0   0       +10.0  n/a        n/a  15076
+010    clock trunk             final        +20.3   0       +9.8   78 / 41    0    15060
+011    SRAM clock by gate      final        +20.3   0       +9.7   69 / 44    0    15084
+012    SRAM grid M6 pitch      final        +23.4   0       +9.3   33 / 9     0    15090
+013    clean checkout, whole   sign-off     +33.6   0       +8.3   33 / 9     0    15090
+014    same, committed again   sign-off     +33.6   0       +8.3   33 / 9     0    15090
+015    trunk roots merged      final        +14.1   0       +9.8   41 / 15    0    15045
+016    lane 0 down SRAMs MY    route        +18.4   0       +9.5   622 / 537  n/r  n/r
+017    down rows 8.64 apart    route        +14.2   0       +9.1   28 / 20    0    n/r
+018    clean checkout, whole   sign-off     +16.9   0       +9.3   41 / 15    0    15045
+019    SRAM clock buffers      sign-off     +28.0   0       +9.4   14 / 7     0    15052
+020    clean checkout, whole   sign-off     +28.0   0       +9.4   14 / 7     0    15052
+021    release at 666.6 ps     timing       -51.6   -20852  n/a    n/a        n/a  15052
+022    grade, first build      sign-off     +20.2   0       +8.5   24 / 6     0    15174
+023    clocks off row ends     final        +16.6   0       +9.9   n/r        n/r  15156
+024    clock cells on straps   final        +12.4   0       +8.8   26 / 18    0    15168
+025    grade, whole run        sign-off     +21.8   0       +7.6   26 / 18    0    15168
+026    grade, clean checkout   sign-off     +21.8   0       +7.6   26 / 18    0    15168
+027    smr, clean checkout     sign-off     +28.0   0       +9.4   14 / 7     0    15052
+028    grade, beside the lock  sign-off     +21.8   0       +7.6   26 / 18    0    15168
+=====  ======================  ===========  ======  ======  =====  =========  ===  ==========
 
 Runs 007 to 013 were made on the frozen RTL. Run 007 is a sign-off run of
 the bench, coverage and mutant groups, ``007_mutants.rst``. Run 008,

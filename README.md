@@ -67,8 +67,8 @@ its own constraints, sign-off configuration, build folder and views; the
 budget of release 1.0 at 666.6 ps by unit, which missed by up to 51.6 ps in
 the belief units (run 021); the grade's synthesis and placement at 666.6 ps,
 in which every unit met with no change of RTL and no hand-placed SLVT (run
-022); its static drop, taken from 3.36% to 1.16% by placing every clock cell
-on an M5 strap (runs 023 and 024); the load check of both grades with a
+022); its static drop, taken from 3.36% to 1.16% by moving every clock cell
+onto the nearest M5 strap of its row (runs 023 and 024); the load check of both grades with a
 neighbour block in the notch and chip nets routed past it; and CI over both
 grades.
 
@@ -86,10 +86,11 @@ Open, each with its figure in `signoff/pending`:
 - From release 1.0: the mean clock arrival and register skew of `smr`
   against run 006, and three control mutants that survive.
 
-Not checked: scan capture is not simulated; the load check uses a test
-abstract in the notch, not the statistics block's. The grade's least input
-hold margin in its Liberty views is 4.7 ps at SS (`s_axis_tdata[39]`),
-against 19.1 ps in `smr` (`doc/integration.rst`, section 10).
+Weak: the grade's least input hold margin in its Liberty views is 4.7 ps at
+SS (`s_axis_tdata[39]`), against 19.1 ps in `smr`, within budget but thin
+for the chip's input paths (`doc/integration.rst`, section 10). Not
+checked: scan capture is not simulated; the load check uses a test abstract
+in the notch, not the statistics block's.
 
 The RTL is frozen at commit 784381d, and with it the outline: the die is
 the 175.50 um square less its north-east quarter of 87.75 um, 23,100.2 um2.
