@@ -369,9 +369,17 @@ signoff: gds views check-final clock-report loop-report vt-share hold-report sca
 ci-layout: gds views check-final check-floorplan early clock-report loop-report vt-share hold-report \
            scan-shift equivalence abstract-check signoff-function
 
-# both grades, and the checks of the RTL and of the project's own checks
+# Both grades side by side, each in its own build folder, with the checks of
+# the RTL and the project's own checks once. Each layout stage keeps its
+# thread count, so the layouts do not depend on what runs beside them.
 ci:
+	$(MAKE) -j2 --output-sync=target ci-smr ci-smr_1500
+
+.PHONY: ci-smr ci-smr_1500
+ci-smr:
 	$(MAKE) GRADE=smr ci-layout test xcheck buffer-test check-cases
+
+ci-smr_1500:
 	$(MAKE) GRADE=smr_1500 ci-layout
 
 clean:
