@@ -95,7 +95,7 @@ synth: $(BUILD)/synth.v
 $(BUILD)/synth.sum: $(SYNTH_INPUTS) FORCE
 	$(call inputs,$(SYNTH_INPUTS),$(SYNTH) $(THREADS))
 
-$(BUILD)/synth.v: $(BUILD)/synth.sum
+$(BUILD)/synth.v $(BUILD)/synth_figures.txt &: $(BUILD)/synth.sum
 	$(call timed,synth,$(SYNTH) $(BUILD) $(RTL) > $(BUILD)/synth.log 2>&1)
 	@cat $(BUILD)/synth_figures.txt
 
@@ -369,18 +369,19 @@ signoff: gds views check-final clock-report loop-report vt-share hold-report sca
 ci-layout: gds views check-final check-floorplan early clock-report loop-report vt-share hold-report \
            scan-shift equivalence abstract-check signoff-function
 
-# Both grades side by side, each in its own build folder, with the checks of
-# the RTL and the project's own checks once. Each layout stage keeps its
-# thread count, so the layouts do not depend on what runs beside them.
+# Both grades side by side, each in its own build folder and in turn within
+# it, with the checks of the RTL and the project's own checks once. Each
+# layout stage keeps its thread count, so the layouts do not depend on what
+# runs beside them.
 ci:
 	$(MAKE) -j2 --output-sync=target ci-smr ci-smr_1500
 
 .PHONY: ci-smr ci-smr_1500
 ci-smr:
-	$(MAKE) GRADE=smr ci-layout test xcheck buffer-test check-cases
+	$(MAKE) -j1 GRADE=smr ci-layout test xcheck buffer-test check-cases
 
 ci-smr_1500:
-	$(MAKE) GRADE=smr_1500 ci-layout
+	$(MAKE) -j1 GRADE=smr_1500 ci-layout
 
 clean:
 	rm -rf $(BUILD)

@@ -34,27 +34,56 @@ documents, run records and the figures in `runs/signoff.csv` and
 `signoff/pending`. Release 1.0 (1.35 GHz alone) stays buildable from commit
 af78e90.
 
-The targets of each grade against their measured figures follow. Sign-off
-gives a figure unless the row names a command of the same build.
+The targets of each grade against their measured figures follow, a table
+for each grade. Sign-off gives a figure unless the row names a command of
+the same build.
 
-| Target | Specification | `smr`, 1.35 GHz (run 020) | `smr_1500`, 1.5 GHz (run 026) |
-|---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C | 740.7 or 666.6 ps, 22 ps uncertainty, 5% OCV | +28.0 ps | +21.8 ps |
-| Hold at SS and FF | 8 ps uncertainty | +9.4 ps (FF), +24.7 ps (SS) | +7.6 ps (FF), +18.3 ps (SS) |
-| Scan shift | 200 MHz | +2,622 ps setup, +9.4 ps hold | +2,660 ps setup, +7.6 ps hold |
-| Row-sweep loops at SS | met, SLVT share reported | +39.5 to +44.4 ps, 9.7 to 10.7% SLVT | +15.4 to +20.7 ps, 19.1 to 20.0% SLVT (`runs/loop_report_026.txt`) |
-| SLVT share | at most 25% of cells | 10.46% | 16.76% (`make GRADE=smr_1500 vt-share`) |
-| Throughput | two 128-pixel rows every 136 cycles | 136 cycles | 136 cycles |
-| Placed cells | about 78,000 (ceiling 156,000) | 64,983 (57,257 synthesized) | 66,416 (57,995 synthesized) |
-| Outline | L, die area 30,800.0 to 30,800.5 um2 | 30,800.25 um2, 175.50 um square less its 87.75 um north-east quarter | the same outline |
-| Static IR drop | 3% per rail; the grade's own share 2.25% | 2.25% VSS, 1.84% VDD | 1.27% VSS, 1.16% VDD (`scripts/ir_share.sh`) |
-| Power at TT | | 198.1 mW, 130.6 mW in the SRAMs | 219.6 mW, 144.7 mW in the SRAMs |
-| Clock | | 21.5 ps skew, mean arrival 252.7 ps (SS) | 29.9 ps skew, mean arrival 272.0 ps (SS) |
-| Scan | 16 chains within one flip-flop | 16 chains of 841 or 842 | 16 chains of 841 or 842 |
-| Router and DRC | no violation | 0 and 0 | 0 and 0 |
-| Equivalence, final netlist to RTL | proved | proved | proved (`make GRADE=smr_1500 equivalence`) |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 100% and 85% | 100%, 100%; 100% and 85% |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | `views/`, load check passes | `views/smr_1500/`, load check passes |
+### `smr`, 1.35 GHz
+
+The figures of the default grade come from run 020, whose layout run 027
+rebuilt byte for byte.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Clock, setup at SS 0.63 V 100 C | 740.7 ps, 22 ps uncertainty, 5% OCV | +28.0 ps |
+| Hold at SS and FF | 8 ps uncertainty | +9.4 ps (FF), +24.7 ps (SS) |
+| Scan shift | 200 MHz | +2,622 ps setup, +9.4 ps hold |
+| Row-sweep loops at SS | met, SLVT share reported | +39.5 to +44.4 ps, 9.7 to 10.7% SLVT |
+| SLVT share | at most 25% of cells | 10.46% |
+| Throughput | two 128-pixel rows every 136 cycles | 136 cycles |
+| Placed cells | about 78,000 (ceiling 156,000) | 64,983 (57,257 synthesized) |
+| Outline | L, die area 30,800.0 to 30,800.5 um2 | 30,800.25 um2, 175.50 um square less its 87.75 um north-east quarter |
+| Static IR drop | 3% per rail | 2.25% VSS, 1.84% VDD |
+| Power at TT |  | 198.1 mW, 130.6 mW in the SRAMs |
+| Clock |  | 21.5 ps skew, mean arrival 252.7 ps (SS) |
+| Scan | 16 chains within one flip-flop | 16 chains of 841 or 842 |
+| Router and DRC | no violation | 0 and 0 |
+| Equivalence, final netlist to RTL | proved | proved |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 100% and 85% |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | `views/`, load check passes |
+
+### `smr_1500`, 1.5 GHz
+
+The figures of the grade come from run 026.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Clock, setup at SS 0.63 V 100 C | 666.6 ps, 22 ps uncertainty, 5% OCV | +21.8 ps |
+| Hold at SS and FF | 8 ps uncertainty | +7.6 ps (FF), +18.3 ps (SS) |
+| Scan shift | 200 MHz | +2,660 ps setup, +7.6 ps hold |
+| Row-sweep loops at SS | met, SLVT share reported | +15.4 to +20.7 ps, 19.1 to 20.0% SLVT (`runs/loop_report_026.txt`) |
+| SLVT share | at most 25% of cells | 16.76% (`make GRADE=smr_1500 vt-share`) |
+| Throughput | two 128-pixel rows every 136 cycles | 136 cycles |
+| Placed cells | about 78,000 (ceiling 156,000) | 66,416 (57,995 synthesized) |
+| Outline | L, die area 30,800.0 to 30,800.5 um2 | 30,800.25 um2, the outline of `smr` |
+| Static IR drop | 3% per rail, the grade's own share 2.25% | 1.27% VSS, 1.16% VDD (`scripts/ir_share.sh`) |
+| Power at TT |  | 219.6 mW, 144.7 mW in the SRAMs |
+| Clock |  | 29.9 ps skew, mean arrival 272.0 ps (SS) |
+| Scan | 16 chains within one flip-flop | 16 chains of 841 or 842 |
+| Router and DRC | no violation | 0 and 0 |
+| Equivalence, final netlist to RTL | proved | proved (`make GRADE=smr_1500 equivalence`) |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 100% and 85% |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | `views/smr_1500/`, load check passes |
 
 Power and every figure that involves the SRAM macros rest on their
 typical-only timing view and on the specification's power estimate (1.0 mW
