@@ -30,8 +30,10 @@ to GDS with its views, the project's own checks and the whole sign-off run:
 
 CI (`.ci/run`) passed on a clean checkout of the same commit in 29 minutes,
 while a sign-off run shared the machine. Later commits change only
-documents, run records and the figures in `runs/signoff.csv` and
-`signoff/pending`. Release 1.0 (1.35 GHz alone) stays buildable from commit
+documents, run records, the figures in `runs/signoff.csv` and
+`signoff/pending`, and the CI target, which now builds the two grades side
+by side: `.ci/run` passed on a clean checkout of commit 768cee7 in 17
+minutes, with both final layouts byte for byte those of runs 026 and 027. Release 1.0 (1.35 GHz alone) stays buildable from commit
 af78e90.
 
 The targets of each grade against their measured figures follow, a table
