@@ -92,5 +92,24 @@ expect ir_share_unparsed fail "unparsed drop of drop/VDD" \
 expect hold_report_no_tree fail "hold_report: FAIL: no clock tree" \
     env CHECK_DB=tests/cases/small_block.def CHECK_LOG=$log_dir/hold_report.run scripts/run_check.sh hold_report
 
+expect scan_capture_small pass "SCAN CAPTURE PASS" \
+    tools/scan_capture.sh tests/cases/scan_capture_small.v
+
+expect scan_capture_small_swapped fail "chain 1 flip-flop 1 (chain_1_1): 32 of 64 patterns differ" \
+    tests/cases/scan_capture_swap.sh tests/cases/scan_capture_small.v tools/scan_capture.sh tests/cases/scan_capture_small.v 1
+
+expect scan_capture_final_swapped fail "mismatches at the two exchanged flip-flops only" \
+    tests/cases/scan_capture_swap.sh build/smr/final.v tools/scan_capture.sh build/smr/final.v 1
+
+expect power_budget_missing_row fail "1 instance(s) of the layout missing from tests/cases/power_budget/missing_row/instances.tsv (inv_b)" \
+    env CHECK_DB=tests/cases/small_block.def CHECK_SPEF=tests/cases/power_budget/small_block.spef \
+    CHECK_POWER=tests/cases/power_budget/missing_row CHECK_LOG=$log_dir/power_budget_missing_row.run \
+    scripts/run_check.sh power_budget
+
+expect power_budget_truncated fail "tests/cases/power_budget/truncated/instances.tsv line 6, unparsed: buf_out" \
+    env CHECK_DB=tests/cases/small_block.def CHECK_SPEF=tests/cases/power_budget/small_block.spef \
+    CHECK_POWER=tests/cases/power_budget/truncated CHECK_LOG=$log_dir/power_budget_truncated.run \
+    scripts/run_check.sh power_budget
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
