@@ -301,8 +301,8 @@ test: $(BUILD)/2_place.def $(BUILD)/synth.v
 # Project checks of the routed layout and the RTL
 # ============================================================================
 
-.PHONY: check-final xcheck buffer-test scan-shift loop-report vt-share hold-report check-cases \
-        equivalence signoff-function signoff ci-layout unit-timing
+.PHONY: check-final xcheck buffer-test scan-shift scan-capture loop-report vt-share hold-report check-cases \
+        equivalence signoff-function signoff ci-layout unit-timing power-budget
 
 # slack and router violations of the final stage, unless pending
 check-final: $(BUILD)/final.odb
@@ -319,6 +319,10 @@ buffer-test:
 # shift through every chain of the final netlist
 scan-shift: $(BUILD)/final.odb
 	@tools/scan_shift.sh $(BUILD)/final.v
+
+# load, one functional capture and unload of every chain of the final netlist
+scan-capture: $(BUILD)/final.odb
+	@tools/scan_capture.sh $(BUILD)/final.v
 
 # worst slack and SLVT share of the four row-sweep loops at SS
 loop-report: $(BUILD)/final.odb
@@ -355,19 +359,25 @@ FUNCTION_GROUPS_smr_1500 := lock,design,bench
 signoff-function:
 	signoff run $(CONFIG) --only $(FUNCTION_GROUPS_$(GRADE)) --out build/signoff/function_$(GRADE)
 
-# The chip keeps 0.75% of the 3% drop limit, so the 1.5 GHz grade holds its
-# own drop to 2.25% on each rail, read from the whole sign-off run.
-IR_SHARE_smr_1500 := 2.25
+# The chip keeps 0.75% of the 3% drop limit, so each grade holds its own
+# drop to 2.25% on each rail, read from the whole sign-off run.
+IR_SHARE         := 2.25
+
+# power at TT by group and cell class, from the whole sign-off run's power check
+power-budget:
+	@CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_POWER=build/signoff/$(GRADE)/power \
+	    CHECK_REPORT=$(BUILD)/power_budget.txt scripts/run_check.sh power_budget
 
 # the whole sign-off run, with the figures recorded
-signoff: gds views check-final clock-report loop-report vt-share hold-report scan-shift xcheck buffer-test \
+signoff: gds views check-final clock-report loop-report vt-share hold-report scan-shift scan-capture xcheck buffer-test \
          equivalence abstract-check
 	signoff run $(CONFIG) --record
-	$(if $(IR_SHARE_$(GRADE)),@scripts/ir_share.sh build/signoff/$(GRADE)/report.json $(IR_SHARE_$(GRADE)))
+	@scripts/ir_share.sh build/signoff/$(GRADE)/report.json $(IR_SHARE)
+	@$(MAKE) --no-print-directory power-budget
 
 # the layout of one grade from the RTL to GDS and its views, with its checks
 ci-layout: gds views check-final check-floorplan early clock-report loop-report vt-share hold-report \
-           scan-shift equivalence abstract-check signoff-function
+           scan-shift scan-capture equivalence abstract-check signoff-function
 
 # Both grades side by side, each in its own build folder and in turn within
 # it, with the checks of the RTL and the project's own checks once. Each

@@ -175,6 +175,21 @@ foreach {kind direction} {read -from write -to} {
 }
 lappend lines "$corner sram paths: [join $slacks {, }]"
 lappend lines ""
+
+# enable setup of the gates that clock the SRAMs ahead of their registers
+set early_gates [get_cells -quiet clkgate_sram_*]
+foreach gate $early_gates {
+    set slack [get_property [get_pins [get_full_name $gate]/ENA] slack_max]
+    if {![string is double -strict $slack] || $slack > 1e6} {
+        fail "no enable check at [get_full_name $gate]"
+    }
+    set clock_pin [get_pins [get_full_name $gate]/CLK]
+    lappend lines [format "%-6s %-56s clock %7.1f ps, enable slack %7.1f ps" $corner \
+        [get_full_name $gate] [get_property $clock_pin arrival_max_rise] $slack]
+}
+if {[llength $early_gates]} {
+    lappend lines ""
+}
 lappend lines "clock_regions: PASS ($corner)"
 
 set text [join $lines "\n"]

@@ -3,6 +3,18 @@
 include = "signoff/smr.limits.toml"
 design  = "design.json"
 
+# The chip keeps 0.75% of the 3% drop limit for its own grid, so the block's
+# own drop stays within 2.25% on each rail. A second ir_drop_pct beside the
+# included one is refused, so the bound stands as a goal on the same figure.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.25
+
+# logic power, the whole less the SRAM group, recorded beside the groups
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+
 # functional mode first: it is the main mode
 [[mode]]
 name = "func"

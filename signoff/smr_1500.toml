@@ -3,10 +3,17 @@
 include = "signoff/smr_1500.limits.toml"
 design  = "design_1500.json"
 
-# The chip keeps 0.75% of the 3% drop limit for its own grid, as for the
-# 1.35 GHz grade, so the block's own drop must stay within 2.25%. Sign-off
-# refuses a second ir_drop_pct beside the included one, so the project's
-# drop check holds the grade to 2.25% (signoff/pending).
+# The chip keeps 0.75% of the 3% drop limit for its own grid, so the block's
+# own drop stays within 2.25% on each rail. A second ir_drop_pct beside the
+# included one is refused, so the bound stands as a goal on the same figure.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.25
+
+# logic power, the whole less the SRAM group, recorded beside the groups
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
 
 # functional mode first: it is the main mode
 [[mode]]

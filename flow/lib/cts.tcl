@@ -16,24 +16,28 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 set detached [detach_sram_clocks $macro_master]
 place_clock_gates
-lassign [build_clock_trunk $clock_port] region_nets trunk_cells
+lassign [clone_sram_gates $detached] sram_gates sram_buffers
+lassign [build_clock_trunk $clock_port $sram_gates] region_nets trunk_cells
+lappend trunk_cells {*}[lmap gate $sram_gates {$gate getName}] {*}$sram_buffers
 detailed_placement
 set_dont_touch [get_cells $trunk_cells]
 
 # Gated trees first, so that the region trees see the delay behind the gates
 clock_tree_synthesis -clk_nets [clock_gate_nets] \
     -root_buf $clock_root_cell -buf_list $clock_cells -max_skew $clock_max_skew
+merge_tree_roots [clock_gate_nets]
+clock_cells_onto_straps
 clock_tree_synthesis -clk_nets $region_nets \
     -root_buf $clock_root_cell -buf_list $clock_cells -max_skew $clock_max_skew
 merge_tree_roots $region_nets
+clock_cells_onto_straps
+lappend trunk_cells {*}[hook_sram_gates]
 set_propagated_clock [all_clocks]
-
-attach_sram_clocks $detached $sram_clock_cell $sram_clock_gap
-move_clock_cells_onto_straps
 global_connect
 
 estimate_parasitics -placement
 lappend trunk_cells {*}[balance_clock_regions $region_nets]
+protect_trunk_nets
 set_dont_touch [get_cells $trunk_cells]
 
 source flow/lib/scan_reorder.tcl
@@ -53,7 +57,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold  -hold_margin  $cts_hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 

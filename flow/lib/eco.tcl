@@ -57,6 +57,69 @@ proc cell_states {block} {
     return $states
 }
 
+# standard cells on SLVT, without fillers, taps and diodes
+proc slvt_count {block} {
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {BLOCK CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} continue
+        if {[string match *_SL [$master getName]]} { incr count }
+    }
+    return $count
+}
+
+# cells whose master differs from the one in the given states
+proc master_changes {block states} {
+    set changes {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $states $name]} continue
+        set old [lindex [dict get $states $name] 0]
+        set new [[$inst getMaster] getName]
+        if {$new ne $old} { lappend changes [list $name $old $new] }
+    }
+    return $changes
+}
+
+# outline, pin shapes and metal obstructions of a master
+proc footprint {name} {
+    global footprints
+    if {[info exists footprints($name)]} {
+        return $footprints($name)
+    }
+    set master [[ord::get_db] findMaster $name]
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} continue
+        lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set footprints($name) $shapes
+    return $shapes
+}
+
+proc master_area {name} {
+    set master [[ord::get_db] findMaster $name]
+    return [expr {[$master getWidth] * [$master getHeight]}]
+}
+
+# one incremental routing session for all repairs
+proc start_session {} {
+    global session
+    if {!$session} {
+        global_route -start_incremental
+        set session 1
+    }
+}
+
 # pins of every signal net
 proc net_pins {block} {
     set pins {}
@@ -207,6 +270,7 @@ set repairs {}
 if {$repair_design} { lappend repairs "limits ($limit_misses)" }
 if {$repair_setup}  { lappend repairs "setup ([dict get $before setup] ps)" }
 if {$repair_hold}   { lappend repairs "hold ([dict get $before hold] ps)" }
+if {$eco_recover_power} { lappend repairs "power recovery (floor $eco_recover_floor ps)" }
 if {[llength $repairs] == 0} {
     puts "eco repair: nothing to repair"
 } else {
@@ -221,21 +285,106 @@ set cells_before   [cell_states $block]
 set pins_before    [net_pins $block]
 set unwired_before [unwired_nets $block]
 
-if {[llength $repairs] > 0} {
-    global_route -start_incremental
+# The session opens at the first repair. Cells that power recovery swaps
+# ahead of it on the same footprint, such as SLVT to LVT, keep their wires.
+set session 0
+
+# gates whose registers arrive early on the extracted tree
+if {$eco_clock_trim} {
+    start_session
+    set trimmed [trim_clock_gates]
+    puts "eco clock trim: [llength $trimmed] clock gates resized"
 }
 
 if {$repair_design} {
+    start_session
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
         -max_utilization $eco_max_utilization
 }
 if {$repair_setup} {
+    start_session
     repair_timing -setup -setup_margin $eco_setup_margin \
         -max_utilization $eco_max_utilization
 }
+
+# ============================================================================
+# Power recovery
+# ============================================================================
+
+# Recovery runs ahead of hold repair, which then mends any hold slack that
+# the smaller and slower cells give up.
+if {$eco_recover_power} {
+    set recovery_before [timing_figures]
+    set slvt_before     [slvt_count $block]
+    set states          [cell_states $block]
+
+    set options {}
+    if {!$eco_recover_size_down} { lappend options -skip_size_down }
+    if {!$eco_recover_vt_swap}   { lappend options -skip_vt_swap }
+
+    # A recovery that ends a few hundredths of a ps under its aim is taken
+    # back whole, and at some aims it changes nothing. A try that changes no
+    # cell is followed by one aimed a step higher.
+    set kept 0
+    for {set try 1} {$try <= $eco_recover_tries} {incr try} {
+        set aim [format %.2f [expr {$eco_recover_floor + ($try - 1) * $eco_recover_step}]]
+        repair_timing -recover_power $eco_recover_percent -setup_margin $aim {*}$options
+        set changes [master_changes $block $states]
+        if {[llength $changes] > 0} {
+            set kept $try
+            break
+        }
+    }
+
+    set downsized 0
+    set upsized   0
+    set returned  0
+    foreach change $changes {
+        lassign $change name old new
+        set old_area [master_area $old]
+        set new_area [master_area $new]
+        if {$new_area < $old_area} { incr downsized }
+        if {$new_area > $old_area} { incr upsized }
+        if {[string match *_SL $old] && [string match *_L $new]} { incr returned }
+    }
+    set slvt_after [slvt_count $block]
+    set recovered  [timing_figures]
+
+    puts [format "eco recovery: %d cells downsized, %d upsized, %d SLVT returned to LVT,\
+        SLVT %d to %d, setup %.1f to %.1f ps, hold %.1f to %.1f ps, area %s to %s um2, %s" \
+        $downsized $upsized $returned $slvt_before $slvt_after \
+        [dict get $recovery_before setup] [dict get $recovered setup] \
+        [dict get $recovery_before hold] [dict get $recovered hold] \
+        [dict get $recovery_before area] [dict get $recovered area] \
+        [expr {$kept ? "aim $aim ps on try $kept" : "no try of $eco_recover_tries kept"}]]
+
+    # limits and hold after recovery
+    start_session
+    set limit_misses [expr {[dict get $recovered slew] + [dict get $recovered cap] \
+                            + [dict get $recovered fanout]}]
+    if {$eco_repair_design && $limit_misses > 0} {
+        puts "eco repair: limits ($limit_misses) after recovery"
+        repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
+            -max_utilization $eco_max_utilization
+    }
+    if {!$repair_hold && $eco_repair_hold && [dict get $recovered hold] < $eco_hold_margin} {
+        puts "eco repair: hold ([dict get $recovered hold] ps) after recovery"
+        set repair_hold 1
+    }
+} else {
+    puts "eco recovery: off"
+}
+
+# ============================================================================
+# Hold repair
+# ============================================================================
+
 if {$repair_hold} {
+    start_session
+    unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $eco_hold_margin \
         -max_buffer_percent $eco_hold_buffer_percent -max_utilization $eco_max_utilization
+    set_dont_use $hold_cells
 
     # endpoints that hold repair gave up on, one delay buffer each round
     set patched 0
@@ -258,9 +407,12 @@ if {$repair_hold} {
 
 global_connect
 
+# A cell that keeps its place and footprint under another master, as in a
+# swap of threshold voltage, needs neither legalization nor new wires.
 set cells_after [cell_states $block]
 set added   {}
 set resized {}
+set swapped {}
 set moved   {}
 set removed {}
 dict for {name state} $cells_after {
@@ -270,7 +422,12 @@ dict for {name state} $cells_after {
     }
     set old [dict get $cells_before $name]
     if {[lindex $state 0] ne [lindex $old 0]} {
-        lappend resized $name
+        if {[lrange $state 1 end] eq [lrange $old 1 end]
+                && [footprint [lindex $state 0]] eq [footprint [lindex $old 0]]} {
+            lappend swapped $name
+        } else {
+            lappend resized $name
+        }
     } elseif {$state ne $old} {
         lappend moved $name
     }
@@ -304,7 +461,7 @@ if {[dict size $changed] > 0} {
     # Locked cells stay put, but any that moved would need their nets too.
     dict for {name state} [cell_states $block] {
         if {[dict exists $changed $name]} continue
-        if {$state ne [dict get $cells_before $name]} {
+        if {[lrange $state 1 end] ne [lrange [dict get $cells_before $name] 1 end]} {
             lappend moved $name
             dict set changed $name 1
         }
@@ -328,7 +485,7 @@ foreach name [dict keys $changed] {
 
 # The repair and the incremental session can take up the wires of further
 # nets. These are routed and counted as well.
-if {[llength $repairs] > 0} {
+if {$session} {
     destroy_wires $block [dict keys $reroute]
     global_route -end_incremental
     foreach name [dict keys [unwired_nets $block]] {
@@ -343,13 +500,13 @@ foreach name $added {
     if {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])} { incr buffers }
 }
 set others [expr {[llength $added] - $buffers}]
-set change_count [expr {[llength $added] + [llength $resized] + [llength $moved] \
-                        + [llength $removed] + [dict size $reroute]}]
+set change_count [expr {[llength $added] + [llength $resized] + [llength $swapped] \
+                        + [llength $moved] + [llength $removed] + [dict size $reroute]}]
 
 puts [format "eco changes: %d buffers inserted, %d other cells added, %d cells resized,\
-    %d cells moved, %d cells removed, %d nets rerouted%s" \
-    $buffers $others [llength $resized] [llength $moved] [llength $removed] [dict size $reroute] \
-    [expr {$change_count == 0 ? " (0 changes)" : ""}]]
+    %d cells swapped in place, %d cells moved, %d cells removed, %d nets rerouted%s" \
+    $buffers $others [llength $resized] [llength $swapped] [llength $moved] [llength $removed] \
+    [dict size $reroute] [expr {$change_count == 0 ? " (0 changes)" : ""}]]
 
 # ============================================================================
 # Incremental route
@@ -431,6 +588,7 @@ foreach {key value} [list \
         buffers_inserted    $buffers \
         other_cells_added   $others \
         cells_resized       [llength $resized] \
+        cells_swapped       [llength $swapped] \
         cells_moved         [llength $moved] \
         cells_removed       [llength $removed] \
         nets_rerouted       [dict size $reroute] \
@@ -439,6 +597,17 @@ foreach {key value} [list \
         setup_margin_ps     $eco_setup_margin \
         hold_margin_ps      $eco_hold_margin] {
     puts $summary [format "%-22s %s" $key $value]
+}
+if {$eco_recover_power} {
+    foreach {key value} [list \
+            recovery_aim_ps     [expr {$kept ? $aim : "n/a"}] \
+            cells_downsized     $downsized \
+            cells_upsized       $upsized \
+            slvt_to_lvt         $returned \
+            slvt_before         $slvt_before \
+            slvt_after          $slvt_after] {
+        puts $summary [format "%-22s %s" $key $value]
+    }
 }
 foreach key {setup setup_tns hold hold_tns slew cap fanout area} {
     set unit [expr {$key eq "area" ? "_um2" : ($key in {slew cap fanout} ? "" : "_ps")}]

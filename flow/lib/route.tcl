@@ -24,7 +24,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin $route_setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold  -hold_margin  $route_hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)_congestion_repair.rpt

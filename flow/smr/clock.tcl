@@ -6,11 +6,13 @@
 # Tree
 # ============================================================================
 
+# SLVT cells from the start, so that repair does not swap the tree's cells
+# after the regions are balanced.
 set clock_port       clk
 set clock_layers     M4-M7
 set clock_wire_layer M5
-set clock_root_cell  BUFx12f_ASAP7_75t_L
-set clock_cells      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_cell  BUFx12f_ASAP7_75t_SL
+set clock_cells      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew   30
 
 # ============================================================================
@@ -37,10 +39,9 @@ proc net_driver {net} {
 # Clock gates and buffers switch every cycle and draw the largest currents of
 # any standard cells. Where one stands between two M5 straps, up to 5.4 um of
 # M1 and M2 rail carries its current, and at a row that ends at an SRAM halo
-# the rail is fed from one side only. In the 1.5 GHz grade each clock cell is
-# therefore moved onto the nearest strap of its own row. At 1.35 GHz the
-# release layout stays as it is.
-set clock_on_straps    [dict get {smr 0 smr_1500 1} $grade]
+# the rail is fed from one side only. Each clock cell is therefore placed on
+# the nearest VDD strap of its own row when it is made, and the tree
+# builder's cells right after each tree is built.
 set clock_strap_layer  M5
 set clock_strap_reach  0.5
 
@@ -104,28 +105,32 @@ proc move_onto_strap {inst columns} {
     return 1
 }
 
-# Clock gates, SRAM clock buffers and the buffers of the trees. The trunk
-# was placed by hand and stays.
-proc move_clock_cells_onto_straps {} {
-    global clock_on_straps
-    if {!$clock_on_straps} {
-        return
+proc place_on_strap {inst} {
+    global strap_cache
+    if {![info exists strap_cache]} {
+        set strap_cache [strap_columns]
     }
-    set columns [strap_columns]
+    move_onto_strap $inst $strap_cache
+}
+
+proc clock_cell {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return 1
+    }
+    if {![tree_cell $inst]} {
+        return 0
+    }
+    set net [[$inst findITerm Y] getNet]
+    expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}
+}
+
+proc clock_cells_onto_straps {} {
     set moved 0
     set cells 0
     foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[string match clktrunk_* $name]} continue
-        set master [[$inst getMaster] getName]
-        set clock_cell [string match ICG* $master]
-        if {!$clock_cell && [tree_cell $inst]} {
-            set net [[$inst findITerm Y] getNet]
-            set clock_cell [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
-        }
-        if {!$clock_cell} continue
+        if {![clock_cell $inst]} continue
         incr cells
-        incr moved [move_onto_strap $inst $columns]
+        incr moved [place_on_strap $inst]
     }
     puts "clock cells on straps: $moved of $cells moved onto an M5 strap"
 }
@@ -134,18 +139,16 @@ proc move_clock_cells_onto_straps {} {
 # SRAM clock pins
 # ============================================================================
 
-set sram_clock_cell BUFx8_ASAP7_75t_L
+set sram_gate_cell  ICGx8DC_ASAP7_75t_SL
+set sram_clock_cell BUFx12f_ASAP7_75t_SL
 set sram_clock_gap  3.0
 
-# The SRAMs' write pins need about 50 ps of hold at FF, while their read and
-# write paths keep close to 400 ps of setup slack at SS. Their rclk and wclk
-# pins are therefore taken off before the tree and driven after it from the
-# output of their own clock gate, which clocks them ahead of the gate's
-# registers. Each pin's buffer stands beside the gate, not the macro, so
-# that the long wire to the macro loads that buffer alone and not the
-# gate's tree. A gate's buffers stand two abreast and 3 um apart on rows
-# 3 um apart. Side by side on one row, at the row's end beside an SRAM's
-# halo, they gave the worst static drop of the block.
+# The SRAMs' write pins need 50 ps of hold, while their write paths keep
+# about 300 ps of setup slack at SS and their read hold 140 ps at FF. Their
+# rclk and wclk pins are therefore taken off their buffer group's gate
+# before the tree and driven by a copy of that gate, with the same enable,
+# which hangs on a trunk of its own from the clock pin. The macros stay
+# behind a gate, because a free clock would add about 7 mW.
 proc detach_sram_clocks {master} {
     set detached {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -161,40 +164,84 @@ proc detach_sram_clocks {master} {
     return $detached
 }
 
-proc attach_sram_clocks {detached cell spacing} {
+proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each copy stands at the centroid of its SRAM clock pins. Each pin gets a
+# buffer of its own beside the copy, so that the long wire to the macro loads
+# that buffer alone. The buffers stand two abreast and 3 um apart on rows
+# 3 um apart. Returns the copies and the buffers.
+proc clone_sram_gates {detached} {
+    global sram_gate_cell sram_clock_cell sram_clock_gap
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $cell]
-    set step [expr {round($spacing * [$block getDbUnitsPerMicron])}]
-    set counts [dict create]
+    set master [[ord::get_db] findMaster $sram_gate_cell]
+    set step [to_dbu $sram_clock_gap]
+    set buffers {}
+    set groups [dict create]
     foreach entry $detached {
         lassign $entry iterm name
-        set macro [$iterm getInst]
-        set gate_net [$block findNet $name]
-        lassign [[net_driver $gate_net] getLocation] x y
-        set label [string map {\\ "" [ _ ] _ . _} [$macro getName]]_[[$iterm getMTerm] getName]
-        set buffer [odb::dbInst_create $block $master clkbuf_sram_$label]
-        set net [odb::dbNet_create $block clknet_sram_$label]
-        $net setSigType CLOCK
-        dict incr counts $name
-        set index [expr {[dict get $counts $name] - 1}]
-
-        $buffer setLocation [expr {$x + ($index % 2) * $step}] [expr {$y + ($index / 2 - 1) * $step}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $gate_net
-        [$buffer findITerm Y] connect $net
-        $iterm connect $net
+        dict lappend groups $name $iterm
     }
-    puts "sram clock: [llength $detached] pins driven from their gates' outputs"
+    set clones {}
+    dict for {name iterms} $groups {
+        set gate [net_driver [$block findNet $name]]
+        if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "sram clock: $name has no clock gate"
+        }
+        set label [string map {\\ "" [ _ ] _ . _} [$gate getName]]
+        set clone [odb::dbInst_create $block $master clkgate_sram_$label]
+        set net [clock_net $block clknet_sram_$label]
+        foreach pin {ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$clone findITerm GCLK] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $iterms {
+            lassign [iterm_center $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $iterms]
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+        $clone setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $clone setPlacementStatus PLACED
+        place_on_strap $clone
+
+        # one buffer for each pin, two abreast beside the copy
+        set index 0
+        foreach iterm $iterms {
+            set pin_label [string map {\\ "" [ _ ] _ . _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+            set buffer [place_clock_cell $block $sram_clock_cell clkbuf_sram_$pin_label \
+                [expr {$x + ($index % 2) * $step}] [expr {$y + ($index / 2 - 1) * $step}]]
+            set pin_net [clock_net $block clknet_sram_$pin_label]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $pin_net
+            $iterm connect $pin_net
+            lappend buffers [$buffer getName]
+            incr index
+        }
+        lappend clones $clone
+        puts [format "sram clock: %s copied for %d pins at %.2f %.2f" [$gate getName] $count \
+            [to_um [expr {$sum_x / $count}]] [to_um [expr {$sum_y / $count}]]]
+    }
+    return [list $clones $buffers]
 }
 
 # ============================================================================
 # Trunk
 # ============================================================================
 
-set trunk_root_cell   BUFx16f_ASAP7_75t_L
-set trunk_tap_cell    BUFx24_ASAP7_75t_L
-set trunk_region_cell BUFx16f_ASAP7_75t_L
-set trunk_root_inset  2.0
+set trunk_root_cell     BUFx24_ASAP7_75t_L
+set trunk_region_cell   BUFx16f_ASAP7_75t_L
+set trunk_sram_cell     BUFx24_ASAP7_75t_L
+set trunk_repeater_cell BUFx16f_ASAP7_75t_L
+set trunk_root_inset    2.0
+set trunk_sram_gap      1.62
+set trunk_branch_limit  120
 
 proc to_um {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -229,6 +276,7 @@ proc place_clock_cell {block master_name name x y} {
     set master [$inst getMaster]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
+    place_on_strap $inst
     return $inst
 }
 
@@ -239,11 +287,17 @@ proc clock_net {block name} {
 }
 
 # Each clock gate goes to the centroid of the registers it drives, so that
-# its output net stays inside its own group.
+# its output net stays inside its own group. It drives the first level of
+# its tree, so it takes the strongest gate of the library.
+set clock_gate_cell ICGx8DC_ASAP7_75t_SL
+
 proc place_clock_gates {} {
+    global clock_gate_cell
+    set strong [[ord::get_db] findMaster $clock_gate_cell]
     set moved {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
+        $inst swapMaster $strong
         set net [[$inst findITerm GCLK] getNet]
         set count 0
         set sum_x 0
@@ -259,6 +313,7 @@ proc place_clock_gates {} {
         set master [$inst getMaster]
         $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] \
             [expr {$sum_y / $count - [$master getHeight] / 2}]
+        place_on_strap $inst
         lappend moved [$inst getName] $count
     }
     puts "clock gates: [expr {[llength $moved] / 2}] moved to the centroid of their registers"
@@ -295,49 +350,26 @@ proc region_sinks {net} {
     return $result
 }
 
-# The point whose Manhattan distances to the region centroids are equal, or
-# nearest to equal, on a 1 um grid over the core outside the notch
-proc equal_branch_point {regions} {
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set step [to_dbu 1.0]
-    set best {}
-    for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $step} {
-        for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $step} {
-            set inside 1
-            foreach blockage [$block getBlockages] {
-                set box [$blockage getBBox]
-                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-                    set inside 0
-                }
-            }
-            if {!$inside} continue
-            set distances {}
-            dict for {region entry} $regions {
-                lassign $entry - - region_x region_y
-                lappend distances [expr {abs($region_x - $x) + abs($region_y - $y)}]
-            }
-            set longest [tcl::mathfunc::max {*}$distances]
-            set spread [expr {$longest - [tcl::mathfunc::min {*}$distances]}]
-            set score [list $spread $longest]
-            if {$best eq {} || [lindex $score 0] < [lindex $best 0] ||
-                ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
-                set best [list {*}$score $x $y]
-            }
-        }
+proc pins_centroid {pins} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+        lassign [inst_center [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
     }
-    return [lrange $best 2 3]
+    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
 }
 
-# The trunk runs from the clock pin on the south edge to a tap, and from
-# there in branches of equal length to one tap for each region, which stands
-# on its sinks' centroid. The centre tap is the point of equal distance to
-# the three centroids, a little north of the L's centroid, because the
-# registers of the north-west quarter lie further from it than the others.
-# The tree builder then builds only below the region taps and the clock
-# gates.
-proc build_clock_trunk {port_name} {
-    global trunk_root_cell trunk_tap_cell trunk_region_cell trunk_root_inset
+# The trunk runs from the clock pin on the south edge to one tap for each
+# region, which stands on its sinks' centroid. The tap of the north-west
+# region, over 160 um away, stands at the branch limit on the way to its
+# centroid and drives its region's tree over the rest, which saves a
+# repeater's stage. The tree builder then builds only below the region taps
+# and the clock gates. A second buffer on the pin feeds the SRAM gates.
+proc build_clock_trunk {port_name sram_gates} {
+    global trunk_root_cell trunk_region_cell trunk_root_inset trunk_branch_limit \
+        trunk_sram_cell trunk_sram_gap
     set block [ord::get_db_block]
     set port [$block findBTerm $port_name]
     set port_net [$port getNet]
@@ -346,34 +378,38 @@ proc build_clock_trunk {port_name} {
     set core [$block getCoreArea]
 
     set regions [region_sinks $port_net]
-    lassign [equal_branch_point $regions] tap_x tap_y
 
-    # root beside the pin
+    # root and SRAM trunk beside the pin
     set root_y [expr {[$core yMin] + [to_dbu $trunk_root_inset]}]
     set root [place_clock_cell $block $trunk_root_cell clktrunk_root $port_x $root_y]
-    set tap  [place_clock_cell $block $trunk_tap_cell  clktrunk_tap  $tap_x  $tap_y]
+    set sram [place_clock_cell $block $trunk_sram_cell clktrunk_sram $port_x \
+        [expr {$root_y + [to_dbu $trunk_sram_gap]}]]
     set root_net [clock_net $block clknet_trunk_root]
-    set tap_net  [clock_net $block clknet_trunk_tap]
-
     foreach iterm [$port_net getITerms] {
         $iterm disconnect
     }
     [$root findITerm A] connect $port_net
     [$root findITerm Y] connect $root_net
-    [$tap findITerm A] connect $root_net
-    [$tap findITerm Y] connect $tap_net
-    puts [format "clock trunk: pin at %.2f um, root at %.2f %.2f, tap at %.2f %.2f" \
-        [to_um $port_x] [to_um $port_x] [to_um $root_y] [to_um $tap_x] [to_um $tap_y]]
+    [$sram findITerm A] connect $port_net
+    [$sram findITerm Y] connect [clock_net $block clknet_trunk_sram]
+    set ::sram_gate_hooks $sram_gates
+    puts [format "clock trunk: pin at %.2f um, root at %.2f %.2f" [to_um $port_x] [to_um $port_x] [to_um $root_y]]
 
     set nets {}
-    set cells [list clktrunk_root clktrunk_tap]
+    set cells [list clktrunk_root clktrunk_sram]
     dict for {region entry} $regions {
         lassign $entry iterms weight x y
+        set branch [to_um [expr {abs($x - $port_x) + abs($y - $root_y)}]]
+        if {$branch > $trunk_branch_limit} {
+            set share [expr {$trunk_branch_limit / $branch}]
+            set x [expr {$port_x + ($x - $port_x) * $share}]
+            set y [expr {$root_y + ($y - $root_y) * $share}]
+        }
         set x [expr {round($x)}]
         set y [expr {round($y)}]
         set buffer [place_clock_cell $block $trunk_region_cell clktrunk_$region $x $y]
         set net [clock_net $block clknet_region_$region]
-        [$buffer findITerm A] connect $tap_net
+        [$buffer findITerm A] connect $root_net
         [$buffer findITerm Y] connect $net
         foreach iterm $iterms {
             $iterm connect $net
@@ -382,18 +418,18 @@ proc build_clock_trunk {port_name} {
         lappend cells clktrunk_$region
         puts [format "clock trunk: region %s, %d sinks (%d registers), tap at %.2f %.2f, branch %.2f um" \
             $region [llength $iterms] $weight [to_um $x] [to_um $y] \
-            [to_um [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]]
+            [to_um [expr {abs($x - $port_x) + abs($y - $root_y)}]]]
     }
     return [list $nets $cells]
 }
 
-# The tree builder puts a root buffer of its own behind each region tap,
-# which adds a stage to the trunk. The region tap, which stands on the same
-# centroid, drives the tree's first level in its place.
-proc merge_tree_roots {region_nets} {
+# The tree builder puts a root buffer of its own behind each gate and each
+# region tap, which adds a stage. The gate or tap drives the tree's first
+# level in its place.
+proc merge_tree_roots {nets} {
     set block [ord::get_db_block]
     set removed {}
-    foreach name $region_nets {
+    foreach name $nets {
         set net [$block findNet $name]
         set loads {}
         foreach iterm [$net getITerms] {
@@ -422,11 +458,11 @@ proc merge_tree_roots {region_nets} {
     return $removed
 }
 
-# Output nets of the clock gates, which get trees of their own
+# Output nets of the registers' clock gates, which get trees of their own
 proc clock_gate_nets {} {
     set nets {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]]} {
+        if {[string match ICG* [[$inst getMaster] getName]] && ![string match clkgate_sram_* [$inst getName]]} {
             lappend nets [[[$inst findITerm GCLK] getNet] getName]
         }
     }
@@ -467,32 +503,36 @@ proc region_mean {net} {
     return [expr {$sum / $count}]
 }
 
-# A chain of buffers ahead of a region tap, spread from the tap back
-# towards the centre tap
-proc insert_region_delay {region_buffer cell count label} {
+# A chain of buffers ahead of a branch's input pin, beside the pin. Spread
+# back towards the driver, it would shorten the driver's wire and speed up
+# the other branches of the same driver.
+set clock_delay_step 0.05
+
+proc insert_branch_delay {load cell count label} {
+    global clock_delay_step
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    lassign [inst_center [$block findInst clktrunk_tap]] tap_x tap_y
-    lassign [inst_center $region_buffer] region_x region_y
-    set load [$region_buffer findITerm A]
+    lassign [inst_center [net_driver [$load getNet]]] from_x from_y
+    lassign [inst_center [$load getInst]] to_x to_y
     set added {}
     for {set index 1} {$index <= $count} {incr index} {
-        set share [expr {double($index) / ($count + 1)}]
-        set x [expr {($region_x + ($tap_x - $region_x) * $share) / double($dbu)}]
-        set y [expr {($region_y + ($tap_y - $region_y) * $share) / double($dbu)}]
+        set share [expr {$clock_delay_step * $index}]
+        set x [expr {($to_x + ($from_x - $to_x) * $share) / double($dbu)}]
+        set y [expr {($to_y + ($from_y - $to_y) * $share) / double($dbu)}]
         set buffer [insert_buffer -buffer_cell $cell -load_pins [sta::db_to_sta_pin $load] \
-            -location [list $x $y] -buffer_name clktrunk_delay_${label}_$index \
-            -net_name clknet_trunk_delay_${label}_$index]
+            -location [list $x $y] -buffer_name clkdelay_${label}_$index \
+            -net_name clknet_delay_${label}_$index]
         if {[catch {sta::sta_to_db_inst $buffer} inst]} {
             set inst $buffer
         }
+        place_on_strap $inst
         set load [$inst findITerm A]
         lappend added $inst
     }
     return $added
 }
 
-proc remove_region_delay {insts} {
+proc remove_branch_delay {insts} {
     foreach inst $insts {
         set in_net  [[$inst findITerm A] getNet]
         set out_net [[$inst findITerm Y] getNet]
@@ -506,54 +546,188 @@ proc remove_region_delay {insts} {
     }
 }
 
+set clock_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                       BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_balance_tolerance 2.0
+
+# The SRAM gates hang on their trunk once the region trees stand. Gates
+# further than the branch limit from the trunk buffer share a repeater
+# halfway to their centroid, so that the wire gets no weak buffer later.
+proc hook_sram_gates {} {
+    global trunk_branch_limit trunk_repeater_cell
+    set block [ord::get_db_block]
+    set sram_net [$block findNet clknet_trunk_sram]
+    lassign [inst_center [$block findInst clktrunk_sram]] from_x from_y
+    set near {}
+    set far {}
+    foreach gate $::sram_gate_hooks {
+        lassign [inst_center $gate] x y
+        if {[to_um [expr {abs($x - $from_x) + abs($y - $from_y)}]] > $trunk_branch_limit} {
+            lappend far [$gate findITerm CLK]
+        } else {
+            lappend near [$gate findITerm CLK]
+        }
+    }
+    set repeater_net $sram_net
+    set cells {}
+    if {[llength $far]} {
+        lassign [pins_centroid $far] x y
+        set repeater [place_clock_cell $block $trunk_repeater_cell clktrunk_sram_repeater \
+            [expr {($x + $from_x) / 2}] [expr {($y + $from_y) / 2}]]
+        set repeater_net [clock_net $block clknet_trunk_sram_repeater]
+        [$repeater findITerm A] connect $sram_net
+        [$repeater findITerm Y] connect $repeater_net
+        lappend cells clktrunk_sram_repeater
+    }
+    foreach iterm [concat $near $far] {
+        set gate [$iterm getInst]
+        $gate setDoNotTouch 0
+        $iterm connect [expr {$iterm in $far ? $repeater_net : $sram_net}]
+        $gate setDoNotTouch 1
+    }
+    puts "sram clock: [llength $near] gates on the SRAM trunk, [llength $far] behind its repeater"
+    return $cells
+}
+
+# The trunk's long wires get no buffers from later repairs.
+proc protect_trunk_nets {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match clknet_trunk_* [$net getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
+}
+
 # The tree builder balances each region on its own, so the regions' mean
 # arrivals at SS differ by up to a stage. Each early region gets the chain
 # of delay buffers, of one cell and up to three long, whose measured mean
-# comes nearest the latest region's. A whole stage of the region cell is
-# too coarse for that.
-set clock_delay_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# comes nearest the latest region's. A chain changes the load of the root,
+# and with it the latest region's arrival, so the chains are chosen again
+# against the new arrival, round by round.
+set clock_balance_rounds 3
+
+proc region_chain {net} {
+    set chain {}
+    set inst [net_driver $net]
+    while {1} {
+        set driver [net_driver [[$inst findITerm A] getNet]]
+        if {$driver eq "NULL" || ![string match clkdelay_* [$driver getName]]} break
+        lappend chain $driver
+        set inst $driver
+    }
+    return $chain
+}
 
 proc balance_clock_regions {region_nets} {
-    global clock_delay_cells
+    global clock_delay_cells clock_balance_tolerance clock_balance_rounds
     set block [ord::get_db_block]
+    unset_dont_touch [get_cells clktrunk_*]
     report_worst_slack -max > /dev/null
     set means [dict create]
     foreach name $region_nets {
         dict set means $name [region_mean [$block findNet $name]]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set reference [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
 
-    unset_dont_touch [get_cells clktrunk_*]
-    set added {}
-    foreach name $region_nets {
-        set net [$block findNet $name]
-        set region_buffer [net_driver $net]
-        set label [string map {clknet_region_ ""} $name]
-        set best [list [expr {$latest - [dict get $means $name]}] {} 0 [dict get $means $name]]
-        if {[lindex $best 0] > 2.0} {
+    set reference_net [$block findNet $reference]
+    for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+        foreach name $region_nets {
+            if {$name eq $reference} continue
+            set net [$block findNet $name]
+            set label [string map {clknet_region_ ""} $name]_$round
+            remove_branch_delay [region_chain $net]
+            set load [[net_driver $net] findITerm A]
+            estimate_parasitics -placement
+            set mean [region_mean $net]
+            set target [region_mean $reference_net]
+            set best [list [expr {$target - $mean}] {} 0 $mean $target]
             foreach cell $clock_delay_cells {
                 for {set count 1} {$count <= 3} {incr count} {
-                    set trial [insert_region_delay $region_buffer $cell $count $label]
+                    set trial [insert_branch_delay $load $cell $count $label]
                     estimate_parasitics -placement
-                    set mean [region_mean $net]
-                    remove_region_delay $trial
-                    if {abs($latest - $mean) < abs([lindex $best 0])} {
-                        set best [list [expr {$latest - $mean}] $cell $count $mean]
+                    set trial_mean [region_mean $net]
+                    set trial_target [region_mean $reference_net]
+                    remove_branch_delay $trial
+                    if {abs($trial_target - $trial_mean) < abs([lindex $best 0])} {
+                        set best [list [expr {$trial_target - $trial_mean}] $cell $count $trial_mean $trial_target]
                     }
-                    if {$mean > $latest} break
+                    if {$trial_mean > $trial_target} break
                 }
             }
-        }
-        lassign $best gap cell count mean
-        puts [format "clock balance: %s mean %.1f ps, %.1f ps early, %d of %s added, mean then %.1f ps" \
-            $name [dict get $means $name] [expr {$latest - [dict get $means $name]}] $count \
-            [expr {$cell eq {} ? "none" : $cell}] $mean]
-        if {$count > 0} {
-            foreach inst [insert_region_delay $region_buffer $cell $count $label] {
-                lappend added [$inst getName]
+            lassign $best gap cell count result target
+            puts [format "clock balance %d: %s mean %.1f ps, %d of %s added, mean then %.1f ps against %.1f ps" \
+                $round $name $mean $count [expr {$cell eq {} ? "none" : $cell}] $result $target]
+            if {$count > 0} {
+                insert_branch_delay $load $cell $count $label
             }
         }
     }
     estimate_parasitics -placement
+    set added {}
+    foreach name $region_nets {
+        foreach inst [region_chain [$block findNet $name]] {
+            lappend added [$inst getName]
+        }
+        puts [format "clock balance: %s mean %.1f ps" $name [region_mean [$block findNet $name]]]
+    }
     return $added
+}
+
+# ============================================================================
+# Gate trim on the routed tree
+# ============================================================================
+
+# On extracted wires the registers' gates still differ by up to 18 ps in
+# their mean arrival, more than the placement estimates showed when the
+# regions were balanced. A delay cell adds 25 ps or more, too much for
+# that, so a gate whose registers arrive early against the mean of all gated
+# registers takes the weaker or LVT gate that brings its mean nearest to it.
+# Late gates stay as they are.
+set clock_trim_cells     {ICGx8DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_L
+                          ICGx5p33DC_ASAP7_75t_SL ICGx5p33DC_ASAP7_75t_L}
+set clock_trim_tolerance 3.0
+
+proc trim_clock_gates {} {
+    global clock_trim_cells clock_trim_tolerance
+    set block [ord::get_db_block]
+    report_worst_slack -max > /dev/null
+    set means [dict create]
+    set sum 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || [string match clkgate_* [$inst getName]]} continue
+        set pins [clock_sinks_below [[$inst findITerm GCLK] getNet]]
+        set gate_sum 0.0
+        foreach iterm $pins {
+            set gate_sum [expr {$gate_sum + [late_arrival $iterm]}]
+        }
+        dict set means [$inst getName] [expr {$gate_sum / [llength $pins]}]
+        set sum [expr {$sum + $gate_sum}]
+        incr count [llength $pins]
+    }
+    set target [expr {$sum / $count}]
+    set trimmed {}
+    dict for {name mean} $means {
+        if {$target - $mean <= $clock_trim_tolerance} continue
+        set gate [$block findInst $name]
+        set net [[$gate findITerm GCLK] getNet]
+        set original [[$gate getMaster] getName]
+        set best [list $original $mean]
+        foreach cell $clock_trim_cells {
+            $gate swapMaster [[ord::get_db] findMaster $cell]
+            report_worst_slack -max > /dev/null
+            set trial [region_mean $net]
+            if {abs($target - $trial) < abs($target - [lindex $best 1])} {
+                set best [list $cell $trial]
+            }
+        }
+        lassign $best cell result
+        $gate swapMaster [[ord::get_db] findMaster $cell]
+        puts [format "clock trim: %s mean %.1f ps against %.1f ps, %s, mean then %.1f ps" $name $mean $target $cell $result]
+        if {$cell ne $original} {
+            lappend trimmed $name
+        }
+    }
+    report_worst_slack -max > /dev/null
+    return $trimmed
 }

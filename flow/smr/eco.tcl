@@ -25,6 +25,7 @@ if {[info exists ::env(FLOW_ECO_HOLD_MARGIN)]} {
 # Repairs
 # ============================================================================
 
+set eco_clock_trim    1
 set eco_repair_design 1
 set eco_repair_setup  1
 set eco_repair_hold   1
@@ -34,6 +35,28 @@ set eco_repair_hold   1
 set eco_hold_patch_cell   BUFx2_ASAP7_75t_L
 set eco_hold_patch_rounds 3
 set eco_hold_patch_limit  50
+
+# ============================================================================
+# Power recovery
+# ============================================================================
+
+# Cells off the critical paths are downsized and SLVT cells go back to LVT
+# after setup repair. The floor is the sign-off setup floor of 10 ps plus the
+# setup margin, on the stage's own extraction. That reads less slack than
+# sign-off, but by under 1 ps in smr once recovery has filled the paths up to
+# the floor, so the margin stays whole. Ends already under the floor are left
+# as they are.
+set eco_recover_power     1
+set eco_recover_size_down 1
+set eco_recover_vt_swap   1
+set eco_recover_percent   100
+set eco_recover_floor     15
+
+# Whether a recovery stays or is taken back varies from one aim to the next
+# without order. Aims 0.1 ps apart kept a try within six in both grades,
+# where aims 0.5 ps apart kept none of four in smr.
+set eco_recover_step      0.1
+set eco_recover_tries     10
 
 # ============================================================================
 # Limits

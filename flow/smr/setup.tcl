@@ -145,6 +145,10 @@ set place_channel_density 40
 # Clock tree and repair
 # ============================================================================
 
+# Hold repair takes the kit's delay cells, which the weak-cell rule above
+# bars from every other step.
+set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 set cts_setup_margin   10
 set cts_hold_margin    10
 set route_setup_margin 5
