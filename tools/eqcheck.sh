@@ -63,6 +63,13 @@ if ports != 1 or outputs != 1:
 open(sys.argv[2], "w").write(header + body)
 PY
 
+# The SRAM gates' copies on the registers go back into their gates, after a
+# check that each is a true copy, since the tool leaves a copy of a gate on
+# macro clock pins without an answer.
+python3 scripts/fold_gate_copies.py "$run/in/net.v" "$run/in/net.v" > "$run/fold.log" 2>&1 \
+    || { cat "$run/fold.log"; fail "gate copies of $netlist not folded"; }
+tail -1 "$run/fold.log"
+
 # ============================================================================
 # Job and run
 # ============================================================================
