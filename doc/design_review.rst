@@ -8,8 +8,9 @@ Noakhali-SMR Design Review
 The plan of the block was reviewed twice before design work, by working concrete
 cases through it and recomputing its budgets, and the plan of the 1.5 GHz speed
 grade once more before its build. Each finding below is a fault that a case showed.
-R1 to R11 come from the first review, S1 to S3 from the second and G1 to G3 from the
-review of the grade, and every fix is part of Noakhali-SMR Specification. A finding
+R1 to R11 come from the first review, S1 to S3 from the second, G1 to G3 from the
+review of the grade and P1 to P5 from the review of the power and area recovery of
+release 1.2, and every fix is part of Noakhali-SMR Specification. A finding
 is closed when the run named beside it passes. The findings are these.
 
 .. list-table::
@@ -158,3 +159,49 @@ is closed when the run named beside it passes. The findings are these.
        grade is moved onto the nearest strap of its row.
      - runs 022 to 024 (sign-off's IR check and ``scripts/ir_share.sh`` at
        2.25%)
+   * - P1
+     - high
+     - Each SRAM clock pin hangs on its group's gate through one buffer, 23 ps
+       ahead of the registers at SS and 16 ps at FF. An offset of 50 ps at FF
+       needs the clock from above the gate, and clocking the macros in every
+       cycle adds about 6.9 mW, more than the logic saving.
+     - the macros stay behind a copy of their group's gate, with the same
+       enable, fed by an SRAM trunk from the clock pin, and the whole-macro power
+       is a target beside the logic power
+     - run 030 and the clean sign-off of release 1.2 (SRAM-pin hold buffers in
+       ``make hold-report``, each early gate's enable slack in ``make
+       clock-report``, whole-macro power)
+   * - P2
+     - medium
+     - The north-west region has no delay cells and arrives at 268 ps, so a mean
+       of 230 ps needs more than a stage off that path. The grade's 20 ps later
+       tree was put down to the moves onto straps, which shift cells by 2.7 um
+       at most.
+     - trial trees of fewer levels measured first, targets of 244 and 255 ps,
+       and the grade's offset traced by a build without the moves
+     - runs 029 and 030 (both grades' clock reports)
+   * - P3
+     - high
+     - The chip balances ``clk`` to 236.7 ps (``smr``) and 256.8 ps (grade) at
+       SS. Registers 40 ps earlier with that balance take 40 ps of setup from
+       every input, and the grade's ``m_axis_tready`` and ``s_axis_tvalid``
+       would miss by 2 to 7 ps.
+     - the release is a hand-off change, with the new insertion delay in the
+       integration notes and every port arc checked at the new latency
+     - the load check of both grades' new views (``make abstract-check``)
+   * - P4
+     - medium
+     - ``smr``'s own drop is 2.25% on VSS, its whole share, and only the grade
+       was held to it. The worst drops of earlier runs sat at clock cells at row
+       ends, where a tree of fewer, stronger cells can take ``smr`` over.
+     - clock cells placed on strap sites as the tree is built, in both grades,
+       and the 2.25% bound checked for both
+     - the drop goal of both sign-off configurations and ``scripts/ir_share.sh``
+       in ``make signoff``
+   * - P5
+     - medium
+     - The SLVT rule as a share fails from removed buffers alone: 6,797 SLVT
+       cells in 62,612 give 10.86% against a ceiling of 10.46%.
+     - the rule is a count, at most 6,797 SLVT cells in ``smr`` and 11,131 in
+       the grade
+     - ``make vt-share`` in both grades' records

@@ -530,8 +530,8 @@ V, 0 C), with 22 ps of setup and 8 ps of hold uncertainty and a 5% derate. The S
 view is typical only, so its arcs take a 10% derate (218 ps clock to output, 50 ps
 setup and hold), and figures that rest on it are estimates.
 
-Each lane has seven clock gates, 14 in all. Each gate is an ``ICGx1_ASAP7_75t_L``
-with its enable ORed with the internal reset and its test enable on ``scan_en``. The
+Each lane has seven clock gates, 14 in all, synthesized as ``ICGx1_ASAP7_75t_L``,
+each with its enable ORed with the internal reset and its test enable on ``scan_en``. The
 enables are registered a cycle ahead, like the step, so every enable pin sees a
 flip-flop output ORed with the reset. The gates and the registers they clock are
 these.
@@ -570,25 +570,46 @@ and lanes_b those of the beat in the belief unit, which travel in its tag line. 
 stalled step freezes the loops and the macros' read data without any hold
 multiplexer.
 
-The clock enters a trunk before any tree. A root buffer above the pin drives a tap,
-and the tap drives three branches of equal length, one to each quarter: lane 1 in
-the north-west, lane 0 in the south-east, and the downward engines and common units
-in the south-west. Each branch ends in a region tap on the centroid of its quarter's
-registers, counted through their gates, and the centre tap stands where the three
-centroids lie at equal Manhattan distance, a little north of the L's centroid. Each
-gate stands at the centroid of its own registers. The tree builder builds the trees
-behind the gates first and then one tree below each region tap, which balances the
-gated registers against the rest of their quarter. The region tap drives the first
-level of its tree itself, in place of a root buffer of the tree builder's. A quarter
-whose mean arrival comes early is delayed by a short chain of buffers ahead of its
-region tap, chosen by the measured mean arrival at SS.
+The clock enters a trunk before any tree. A BUFx24 root beside the pin drives three
+branches, one to each quarter: lane 1 in the north-west, lane 0 in the south-east,
+and the downward engines and common units in the south-west. Each branch ends in a
+region tap on the centroid of its quarter's registers, counted through their gates,
+except the north-west one. Its centroid lies 163 um from the root, so its tap stands
+120 um along the way and drives its tree over the rest, which saves a repeater's
+stage. Each gate stands at the centroid of its own registers and is sized to
+``ICGx8DC``, because it drives the first level of its tree itself, in place of a
+root buffer of the tree builder's. The tree builder builds the trees behind the
+gates first and then one tree below each region tap, which balances the gated
+registers against the rest of their quarter, and the region tap drives that tree's
+first level itself. The tree cells are SLVT. A quarter whose mean arrival comes
+early at SS is delayed by a short chain of buffers beside its region tap. The chain
+changes the root's load and with it the other quarters' arrival, so the chains are
+chosen again in rounds against the latest quarter's new mean.
 
-The SRAM write pins need about 50 ps of hold at FF, while the paths into and out of
-the SRAMs keep close to 400 ps of setup slack at SS. Each SRAM clock pin is
-therefore driven from its gate's output through a buffer of its own beside the gate,
-which clocks the SRAMs about 25 ps ahead of the gate's registers at SS. A gate's
-buffers stand two abreast on rows 3 um apart, so that no stretch of rail carries
-more than two of them.
+Every clock cell stands on the nearest VDD strap on M5 of its own row, placed there
+when the flow makes it and, for the tree builder's cells, as soon as each tree is
+built. A clock cell switches every cycle and draws more current than any other
+standard cell, and between two straps up to 5.4 um of M1 and M2 rail would carry
+it, fed from one side only where the row ends at an SRAM halo.
+
+The SRAM write pins need 50 ps of hold, and with 8 ps of uncertainty, a clock to
+output and inverter of about 55 ps at FF and a 10 ps margin the SRAM clock must
+lead the registers that write them by about 48 ps at FF. The paths into and out of
+the SRAMs keep about 280 ps of write setup and 430 ps of read setup at SS, and 100
+ps of read hold at FF. The macros stay behind their buffer group's gate, since a
+free clock would add about 7 mW. The gates of the three buffer groups of each lane
+(buffer_write, buffer_read, down_buffer) therefore each get a copy with the same
+enable. The copy takes the gate's registers and place, and the gate itself clocks
+the SRAM pins from the centroid of those pins, through one BUFx12f for each pin.
+These six gates hang on an SRAM trunk: a second BUFx24 beside the root, fed from
+the pin, with a BUFx16f repeater halfway to lane 1's two gates. The SRAMs then
+lead their registers by about 70 ps at SS. At FF the lead is smaller, because
+their clock path is mostly wire, and lane 1's SRAMs lead by about 20 ps only, so
+most of their write pins still need a hold buffer.
+
+On the routed database the ECO stage sizes each gate whose registers arrive more
+than 3 ps early against the mean of all gated registers down to a weaker or LVT
+gate, whichever brings its mean nearest. A delay cell would add 25 ps or more.
 
 13 Row-sweep loop
 =================
@@ -862,12 +883,7 @@ logic and wire than at 740.7 ps.
 
 Synthesis at 666.6 ps meets this with more SLVT cells than at 740.7 ps (about 19%
 against 10% of the synthesized cells), within the limit of section 16. The rest of
-the flow is that of ``smr`` with one difference. Every clock gate and clock buffer
-but the trunk is moved onto the nearest M5 strap of the core grid
-that crosses its row, unless it stands within 0.5 um of one already. A clock cell switches every
-cycle and draws more current than any other standard cell, and between two straps
-up to 5.4 um of M1 and M2 rail would carry it, fed from one side only where the row
-ends at an SRAM halo.
+the flow is that of ``smr``, with the clock cells on straps as in section 12.
 
 The macro draws about 10% more power than at 1.35 GHz. Each SRAM macro takes the
 Liberty's 1.345 pJ an edge, about 8.9 mW at full rate, and sign-off adds the

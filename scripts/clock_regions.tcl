@@ -177,17 +177,25 @@ lappend lines "$corner sram paths: [join $slacks {, }]"
 lappend lines ""
 
 # enable setup of the gates that clock the SRAMs ahead of their registers
-set early_gates [get_cells -quiet clkgate_sram_*]
-foreach gate $early_gates {
-    set slack [get_property [get_pins [get_full_name $gate]/ENA] slack_max]
-    if {![string is double -strict $slack] || $slack > 1e6} {
-        fail "no enable check at [get_full_name $gate]"
+set early_gates [dict create]
+foreach buffer [get_cells -quiet clkbuf_sram_*] {
+    set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+        set gate [$pin instance]
+        dict set early_gates [get_full_name $gate] $gate
     }
-    set clock_pin [get_pins [get_full_name $gate]/CLK]
-    lappend lines [format "%-6s %-56s clock %7.1f ps, enable slack %7.1f ps" $corner \
-        [get_full_name $gate] [get_property $clock_pin arrival_max_rise] $slack]
 }
-if {[llength $early_gates]} {
+dict for {name gate} $early_gates {
+    set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+    set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+    set slack [get_property $enable slack_max]
+    if {![string is double -strict $slack] || $slack > 1e6} {
+        fail "no enable check at $name"
+    }
+    lappend lines [format "%-6s %-56s clock %7.1f ps, enable slack %7.1f ps" $corner \
+        $name [get_property $clock_pin arrival_max_rise] $slack]
+}
+if {[dict size $early_gates]} {
     lappend lines ""
 }
 lappend lines "clock_regions: PASS ($corner)"

@@ -19,6 +19,14 @@ if {$db_file eq "" || ![file exists $db_file]} {
 # SLVT cells at most 25% of all cells, from the ISP leakage budget
 set slvt_limit 0.25
 
+# Release 1.2 holds the count of SLVT cells to release 1.1's, since a share
+# would rise from removed buffers alone. CHECK_SLVT_COUNT sets another count.
+set slvt_counts {smr 6797 smr_1500 11131}
+set slvt_count_limit [dict get $slvt_counts $grade]
+if {[info exists ::env(CHECK_SLVT_COUNT)] && $::env(CHECK_SLVT_COUNT) ne ""} {
+    set slvt_count_limit $::env(CHECK_SLVT_COUNT)
+}
+
 # ============================================================================
 # Design
 # ============================================================================
@@ -77,7 +85,8 @@ set share [expr {double([dict get $counts SLVT]) / $cells}]
 # Report
 # ============================================================================
 
-set verdict [expr {$share > $slvt_limit ? "FAIL" : "PASS"}]
+set slvt [dict get $counts SLVT]
+set verdict [expr {$share > $slvt_limit || $slvt > $slvt_count_limit ? "FAIL" : "PASS"}]
 set lines {}
 lappend lines "vt share: $db_file"
 lappend lines "standard cells, without fillers, decaps, taps and antenna diodes ($physical left out) and macros ($macros)"
@@ -88,12 +97,16 @@ dict for {vt count} $counts {
 }
 lappend lines [format "%-24s %10d" all $cells]
 lappend lines [format "%-24s %19.2f%%" "SLVT limit" [expr {100.0 * $slvt_limit}]]
+lappend lines [format "%-24s %10d" "SLVT count limit" $slvt_count_limit]
 lappend lines ""
-if {$verdict eq "FAIL"} {
+if {$slvt > $slvt_count_limit} {
+    lappend lines [format "vt_share: FAIL: %d SLVT cells, over the count of %d" $slvt $slvt_count_limit]
+} elseif {$share > $slvt_limit} {
     lappend lines [format "vt_share: FAIL: SLVT share %.2f%% is over %.0f%%" [expr {100.0 * $share}] \
         [expr {100.0 * $slvt_limit}]]
 } else {
-    lappend lines [format "vt_share: PASS: SLVT share %.2f%%" [expr {100.0 * $share}]]
+    lappend lines [format "vt_share: PASS: %d SLVT cells of at most %d, share %.2f%%" $slvt \
+        $slvt_count_limit [expr {100.0 * $share}]]
 }
 
 set text [join $lines "\n"]

@@ -46,6 +46,10 @@ expect loop_report_no_loop fail "matches no L register" \
 expect vt_share_over fail "SLVT share 40.00% is over 25%" \
     env CHECK_DB=tests/cases/small_block.def CHECK_LOG=$log_dir/vt_share.run scripts/run_check.sh vt_share
 
+expect vt_share_count_over fail "SLVT cells, over the count of 1" \
+    env CHECK_DB=tests/cases/small_block.def CHECK_SLVT_COUNT=1 CHECK_LOG=$log_dir/vt_share_count.run \
+    scripts/run_check.sh vt_share
+
 expect clock_report_no_tree fail "no clock tree" \
     env CHECK_DB=tests/cases/small_block.def CHECK_LOG=$log_dir/clock_report.run scripts/run_check.sh clock_report
 
@@ -110,6 +114,15 @@ expect power_budget_truncated fail "tests/cases/power_budget/truncated/instances
     env CHECK_DB=tests/cases/small_block.def CHECK_SPEF=tests/cases/power_budget/small_block.spef \
     CHECK_POWER=tests/cases/power_budget/truncated CHECK_LOG=$log_dir/power_budget_truncated.run \
     scripts/run_check.sh power_budget
+
+expect gate_copy_good pass "fold_gate_copies: PASS (1 gate copies folded)" \
+    python3 scripts/fold_gate_copies.py tests/cases/gate_copy/copy_good.v $log_dir/copy_good.v
+
+expect gate_copy_other_enable fail "ENA comes from d, its gate's from enable" \
+    python3 scripts/fold_gate_copies.py tests/cases/gate_copy/copy_other_enable.v $log_dir/copy_other_enable.v
+
+expect gate_copy_inverted_clock fail "CLK comes from clk inverted" \
+    python3 scripts/fold_gate_copies.py tests/cases/gate_copy/copy_inverted_clock.v $log_dir/copy_inverted_clock.v
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

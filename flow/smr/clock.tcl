@@ -164,15 +164,29 @@ proc detach_sram_clocks {master} {
     return $detached
 }
 
+# a gate whose output drives the SRAM clock buffers
+proc sram_gate {inst} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [string match clkbuf_sram_* [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc iterm_center {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each copy stands at the centroid of its SRAM clock pins. Each pin gets a
-# buffer of its own beside the copy, so that the long wire to the macro loads
-# that buffer alone. The buffers stand two abreast and 3 um apart on rows
-# 3 um apart. Returns the copies and the buffers.
+# Each SRAM gate stands at the centroid of its SRAM clock pins. Each pin gets
+# a buffer of its own beside the gate, so that the long wire to the macro
+# loads that buffer alone. The buffers stand two abreast and 3 um apart on
+# rows 3 um apart. Returns the SRAM gates and the buffers.
 proc clone_sram_gates {detached} {
     global sram_gate_cell sram_clock_cell sram_clock_gap
     set block [ord::get_db_block]
@@ -190,12 +204,22 @@ proc clone_sram_gates {detached} {
         if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
             error "sram clock: $name has no clock gate"
         }
+        # The copy takes the registers and the gate's place, and the gate
+        # itself the SRAMs. The equivalence check accepts copies of a gate
+        # on registers, not on macros.
         set label [string map {\\ "" [ _ ] _ . _} [$gate getName]]
-        set clone [odb::dbInst_create $block $master clkgate_sram_$label]
-        set net [clock_net $block clknet_sram_$label]
-        foreach pin {ENA SE} {
-            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        set copy [odb::dbInst_create $block $master clkgate_$label]
+        foreach pin {ENA SE CLK} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
+        set box [$gate getBBox]
+        $copy setLocation [$box xMin] [$box yMin]
+        $copy setPlacementStatus PLACED
+        [$gate findITerm GCLK] disconnect
+        [$gate findITerm CLK] disconnect
+        [$copy findITerm GCLK] connect [$block findNet $name]
+        set clone $gate
+        set net [clock_net $block clknet_sram_$label]
         [$clone findITerm GCLK] connect $net
         set sum_x 0
         set sum_y 0
@@ -225,7 +249,7 @@ proc clone_sram_gates {detached} {
             incr index
         }
         lappend clones $clone
-        puts [format "sram clock: %s copied for %d pins at %.2f %.2f" [$gate getName] $count \
+        puts [format "sram clock: %s on %d SRAM pins at %.2f %.2f, its copy on the registers" [$gate getName] $count \
             [to_um [expr {$sum_x / $count}]] [to_um [expr {$sum_y / $count}]]]
     }
     return [list $clones $buffers]
@@ -462,7 +486,7 @@ proc merge_tree_roots {nets} {
 proc clock_gate_nets {} {
     set nets {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]] && ![string match clkgate_sram_* [$inst getName]]} {
+        if {[string match ICG* [[$inst getMaster] getName]] && ![sram_gate $inst]} {
             lappend nets [[[$inst findITerm GCLK] getNet] getName]
         }
     }
@@ -695,7 +719,7 @@ proc trim_clock_gates {} {
     set sum 0.0
     set count 0
     foreach inst [$block getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]] || [string match clkgate_* [$inst getName]]} continue
+        if {![string match ICG* [[$inst getMaster] getName]] || [sram_gate $inst]} continue
         set pins [clock_sinks_below [[$inst findITerm GCLK] getNet]]
         set gate_sum 0.0
         foreach iterm $pins {
