@@ -15,7 +15,11 @@ Interface.
 
 The figures in these notes come from run 020, a whole sign-off run from a clean
 checkout that built the routed layout of the frozen RTL and its views and passed
-(SIGNOFF PASS), unless a figure names another run.
+(SIGNOFF PASS), unless a figure names another run. Release 1.2 rebuilt the clock
+tree of both grades, and with it the insertion delays, the arcs of the Liberty
+views and the power. Section 12 gives these figures, and they replace those of
+sections 5, 6 and 10 where they differ. Release 1.2 is a hand-off change: the
+chip must load the new views and balance ``clk`` again.
 
 2 Views
 =======
@@ -591,8 +595,9 @@ The chip team must do the following.
    rail.
 3. Drive ``rst_n`` from a register on ``clk``, low for at least 2 cycles, with the
    clock running.
-4. Balance the ``clk`` pin to the mean insertion delay, 236.7 ps at SS and 153.4 ps
-   at FF, or 256.8 ps and 166.8 ps for the grade ``smr_1500``.
+4. Balance the ``clk`` pin to the mean insertion delay of release 1.2, 197.5 ps at
+   SS and 131.8 ps at FF, or 199.5 ps and 132.3 ps for the grade ``smr_1500``
+   (section 12), not to release 1.1's.
 5. Keep each port path within its budget, drive every input with at least the
    strength of a ``BUFx2_ASAP7_75t_L`` and buffer every output next to its pin to
    keep its load within 3 fF.
@@ -603,3 +608,160 @@ The chip team must do the following.
 8. Time the chip with the Liberty views at SS and FF, with its own derates and
    uncertainty, or flat with the netlist, the SPEF and the integration SDC.
 9. Let the GDS merge keep the 16 SRAM cells empty.
+
+12 Release 1.2
+==============
+
+Release 1.2 keeps the outline, pins, obstructions, supply pins, port budgets, modes
+and reset of both grades, and their LEF views are those of release 1.1. Its clock
+tree is shallower: the root at the ``clk`` pin feeds the three region taps directly,
+each clock gate drives the first level of its tree, and the tree cells are SLVT. The
+16 SRAMs are clocked from an SRAM trunk at the pin, through the gates of their
+buffer groups, so they lead their registers by about 70 ps at SS. The registers are
+therefore clocked about 40 ps earlier than in release 1.1, and every arc of the
+Liberty views moves with them. The chip must reload both views and balance ``clk``
+to the new mean insertion delay. With release 1.1's balance, every input would lose
+about 40 ps of setup, and the grade's ``m_axis_tready`` would fail.
+
+The insertion delays from the ``clk`` pin are these (views of runs 031 and 032,
+with a 20 ps transition at the pin for the Liberty figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - figure
+     - ``smr`` SS
+     - ``smr`` FF
+     - grade SS
+     - grade FF
+   * - earliest sink (an SRAM clock pin), ``min_clock_tree_path``
+     - 105.0 ps
+     - 74.8 ps
+     - 103.2 ps
+     - 73.0 ps
+   * - latest sink (a register), ``max_clock_tree_path``
+     - 221.4 ps
+     - 147.8 ps
+     - 223.3 ps
+     - 148.8 ps
+   * - mean arrival at the registers, the insertion delay to balance to
+     - 197.5 ps
+     - 131.8 ps
+     - 199.5 ps
+     - 132.3 ps
+   * - reference register of the budgets, early and late arrival
+     - 180.4 / 214.6 ps
+     - 121.6 / 141.9 ps
+     - 183.3 / 215.7 ps
+     - 122.0 / 142.5 ps
+   * - release 1.1, mean arrival
+     - 236.7 ps
+     - 153.4 ps
+     - 256.8 ps
+     - 166.8 ps
+
+Sign-off, which drives ``clk`` from a ``BUFx2_ASAP7_75t_L``, puts the mean arrival of
+``smr`` at 222.2 ps at SS, 171.9 ps at TT and 144.5 ps at FF (run 031), and that of the
+grade at 224.8, 173.5 and 145.3 ps (run 032).
+
+``make abstract-check`` holds every arc of both grades' new views to the port
+budgets of section 6, with the budgets taken from the new reference arrivals. The
+least margin of each kind of arc is the following (all in ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 12 12 12 12
+
+   * - arc
+     - grade
+     - margin SS
+     - port
+     - margin FF
+     - port
+   * - input setup
+     - ``smr``
+     - 34.9
+     - ``m_axis_tready``
+     - 165.8
+     - ``m_axis_tready``
+   * - input hold
+     - ``smr``
+     - 39.3
+     - ``scan_in[4]``
+     - 23.7
+     - ``scan_in[6]``
+   * - clock to output, late
+     - ``smr``
+     - 64.0
+     - ``scan_out[14]``
+     - 214.9
+     - ``m_axis_tvalid``
+   * - clock to output, early
+     - ``smr``
+     - 96.3
+     - ``m_axis_tdata[6]``
+     - 46.4
+     - ``scan_out[0]``
+   * - input setup
+     - grade
+     - 25.3
+     - ``m_axis_tready``
+     - 125.5
+     - ``m_axis_tready``
+   * - input hold
+     - grade
+     - 11.8
+     - ``s_axis_tdata[37]``
+     - 3.5
+     - ``s_axis_tdata[37]``
+   * - clock to output, late
+     - grade
+     - 75.3
+     - ``m_axis_tdata[18]``
+     - 165.6
+     - ``m_axis_tvalid``
+   * - clock to output, early
+     - grade
+     - 101.0
+     - ``m_axis_tdata[6]``
+     - 48.6
+     - ``m_axis_tdata[6]``
+
+The grade's ``m_axis_tready`` keeps 25.3 ps of setup at SS and ``s_axis_tvalid``
+39.5 ps, at the new balance. Its least input hold margin, 3.5 ps at FF at
+``s_axis_tdata[37]``, is thinner than release 1.1's 4.7 ps, so the chip's input
+paths to the grade need their hold checked with care.
+
+Sign-off's power check at TT, at the workload's activity, gives these figures. The
+groups add up to the whole, and leakage is part of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - group
+     - ``smr`` (run 031)
+     - ``smr_1500`` (run 032)
+   * - whole macro
+     - 195.6 mW
+     - 217.6 mW
+   * - 16 SRAM macros, an estimate with 1.0 or 1.11 mW added for each
+     - 130.6 mW
+     - 144.7 mW
+   * - registers
+     - 33.3 mW
+     - 37.0 mW
+   * - combinational logic
+     - 18.2 mW
+     - 20.7 mW
+   * - clock tree and gates
+     - 13.5 mW
+     - 15.2 mW
+   * - leakage, within the groups above
+     - 2.2 mW
+     - 2.2 mW
+
+Every clock cell of both grades stands on an M5 strap, and the macro's own static
+drop is 1.13% on VDD and 1.23% on VSS in ``smr`` and 1.27% on VDD and 1.38% on VSS in the grade, within
+the 2.25% that leaves the chip 0.75% for its grid.

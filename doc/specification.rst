@@ -783,9 +783,17 @@ each flip-flop, and the shift simulation allows for it. The synthesis of the rou
 layout has 13,470 flip-flops, so chains 0 and 8 hold 841 and the other 14 hold
 842.
 
-LVT cells are used freely. SLVT cells are at most 25% of all cells. The loops get
-SLVT first, and the per-loop timing report gives each loop's worst slack and SLVT
-share at SS.
+LVT cells are used freely. SLVT cells are at most 25% of all cells. From release
+1.2 their count may not exceed release 1.1's, 6,797 in ``smr`` and 11,131 in the
+grade, since a share would rise from removed hold buffers alone. The loops get SLVT
+first, and the per-loop timing report gives each loop's worst slack and SLVT share
+at SS. The ECO stage returns SLVT cells to LVT where the setup slack keeps 15 ps on
+its own extraction.
+
+A capture cycle is simulated on each final netlist besides the shift: 64 random
+patterns are loaded through all chains, one functional cycle is applied with the
+inputs held, and each unloaded chain is compared with the response computed from
+the netlist's cell functions, clock gates and SRAM read data for the loaded state.
 
 17 Verification
 ===============

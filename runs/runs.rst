@@ -42,6 +42,10 @@ Run    Name                    Stage        WNS     TNS     Hold   Overflow   DR
 026    grade, clean checkout   sign-off     +21.8   0       +7.6   26 / 18    0    15168
 027    smr, clean checkout     sign-off     +28.0   0       +9.4   14 / 7     0    15052
 028    grade, beside the lock  sign-off     +21.8   0       +7.6   26 / 18    0    15168
+029    power budget, 1.1       power        n/a     n/a     n/a    n/a        n/a  n/a
+030    clock tree of 1.2       final        +15.7   0       +9.9   14 / 3     0    14928
+031    smr, clean checkout     sign-off     +22.3   0       +9.6   14 / 3     0    14928
+032    grade, clean checkout   sign-off     +14.1   0       +8.4   64 / 16    0    15046
 =====  ======================  ===========  ======  ======  =====  =========  ===  ==========
 
 Runs 007 to 013 were made on the frozen RTL. Run 007 is a sign-off run of
@@ -86,6 +90,19 @@ with their summaries in ``signoff_007_clean_1500.txt`` and
 ``signoff_008_clean.txt`` and the grade's loop and clock reports in
 ``loop_report_026.txt`` and ``clock_report_026.txt``.
 
+Runs 029 to 032 belong to release 1.2, which recovers power and area from
+the clock tree and the hold fixing of both grades. Run 029,
+``029_power_budget.rst``, split sign-off's power of release 1.1's layouts
+by group and cell class and traced the grade's later tree. Run 030,
+``030_clock_recovery.rst``, holds the three attempts at the tree, each a
+whole flow of ``smr`` from the placed database; the row gives the kept
+flow's final stage. Runs 031 and 032 are the whole sign-off runs of both
+grades from a clean checkout of commit d7d2fce, beside the locked files,
+in ``031_clean_signoff.rst`` with their summaries in
+``signoff_009_clean.txt`` and ``signoff_010_clean_1500.txt`` and their
+clock reports in ``clock_report_031.txt`` and ``clock_report_032.txt``.
+Both passed (SIGNOFF PASS, 29 checks each).
+
 The ECO stage runs between detailed routing and the final stage from run
 010 on (``eco_stage.rst``). The table gives its figures: the slack that it
 reads on its own extraction, and its changes.
@@ -108,7 +125,15 @@ Run    Setup ps   Hold ps   Cells    Resized   Nets
 025    +12.4      +8.8      0        0         0
 026    +12.4      +8.8      0        0         0
 027    +22.5      +9.8      0        0         0
+031    +15.7      +9.9      178      554       5071
+032    +12.9      +9.6      0        0         25
 =====  =========  ========  =======  ========  =======
+
+From release 1.2 the stage also sizes early clock gates (three in each
+grade) and recovers power: in run 031 it downsized 448 cells and returned
+1,224 SLVT cells to LVT, 1,120 of them swapped in place, and in run 032 no
+try of the recovery was kept. Cells counts added cells, and the 178 of run
+031 are hold buffers.
 
 Its two trials on run 006's routed database, one with margins raised to
 force work (1,222 buffers, 160 resized cells, 2,991 nets routed again, 0
