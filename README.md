@@ -37,6 +37,11 @@ project's own checks and the whole sign-off run:
 
 Record and release 1.1 comparison: `runs/031_clean_signoff.rst`, summaries
 `runs/signoff_009_clean.txt` and `runs/signoff_010_clean_1500.txt`.
+CI (`.ci/run`) passed on a clean checkout of commit 2beb5a0, which adds only
+the tools README to d7d2fce, in 17 minutes (1,034 s), with both final
+layouts byte for byte those of runs 031 and 032. Later commits change only
+documents, run records, `runs/signoff.csv`, the layout pictures and
+`signoff/pending`.
 
 The recovery targets are met for the clock's mean arrival and skew over all
 registers, the drop, the setup floor and the SLVT count, and missed for
