@@ -13,6 +13,7 @@ include tools/tools.mk
 SHELL            := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route final gds image layout-image clock-report early check-floorplan \
+        check-floorplan-final eco-list \
         test ci clean FORCE
 
 # ============================================================================
@@ -21,8 +22,10 @@ SHELL            := /bin/bash
 
 # smr is the 1.35 GHz grade and the default. GRADE=smr_1500 builds the
 # 1.5 GHz grade into its own folder, with its own sign-off configuration.
+# GRADE=smr_1500_eco1 is the metal-only change on that grade's final
+# database: it has no stages of its own before the change.
 GRADE            ?= smr
-GRADES           := smr smr_1500
+GRADES           := smr smr_1500 smr_1500_eco1
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE is '$(GRADE)', not one of $(GRADES))
 endif
@@ -31,16 +34,21 @@ export FLOW_GRADE := $(GRADE)
 DESIGN           := smr
 BUILD            := build/$(GRADE)
 CONFIG           := signoff/$(GRADE).toml
-LIMITS           := signoff/$(GRADE).limits.toml
+LIMITS           := signoff/$(GRADE:_eco1=).limits.toml
 FUNC_SDC_smr     := constraints/func.sdc
 FUNC_SDC_smr_1500 := constraints/func_1500.sdc
+FUNC_SDC_smr_1500_eco1 := constraints/func_1500.sdc
 FUNC_SDC         := $(FUNC_SDC_$(GRADE))
 DESIGN_JSON_smr  := design.json
 DESIGN_JSON_smr_1500 := design_1500.json
+DESIGN_JSON_smr_1500_eco1 := design_1500.json
 DESIGN_JSON      := $(DESIGN_JSON_$(GRADE))
 LAYOUT_PNG_smr   := doc/smr_layout.png
 LAYOUT_PNG_smr_1500 := doc/smr_1500_layout.png
+LAYOUT_PNG_smr_1500_eco1 := doc/smr_1500_eco1_layout.png
 LAYOUT_PNG       := $(LAYOUT_PNG_$(GRADE))
+# the change has the synthesis of its base
+FIGURES          := build/$(GRADE:_eco1=)/synth_figures.txt
 
 RTL              := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SETUP            := flow/smr/setup.tcl
@@ -104,7 +112,7 @@ $(BUILD)/synth.v $(BUILD)/synth_figures.txt &: $(BUILD)/synth.sum
 # ============================================================================
 
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(LOAD) flow/lib/floorplan.tcl flow/smr/floorplan.tcl \
-                    flow/lib/scan_swap.tcl flow/smr/pdn.tcl
+                    flow/lib/scan_swap.tcl flow/smr/spares.tcl flow/smr/pdn.tcl
 
 floorplan: $(BUILD)/1_floorplan.odb
 
@@ -169,6 +177,8 @@ $(BUILD)/4_route.odb $(BUILD)/4_route.def &: $(BUILD)/4_route.sum
 
 .PHONY: eco
 
+ifneq ($(GRADE),smr_1500_eco1)
+
 ECO_INPUTS       := $(BUILD)/4_route.odb $(LOAD) flow/lib/eco.tcl flow/smr/eco.tcl flow/smr/clock.tcl
 
 eco: $(BUILD)/5_eco.odb
@@ -181,6 +191,32 @@ $(BUILD)/5_eco.odb $(BUILD)/5_eco.def $(BUILD)/5_eco_changes.txt &: $(BUILD)/5_e
 	$(call timed,eco,FLOW_DB=$(BUILD)/4_route.odb FLOW_OUT=$(BUILD)/5_eco \
 	    $(LAYOUT) flow/lib/eco.tcl > $(BUILD)/5_eco.log 2>&1)
 	@grep -E "^eco " $(BUILD)/5_eco.log
+
+else
+
+# ============================================================================
+# Metal-only change on the grade's final database
+# ============================================================================
+
+# The grade's release database is built by its own rules and never edited:
+# the change is a list of connections on its spare cells, applied to a copy.
+ECO_BASE         := build/smr_1500
+ECO_CHANGES      := eco/smr_1500_eco1.txt
+
+$(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_BASE)/synth.v $(ECO_BASE)/synth_figures.txt: FORCE
+	@$(MAKE) --no-print-directory GRADE=smr_1500 final
+
+METAL_ECO_INPUTS := $(ECO_BASE)/final.odb $(LOAD) flow/lib/metal_eco.tcl flow/smr/clock.tcl $(ECO_CHANGES)
+
+$(BUILD)/5_eco.sum: $(METAL_ECO_INPUTS) FORCE
+	$(call inputs,$(METAL_ECO_INPUTS),$(LAYOUT))
+
+$(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(BUILD)/5_eco.sum
+	$(call timed,metal-eco,FLOW_DB=$(ECO_BASE)/final.odb FLOW_CHANGES=$(ECO_CHANGES) FLOW_OUT=$(BUILD)/5_eco \
+	    $(LAYOUT) flow/lib/metal_eco.tcl > $(BUILD)/5_eco.log 2>&1 || { tail -5 $(BUILD)/5_eco.log; false; })
+	@grep -E "^metal eco" $(BUILD)/5_eco.log
+
+endif
 
 # ============================================================================
 # Fill, final database, netlist and parasitics
@@ -293,6 +329,19 @@ $(BUILD)/check_floorplan.log: $(BUILD)/check_floorplan.sum
 	    $(VIEWER) scripts/check_floorplan.tcl > $@.run 2>&1 || { grep -E "^(check|FAIL)" $@.run; false; }
 	@mv $@.run $@; grep -E "^check" $@
 
+# the same targets, the spare islands and their reach in the final layout
+CHECK_FINAL_INPUTS := $(BUILD)/final.def $(FIGURES) $(SETUP) scripts/check_floorplan.tcl
+
+check-floorplan-final: $(BUILD)/check_floorplan_final.log
+
+$(BUILD)/check_floorplan_final.sum: $(CHECK_FINAL_INPUTS) FORCE
+	$(call inputs,$(CHECK_FINAL_INPUTS),$(VIEWER))
+
+$(BUILD)/check_floorplan_final.log: $(BUILD)/check_floorplan_final.sum
+	@FLOW_DEF=$(BUILD)/final.def FLOW_FIGURES=$(FIGURES) \
+	    $(VIEWER) scripts/check_floorplan.tcl > $@.run 2>&1 || { grep -E "^(check|FAIL)" $@.run; false; }
+	@mv $@.run $@; grep -E "^check" $@
+
 # the floorplan check on inputs that it must refuse
 test: $(BUILD)/2_place.def $(BUILD)/synth.v
 	@tests/run_check_floorplan.sh $(BUILD)/2_place.def $(BUILD)/synth_figures.txt $(VIEWER)
@@ -368,16 +417,39 @@ power-budget:
 	@CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_POWER=build/signoff/$(GRADE)/power \
 	    CHECK_REPORT=$(BUILD)/power_budget.txt scripts/run_check.sh power_budget
 
-# the whole sign-off run, with the figures recorded
-signoff: gds views check-final clock-report loop-report vt-share hold-report scan-shift scan-capture xcheck buffer-test \
-         equivalence abstract-check
+# the whole sign-off run of one grade or of the change, with the figures
+# recorded
+signoff-grade: gds views check-final check-floorplan-final clock-report loop-report vt-share hold-report \
+               scan-shift scan-capture xcheck buffer-test equivalence abstract-check
 	signoff run $(CONFIG) --record
 	@scripts/ir_share.sh build/signoff/$(GRADE)/report.json $(IR_SHARE)
 	@$(MAKE) --no-print-directory power-budget
 
+# both grades' releases, then the metal-only change on the 1.5 GHz grade,
+# one whole sign-off run at a time
+.PHONY: signoff-grade
+signoff:
+	$(MAKE) GRADE=smr signoff-grade
+	$(MAKE) GRADE=smr_1500 signoff-grade
+	$(MAKE) GRADE=smr_1500_eco1 signoff-grade
+
 # the layout of one grade from the RTL to GDS and its views, with its checks
-ci-layout: gds views check-final check-floorplan early clock-report loop-report vt-share hold-report \
-           scan-shift scan-capture equivalence abstract-check signoff-function
+ci-layout: gds views check-final check-floorplan check-floorplan-final early clock-report loop-report vt-share \
+           hold-report scan-shift scan-capture equivalence abstract-check signoff-function
+
+# the change on the grade's final database, with the checks of its layout
+ci-change: gds views check-final check-floorplan-final clock-report loop-report vt-share hold-report \
+           scan-shift scan-capture equivalence abstract-check
+
+# The change list of the metal-only change: every input of the grade whose
+# hold margin at FF, in the grade's committed views, is under 10 ps. It is
+# committed, and written again only by hand, from the release database.
+ECO_HOLD_MARGIN  := 10
+
+eco-list:
+	$(MAKE) --no-print-directory GRADE=smr_1500 abstract-check
+	@CHECK_DB=build/smr_1500/final.def CHECK_ARCS=build/smr_1500/abstract_check/arcs_ff.txt \
+	    CHECK_MARGIN=$(ECO_HOLD_MARGIN) CHECK_REPORT=eco/smr_1500_eco1.txt scripts/run_check.sh eco_hold_inputs
 
 # Both grades side by side, each in its own build folder and in turn within
 # it, with the checks of the RTL and the project's own checks once. Each
@@ -392,6 +464,7 @@ ci-smr:
 
 ci-smr_1500:
 	$(MAKE) -j1 GRADE=smr_1500 ci-layout
+	$(MAKE) -j1 GRADE=smr_1500_eco1 ci-change
 
 clean:
 	rm -rf $(BUILD)

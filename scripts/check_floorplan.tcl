@@ -103,7 +103,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
     incr cells
     if {[string match *_SL [$master getName]]} { incr slvt }
-    if {[regexp {^SDFH(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> size flavor]} {
+    if {![string match spare_* [$inst getName]]
+        && [regexp {^SDFH(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> size flavor]} {
         set plain [[ord::get_db] findMaster DFFHQN${size}_$flavor]
         if {$plain eq "NULL"} { stop "no plain twin of [$master getName]" }
         set scan_growth [expr {$scan_growth + $area - [um [$plain getWidth]] * [um [$plain getHeight]]}]
@@ -139,6 +140,38 @@ foreach bterm [$block getBTerms] {
 }
 verdict notch_pins [expr {[llength $inside] == 0}] "[llength $inside] pin shapes in the notch or on its edges [lrange $inside 0 4]"
 
+# Points and segments of a routed wire in the notch or on its edges. A path
+# restarts at each branch.
+set decoder_branches {0 1 2 3}
+set decoder_points   {4 5}
+set decoder_end      12
+proc wire_in_notch {wire} {
+    global decoder_branches decoder_points decoder_end half
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set found 0
+    set points 0
+    set last {}
+    while {[set opcode [$decoder next]] != $decoder_end} {
+        if {$opcode in $decoder_branches} {
+            set last {}
+        }
+        if {$opcode ni $decoder_points} continue
+        incr points
+        lassign [$decoder getPoint] x y
+        if {$last eq {}} {
+            set last [list $x $y]
+        }
+        lassign $last x0 y0
+        if {[um [expr {max($x0, $x)}]] >= $half && [um [expr {max($y0, $y)}]] >= $half} {
+            incr found
+        }
+        set last [list $x $y]
+    }
+    if {$points == 0} { return -1 }
+    return $found
+}
+
 set inside 0
 set routed 0
 foreach net [$block getNets] {
@@ -150,10 +183,9 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         incr routed
-        set box [$wire getBBox]
-        if {[llength $box] != 4} { stop "the wire of [$net getName] has no box" }
-        lassign $box x0 y0 x1 y1
-        if {[um $x1] >= $half && [um $y1] >= $half} { incr inside }
+        set found [wire_in_notch $wire]
+        if {$found < 0} { stop "the wire of [$net getName] has no point" }
+        if {$found > 0} { incr inside }
     }
 }
 verdict notch_wires [expr {$inside == 0}] "$inside wires in the notch or on its edges, $routed routed nets"
@@ -332,10 +364,14 @@ proc reached {net} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|HB)} $master]} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 lappend nets [[$inst findITerm Y] getNet]
             } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-                lappend found [list flop $inst]
+                if {[string match spare_* [$inst getName]]} {
+                    lappend found [list spare $inst]
+                } else {
+                    lappend found [list flop $inst]
+                }
             }
         }
     }
@@ -360,6 +396,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             break
         }
         lassign [lindex $next 0] kind item
+        if {$kind eq "spare"} {
+            lappend faults "chain $chain reaches [$item getName]"
+            break
+        }
         if {$kind eq "port"} {
             if {$item ne "scan_out\[$chain\]"} { lappend faults "chain $chain ends at $item" }
             break
@@ -374,6 +414,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set flops 0
 set plain 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} { incr flops }
     if {[string match DFF* $master]} { incr plain }
@@ -398,7 +439,7 @@ while {[llength $nets]} {
         set master [[$inst getMaster] getName]
         if {[regexp {^(BUF|HB)} $master]} {
             lappend nets [[$inst findITerm Y] getNet] $parity
-        } elseif {[regexp {^INV} $master]} {
+        } elseif {[regexp {^(INV|CKINV)} $master]} {
             lappend nets [[$inst findITerm Y] getNet] [expr {!$parity}]
         } elseif {[[$iterm getMTerm] getName] eq "SE"} {
             incr enabled
@@ -406,12 +447,132 @@ while {[llength $nets]} {
         }
     }
 }
-set gates [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] ICG*]]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr gates }
+}
 if {$enabled != $flops + $gates || $inverted} {
     lappend faults "scan_en reaches $enabled of [expr {$flops + $gates}] SE pins, $inverted inverted"
 }
 verdict scan [expr {[llength $faults] == 0}] \
     "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], faults: [lrange $faults 0 4]"
+
+# ============================================================================
+# Spare islands
+# ============================================================================
+
+# Every island holds its cells under their names and masters, fixed, with
+# its own ties and gated clock, outside the port channels.
+set kinds {}
+foreach row $spare_island_rows {
+    foreach entry $row { lappend kinds {*}$entry }
+}
+set islands [expr {$spare_columns * $spare_rows_south + $spare_columns / 2 * $spare_rows_north}]
+set south_pins_low  [expr {[um [$die xMax]] * 5.0 / 12.0 - 4}]
+set south_pins_high [expr {$half + 24}]
+set channel_edge    [expr {$core_margin + $port_channel_depth}]
+
+proc net_of {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return "" }
+    return [[$iterm getNet] getName]
+}
+
+set faults {}
+set boxes {}
+set found 0
+set west_beside 0
+set south_beside 0
+for {set island 0} {$island < $islands} {incr island} {
+    set label [format %02d $island]
+    set counts [dict create]
+    set x0 1e9
+    set y0 1e9
+    set x1 -1e9
+    set y1 -1e9
+    set members {}
+    foreach {kind master} $kinds {
+        set n [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+        dict set counts $kind [expr {$n + 1}]
+        set name spare_${label}_${kind}_$n
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend faults "$name missing"
+            continue
+        }
+        incr found
+        dict set members $kind,$n $inst
+        if {[[$inst getMaster] getName] ne $master} { lappend faults "$name is [[$inst getMaster] getName]" }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend faults "$name not fixed" }
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [um [$box xMin]])}]
+        set y0 [expr {min($y0, [um [$box yMin]])}]
+        set x1 [expr {max($x1, [um [$box xMax]])}]
+        set y1 [expr {max($y1, [um [$box yMax]])}]
+    }
+    if {![dict exists $members tiehi,0] || ![dict exists $members tielo,0] || ![dict exists $members icg,0]} continue
+    lappend boxes [list $x0 $y0 $x1 $y1]
+
+    # ties and clock
+    set high [net_of [dict get $members tiehi,0] H]
+    set low  [net_of [dict get $members tielo,0] L]
+    set gate [dict get $members icg,0]
+    set gclk [net_of $gate GCLK]
+    if {$high ne "spare_${label}_tie_high" || $low ne "spare_${label}_tie_low"} { lappend faults "island $label ties $high $low" }
+    foreach pin {ENA SE} {
+        if {[net_of $gate $pin] ne $low} { lappend faults "spare_${label}_icg_0/$pin on '[net_of $gate $pin]'" }
+    }
+    if {[net_of $gate CLK] eq ""} { lappend faults "spare_${label}_icg_0 has no clock" }
+    foreach n {0 1} {
+        if {![dict exists $members sdff,$n]} continue
+        set flop [dict get $members sdff,$n]
+        if {[net_of $flop CLK] ne $gclk || $gclk eq ""} { lappend faults "spare_${label}_sdff_$n clock on '[net_of $flop CLK]'" }
+        foreach pin {D SE SI} {
+            if {[net_of $flop $pin] ne $low} { lappend faults "spare_${label}_sdff_$n/$pin on '[net_of $flop $pin]'" }
+        }
+    }
+
+    # port channels: none inside, some beside
+    if {$x0 < $channel_edge || ($y0 < $channel_edge && $x1 > $south_pins_low && $x0 < $south_pins_high)} {
+        lappend faults "island $label in a port channel"
+    }
+    if {$x0 - $channel_edge <= $spare_beside} { incr west_beside }
+    if {$y0 - $channel_edge <= $spare_beside && $x1 > $south_pins_low && $x0 < $south_pins_high} { incr south_beside }
+}
+set named 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { incr named }
+}
+set expected [expr {$islands * [llength $kinds] / 2}]
+if {$named != $expected} { lappend faults "$named cells named spare_* for $expected" }
+if {$west_beside == 0} { lappend faults "no island beside the west port channel" }
+if {$south_beside == 0} { lappend faults "no island beside the south port channel" }
+verdict spares [expr {[llength $faults] == 0}] \
+    "$found of $expected island cells, $west_beside islands beside the west port channel, $south_beside beside the south, faults: [lrange $faults 0 4]"
+
+# Every register lies within reach of an island's cells.
+set faults {}
+set farthest 0.0
+set registers 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    incr registers
+    set box [$inst getBBox]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+    set nearest 1e9
+    foreach island $boxes {
+        lassign $island x0 y0 x1 y1
+        set dx [expr {max(0.0, max($x0 - $x, $x - $x1))}]
+        set dy [expr {max(0.0, max($y0 - $y, $y - $y1))}]
+        set nearest [expr {min($nearest, hypot($dx, $dy))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+    if {$nearest > $spare_reach} { lappend faults [format "%s %.1f um" [$inst getName] $nearest] }
+}
+verdict spare_reach [expr {[llength $faults] == 0 && $registers > 0}] \
+    [format "%d registers, farthest %.1f um from an island (at most %.0f), %d beyond, faults: %s" \
+        $registers $farthest $spare_reach [llength $faults] [lrange $faults 0 3]]
 
 # ============================================================================
 # Routing layers

@@ -102,11 +102,20 @@ proc region_of {inst} {
     return sw
 }
 
+# The spare flip-flops sit behind gates whose enable is tied low, so no edge
+# reaches them. Their gates' clock pins are listed apart.
 set registers [dict create nw {} se {} sw {}]
 set srams {}
+set spare_gates {}
 foreach pin [get_pins -hierarchical * -filter "is_clock == 1"] {
     set cell [$pin instance]
     set master [get_property $cell ref_name]
+    if {[string match spare_* [get_full_name $cell]]} {
+        if {[string match ICG* $master]} {
+            lappend spare_gates [get_property $pin arrival_max_rise]
+        }
+        continue
+    }
     if {[string match ICG* $master]} continue
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || ![string is double -strict $arrival]} {
@@ -154,6 +163,10 @@ lassign [stats $all] count low mean high skew
 lappend lines [format "%-6s %-6s %7d %11.1f %11.1f %11.1f %9.1f" $corner all $count $low $mean $high $skew]
 lassign [stats [lmap entry $srams {lindex $entry 1}]] count low mean high skew
 lappend lines [format "%-6s %-6s %7d %11.1f %11.1f %11.1f %9.1f" $corner sram $count $low $mean $high $skew]
+if {[llength $spare_gates]} {
+    lassign [stats $spare_gates] count low mean high skew
+    lappend lines [format "%-6s %-6s %7d %11.1f %11.1f %11.1f %9.1f" $corner spare $count $low $mean $high $skew]
+}
 lappend lines ""
 foreach entry [lsort -index 0 $srams] {
     lassign $entry name arrival

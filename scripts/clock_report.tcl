@@ -77,6 +77,8 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
 set buffers 0
 set gates 0
 set sinks 0
+set spare_gates 0
+set spare_sinks 0
 set nets [list [get_nets [[$port getNet] getName]]]
 set visited [dict create]
 while {[llength $nets] > 0} {
@@ -93,8 +95,10 @@ while {[llength $nets] > 0} {
             incr buffers
         } elseif {[string match ICG* $master]} {
             incr gates
+            if {[string match spare_* $name]} { incr spare_gates }
         } else {
             incr sinks
+            if {[string match spare_* $name]} { incr spare_sinks }
             continue
         }
         foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
@@ -263,6 +267,7 @@ set lines {}
 lappend lines "clock report: clk, functional constraints with their derates, $parasitics_text"
 lappend lines "database: $db_file"
 lappend lines "tree: $buffers buffers and inverters, $gates clock gates, $sinks sinks"
+lappend lines "spares: $spare_gates spare gates on the leaves, with $spare_sinks spare flip-flops behind them (enable tied low)"
 lappend lines "latency: rise at the sinks from the clock port, earliest (early) and latest (late)"
 lappend lines "global_skew: latest less earliest; setup and hold skew: worst register pair, less uncertainty"
 lappend lines ""

@@ -137,6 +137,10 @@ while {[llength $nets]} {
         if {[$master isBlock]} continue
         set name [plain_name $inst]
         if {[dict exists $visited $name]} continue
+        if {[string match spare_* $name]} {
+            set class($name) spare
+            continue
+        }
         if {[single_stage $master]} {
             set class($name) clock_$level
         } elseif {[string match ICG* [$master getName]]} {
@@ -229,6 +233,10 @@ foreach inst [$block getInsts] {
         continue
     }
     if {[info exists class($name)]} continue
+    if {[string match spare_* $name]} {
+        set class($name) spare
+        continue
+    }
     if {[$master getType] in $physical_types} {
         set class($name) physical
         set vt_of($name) none
@@ -452,6 +460,7 @@ foreach {kind title} {d "data pins" sram "SRAM pins" si "scan links" other other
         [value hold_$kind internal] [value hold_$kind switching]]
 }
 lappend rows [list "other logic" [value logic cells] [value logic internal] [value logic switching]]
+lappend rows [list "spare cells" [value spare cells] [value spare internal] [value spare switching]]
 lappend rows [list "fillers and taps" [value physical cells] [value physical internal] [value physical switching]]
 
 set keys [lsort -unique [lmap key [array names sum *,cells] {lindex [split $key ,] 0}]]
@@ -488,7 +497,7 @@ lappend power_lines [format "%-32s %7s %12s %12s %10.3f" difference "" "" "" \
 # ============================================================================
 
 set coarse_classes {sram "SRAM macros" register registers clock "clock buffers" gate "clock gates"
-    hold "hold buffers" logic "other logic" physical "fillers and taps"}
+    hold "hold buffers" logic "other logic" spare "spare cells" physical "fillers and taps"}
 proc coarse {key} {
     regsub {^(clock|hold)_.*$} $key {\1}
 }

@@ -12,6 +12,7 @@ import sys
 
 CHAINS = 16
 SCAN_IN = "scan_in"
+SPARE_PREFIX = "spare_"
 SCAN_OUT = "scan_out"
 SCAN_ENABLE = "scan_en"
 CLOCK = "clk"
@@ -598,6 +599,7 @@ class Design:
         self.drivers = {}
         self.flops = []
         self.gates = []
+        self.spares = []
         self.macro_instances = []
         self.combinational = []
 
@@ -647,15 +649,23 @@ class Design:
             for pin in model.inputs:
                 if pin not in pins:
                     raise CheckError(f"{instance.name}: input {pin} is unconnected")
+            # Spare cells are on no chain and keep their ties: their gates
+            # and flip-flops are left out of the chains and the captures.
+            spare = instance.name.startswith(SPARE_PREFIX)
             if model.kind == "gate":
                 if model.output in pins:
                     drive(pins[model.output], ("gate", instance, model.output))
-                self.gates.append(instance)
+                if spare:
+                    self.spares.append(instance)
+                else:
+                    self.gates.append(instance)
                 continue
             for pin in model.outputs:
                 if pin in pins:
                     drive(pins[pin], (model.kind, instance, pin))
-            if model.kind == "flop":
+            if model.kind == "flop" and spare:
+                self.spares.append(instance)
+            elif model.kind == "flop":
                 self.flops.append(instance)
             else:
                 self.combinational.append(instance)
@@ -694,6 +704,8 @@ class Design:
                 if chain in starts:
                     raise CheckError(f"{SCAN_IN}[{chain}] feeds two flip-flops")
                 starts[chain] = (flop, inversion)
+            elif kind == "flop" and instance.name.startswith(SPARE_PREFIX):
+                raise CheckError(f"spare {instance.name} is on a chain, before {flop.name}")
             elif kind == "flop":
                 model = self.cells[instance.cell]
                 if instance in successors:
@@ -1023,9 +1035,11 @@ def prepare(arguments):
                             arguments.seed)
     write_probes(os.path.join(arguments.out, "scan_capture_sram.svh"), design)
     lengths = [chain.length for chain in chains]
+    if max(lengths) - min(lengths) > 1:
+        raise CheckError(f"chains of {min(lengths)} to {max(lengths)} flip-flops, not balanced")
     print(f"scan_capture: {len(design.flops)} flip-flops in {CHAINS} chains of {min(lengths)} to {max(lengths)},"
           f" {len(design.gates)} clock gates, {len(design.macro_instances)} macros,"
-          f" {len(design.combinational)} logic cells")
+          f" {len(design.combinational)} logic cells, {len(design.spares)} spare flip-flops and gates left out")
     print(f"scan_capture: {arguments.patterns} patterns of {shifts} shifts, seed {arguments.seed}")
 
 

@@ -15,6 +15,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # ============================================================================
 
 set detached [detach_sram_clocks $macro_master]
+set spare_gates [detach_spare_gates]
 place_clock_gates
 lassign [clone_sram_gates $detached] sram_gates sram_buffers
 lassign [build_clock_trunk $clock_port $sram_gates] region_nets trunk_cells
@@ -31,6 +32,7 @@ clock_tree_synthesis -clk_nets $region_nets \
     -root_buf $clock_root_cell -buf_list $clock_cells -max_skew $clock_max_skew
 merge_tree_roots $region_nets
 clock_cells_onto_straps
+hook_spare_gates $spare_gates $region_nets
 lappend trunk_cells {*}[hook_sram_gates]
 set_propagated_clock [all_clocks]
 global_connect
@@ -39,6 +41,7 @@ estimate_parasitics -placement
 lappend trunk_cells {*}[balance_clock_regions $region_nets]
 protect_trunk_nets
 set_dont_touch [get_cells $trunk_cells]
+spare_arrivals
 
 source flow/lib/scan_reorder.tcl
 

@@ -6,6 +6,7 @@ source flow/lib/load.tcl
 
 source flow/smr/floorplan.tcl
 source flow/lib/scan_swap.tcl
+source flow/smr/spares.tcl
 source flow/smr/pdn.tcl
 
 # ============================================================================

@@ -108,7 +108,7 @@ proc scan_drop_unloaded {name} {
 set flops {}
 set members [dict create]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set leaf [[$inst findITerm CLK] getNet]
     if {$leaf eq "NULL"} {
         error "scan reorder: [$inst getName] has no clock net"

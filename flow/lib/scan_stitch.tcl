@@ -55,7 +55,7 @@ proc remove_unloaded {inst} {
 set band [expr {round($scan_band * $dbu)}]
 set flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
     set along [expr {$row % 2 ? -$x : $x}]

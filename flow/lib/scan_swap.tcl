@@ -10,6 +10,7 @@ set scan_net [[$block findBTerm scan_en] getNet]
 set swapped  0
 
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     set master [$inst getMaster]
     if {![regexp {^(DFFHQNx[0-9]+)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> kind flavor]} continue
     set twin [[ord::get_db] findMaster [dict get $scan_swap $kind]_$flavor]

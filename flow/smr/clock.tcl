@@ -23,6 +23,11 @@ proc tree_cell {inst} {
     regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
+# spare cells keep their place, master and connections
+proc spare {inst} {
+    string match spare_* [$inst getName]
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -114,6 +119,9 @@ proc place_on_strap {inst} {
 }
 
 proc clock_cell {inst} {
+    if {[spare $inst]} {
+        return 0
+    }
     if {[string match ICG* [[$inst getMaster] getName]]} {
         return 1
     }
@@ -320,7 +328,7 @@ proc place_clock_gates {} {
     set strong [[ord::get_db] findMaster $clock_gate_cell]
     set moved {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        if {![string match ICG* [[$inst getMaster] getName]] || [spare $inst]} continue
         $inst swapMaster $strong
         set net [[$inst findITerm GCLK] getNet]
         set count 0
@@ -486,7 +494,7 @@ proc merge_tree_roots {nets} {
 proc clock_gate_nets {} {
     set nets {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]] && ![sram_gate $inst]} {
+        if {[string match ICG* [[$inst getMaster] getName]] && ![sram_gate $inst] && ![spare $inst]} {
             lappend nets [[[$inst findITerm GCLK] getNet] getName]
         }
     }
@@ -500,7 +508,9 @@ proc clock_sinks_below {net} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[tree_cell $inst] || [string match ICG* $master]} {
+        if {[spare $inst]} {
+            continue
+        } elseif {[tree_cell $inst] || [string match ICG* $master]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend pins {*}[clock_sinks_below [$out getNet]]
@@ -613,6 +623,108 @@ proc hook_sram_gates {} {
     return $cells
 }
 
+# ============================================================================
+# Spare clock gates
+# ============================================================================
+
+# Each island's spare gate waits off the clock while the trees are built, so
+# that the tree builder never meets the fixed spare flip-flops behind it,
+# and then takes the nearest leaf of its own region's tree.
+proc detach_spare_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![spare $inst] || ![string match ICG* [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm CLK]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $inst setDoNotTouch 1
+        lappend gates $inst
+    }
+    puts "spare clock: [llength $gates] spare gates taken off the clock"
+    return $gates
+}
+
+# Leaf nets below a region tap, through its buffers and the registers'
+# gates: each with the centres of its register clock pins
+proc region_leaves {net} {
+    set leaves {}
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[spare $inst]} {
+            continue
+        } elseif {[tree_cell $inst] || [string match ICG* $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend leaves {*}[region_leaves [$out getNet]]
+                }
+            }
+        } elseif {[string match SDFH* $master]} {
+            lappend pins [inst_center $inst]
+        }
+    }
+    if {[llength $pins]} {
+        lappend leaves [list $net $pins]
+    }
+    return $leaves
+}
+
+# A spare gate takes the leaf of its region, gated or not, whose nearest
+# register is nearest to it, and no leaf takes two, so that the added
+# wire stays short and no leaf's registers fall late.
+proc hook_spare_gates {gates region_nets} {
+    set block [ord::get_db_block]
+    set leaves [dict create]
+    foreach name $region_nets {
+        set region [string map {clknet_region_ ""} $name]
+        dict set leaves $region [region_leaves [$block findNet $name]]
+    }
+    set taken [dict create]
+    set longest 0
+    foreach gate $gates {
+        lassign [inst_center $gate] x y
+        set best {}
+        foreach entry [dict get $leaves [clock_region $x $y]] {
+            lassign $entry leaf pins
+            if {[dict exists $taken [$leaf getName]]} continue
+            foreach pin $pins {
+                lassign $pin pin_x pin_y
+                set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+                if {$best eq {} || $distance < [lindex $best 0]} {
+                    set best [list $distance $leaf]
+                }
+            }
+        }
+        lassign $best distance leaf
+        dict set taken [$leaf getName] 1
+        set longest [expr {max($longest, $distance)}]
+        $gate setDoNotTouch 0
+        [$gate findITerm CLK] connect $leaf
+        $gate setDoNotTouch 1
+    }
+    puts [format "spare clock: %d spare gates on the nearest free leaf of their region, at most %.1f um from its nearest register" \
+        [dict size $taken] [to_um $longest]]
+}
+
+# The spare gates' enable is tied low, so timing passes no edge to the spare
+# flip-flops. Their gates' clock pins are sinks of the leaves like any other.
+proc spare_arrivals {} {
+    set sum 0.0
+    set count 0
+    set latest 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![spare $inst] || ![string match ICG* [[$inst getMaster] getName]]} continue
+        set arrival [late_arrival [$inst findITerm CLK]]
+        set sum [expr {$sum + $arrival}]
+        set latest [expr {max($latest, $arrival)}]
+        incr count
+    }
+    puts [format "spare clock: %d spare gates, clock pin arrival mean %.1f ps, latest %.1f ps" \
+        $count [expr {$sum / $count}] $latest]
+}
+
 # The trunk's long wires get no buffers from later repairs.
 proc protect_trunk_nets {} {
     foreach net [[ord::get_db_block] getNets] {
@@ -719,7 +831,7 @@ proc trim_clock_gates {} {
     set sum 0.0
     set count 0
     foreach inst [$block getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]] || [sram_gate $inst]} continue
+        if {![string match ICG* [[$inst getMaster] getName]] || [sram_gate $inst] || [spare $inst]} continue
         set pins [clock_sinks_below [[$inst findITerm GCLK] getNet]]
         set gate_sum 0.0
         foreach iterm $pins {

@@ -25,7 +25,8 @@ set grade           smr
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
     set grade $::env(FLOW_GRADE)
 }
-set grade_sdc       {smr constraints/func.sdc smr_1500 constraints/func_1500.sdc}
+set grade_sdc       {smr constraints/func.sdc smr_1500 constraints/func_1500.sdc
+                     smr_1500_eco1 constraints/func_1500.sdc}
 if {![dict exists $grade_sdc $grade]} {
     error "setup: no speed grade '$grade', only [dict keys $grade_sdc]"
 }
@@ -110,6 +111,36 @@ set pin_layer_h      M4
 set pin_layer_v      M5
 set pin_track_offset 0.012
 set pin_track_pitch  0.048
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# 64 islands on a lattice of 8 columns over the south arm (5 rows) and 4
+# over the north-west arm (6 rows), each placed at the nearest free spot
+# within the reach, outside SRAM halos, the notch and the port channels.
+set spare_columns      8
+set spare_rows_south   5
+set spare_rows_north   6
+set spare_search_reach 8.0
+set port_channel_depth 4.32
+
+# every register within spare_reach of an island, and islands within
+# spare_beside of each port channel
+set spare_reach        15.0
+set spare_beside       10.0
+
+# Island rows from the lower edge, as kind and master. The kit's delay
+# cells come in the 0.67 drive only.
+set spare_island_rows {
+    {{sdff SDFHx1_ASAP7_75t_L} {sdff SDFHx1_ASAP7_75t_L} {icg ICGx1_ASAP7_75t_L}
+     {xor2 XOR2x1_ASAP7_75t_L} {tielo TIELOx1_ASAP7_75t_L}}
+    {{inv INVx1_ASAP7_75t_L} {inv INVx2_ASAP7_75t_L} {buf BUFx2_ASAP7_75t_L} {buf BUFx2_ASAP7_75t_L}
+     {nand2 NAND2x1_ASAP7_75t_L} {nand2 NAND2x2_ASAP7_75t_L} {nor2 NOR2x1_ASAP7_75t_L}
+     {nor2 NOR2x2_ASAP7_75t_L} {aoi22 AOI22x1_ASAP7_75t_L} {oai22 OAI22x1_ASAP7_75t_L}
+     {delay HB2xp67_ASAP7_75t_L} {tiehi TIEHIx1_ASAP7_75t_L}}
+}
+set spare_tie_high_kinds {nand2 oai22}
 
 # ============================================================================
 # Routing layers
