@@ -246,9 +246,12 @@ foreach inst [$block getInsts] {
 # Scan links
 # ============================================================================
 
+# Spare flip-flops are on no chain.
 set flops [dict create]
 foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
-    dict set flops [[sta::sta_to_db_inst $cell] getName] $cell
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {[string match spare_* $name]} continue
+    dict set flops $name $cell
 }
 if {[dict size $flops] == 0} {
     fail "no scan flip-flop (SDFH*) in $db_file"

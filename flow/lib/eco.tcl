@@ -81,6 +81,58 @@ proc master_changes {block states} {
     return $changes
 }
 
+# SLVT cells returned to LVT where the worst slack through them exceeds the
+# given slack; cells on paths under the floor afterwards are taken back
+proc return_slvt_cells {block least_slack floor rounds} {
+    set swapped [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_SL $master] || [$inst isDoNotTouch] || [spare $inst] || [clock_cell $inst]} continue
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        set twin [[ord::get_db] findMaster [regsub {_SL$} $master _L]]
+        if {$twin eq "NULL"} continue
+        set slack 1e9
+        foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+            set value [get_property $pin slack_max]
+            if {[string is double -strict $value]} {
+                set slack [expr {min($slack, $value)}]
+            }
+        }
+        if {$slack > $least_slack && $slack < 1e6} {
+            dict set swapped [$inst getName] $master
+        }
+    }
+    dict for {name master} $swapped {
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster [regsub {_SL$} $master _L]]
+    }
+    for {set round 1} {$round <= $rounds} {incr round} {
+        report_worst_slack -max > /dev/null
+        if {[sta::worst_slack -max] >= $floor} break
+        set restored 0
+        foreach path [find_timing_paths -path_delay max -slack_max $floor -group_path_count 1000 -endpoint_path_count 1] {
+            foreach point [get_property $path points] {
+                set name [get_full_name [[get_property $point pin] instance]]
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || ![dict exists $swapped $name]} continue
+                $inst swapMaster [[ord::get_db] findMaster [dict get $swapped $name]]
+                dict unset swapped $name
+                incr restored
+            }
+        }
+        puts "eco vt return: round $round, [dict size $swapped] returned, $restored taken back"
+    }
+    report_worst_slack -max > /dev/null
+    if {[sta::worst_slack -max] < $floor} {
+        dict for {name master} $swapped {
+            [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+        }
+        puts "eco vt return: the floor of $floor ps is not held, every cell taken back"
+        set swapped [dict create]
+        report_worst_slack -max > /dev/null
+    }
+    return [dict keys $swapped]
+}
+
 # outline, pin shapes and metal obstructions of a master
 proc footprint {name} {
     global footprints
@@ -294,6 +346,8 @@ if {$eco_clock_trim} {
     start_session
     set trimmed [trim_clock_gates]
     puts "eco clock trim: [llength $trimmed] clock gates resized"
+    set trimmed_leaves [trim_clock_leaves]
+    puts "eco clock trim: [llength $trimmed_leaves] leaf buffers resized"
 }
 
 if {$repair_design} {
@@ -325,9 +379,13 @@ if {$eco_recover_power} {
     # A recovery that ends a few hundredths of a ps under its aim is taken
     # back whole, and at some aims it changes nothing. A try that changes no
     # cell is followed by one aimed a step higher.
+    # The tool takes a recovery back whole when the worst end falls under its
+    # aim, so where that end already lies under the floor the aims start 1 ps
+    # under it, though never under the lowest floor.
+    set start_aim [expr {max($eco_recover_floor_low, min($eco_recover_floor, [dict get $recovery_before setup] - 1.0))}]
     set kept 0
     for {set try 1} {$try <= $eco_recover_tries} {incr try} {
-        set aim [format %.2f [expr {$eco_recover_floor + ($try - 1) * $eco_recover_step}]]
+        set aim [format %.2f [expr {$start_aim + ($try - 1) * $eco_recover_step}]]
         repair_timing -recover_power $eco_recover_percent -setup_margin $aim {*}$options
         set changes [master_changes $block $states]
         if {[llength $changes] > 0} {
@@ -357,6 +415,17 @@ if {$eco_recover_power} {
         [dict get $recovery_before hold] [dict get $recovered hold] \
         [dict get $recovery_before area] [dict get $recovered area] \
         [expr {$kept ? "aim $aim ps on try $kept" : "no try of $eco_recover_tries kept"}]]
+
+    # SLVT cells with ample slack go back to LVT on their own footprint, where
+    # the tool's recovery kept no try. Cells on paths that then fall under the
+    # floor go back to SLVT, round by round.
+    if {$eco_vt_return && [slvt_count $block] > 0} {
+        set returned_cells [return_slvt_cells $block $eco_vt_return_slack $start_aim $eco_vt_return_rounds]
+        set recovered [timing_figures]
+        puts [format "eco vt return: %d SLVT cells with over %.0f ps of slack returned to LVT, SLVT %d,\
+            setup %.1f ps, hold %.1f ps" [llength $returned_cells] $eco_vt_return_slack \
+            [slvt_count $block] [dict get $recovered setup] [dict get $recovered hold]]
+    }
 
     # limits and hold after recovery
     start_session

@@ -867,3 +867,71 @@ proc trim_clock_gates {} {
     report_worst_slack -max > /dev/null
     return $trimmed
 }
+
+# Single leaves of a gate's tree can still arrive 10 ps or more ahead of
+# the registers' mean on extracted wires, although the tree builder saw them
+# balanced. Each leaf buffer whose registers' mean is early by more than the
+# tolerance takes the LVT or weaker buffer that brings that mean nearest to
+# the mean of all registers. Late leaves stay as they are.
+set clock_leaf_trim_cells {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                           BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+set clock_leaf_trim_tolerance 5.0
+
+proc trim_clock_leaves {} {
+    global clock_leaf_trim_cells clock_leaf_trim_tolerance
+    set block [ord::get_db_block]
+    report_worst_slack -max > /dev/null
+    set sum 0.0
+    set count 0
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![tree_cell $inst] || [spare $inst]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]
+                    && ![spare [$iterm getInst]]} {
+                lappend pins $iterm
+            }
+        }
+        if {[llength $pins] == 0} continue
+        set leaf_sum 0.0
+        foreach iterm $pins {
+            set leaf_sum [expr {$leaf_sum + [late_arrival $iterm]}]
+        }
+        lappend leaves [list $inst $pins [expr {$leaf_sum / [llength $pins]}]]
+        set sum [expr {$sum + $leaf_sum}]
+        incr count [llength $pins]
+    }
+    set target [expr {$sum / $count}]
+    set trimmed {}
+    foreach leaf $leaves {
+        lassign $leaf inst pins mean
+        if {$target - $mean <= $clock_leaf_trim_tolerance} continue
+        set original [[$inst getMaster] getName]
+        set best [list $original $mean]
+        foreach cell $clock_leaf_trim_cells {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+            report_worst_slack -max > /dev/null
+            set trial 0.0
+            foreach iterm $pins {
+                set trial [expr {$trial + [late_arrival $iterm]}]
+            }
+            set trial [expr {$trial / [llength $pins]}]
+            if {abs($target - $trial) < abs($target - [lindex $best 1])} {
+                set best [list $cell $trial]
+            }
+        }
+        lassign $best cell result
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        puts [format "clock trim: leaf %s mean %.1f ps against %.1f ps, %s, mean then %.1f ps" \
+            [$inst getName] $mean $target $cell $result]
+        if {$cell ne $original} {
+            lappend trimmed [$inst getName]
+        }
+    }
+    report_worst_slack -max > /dev/null
+    return $trimmed
+}
+

@@ -45,12 +45,20 @@ set eco_hold_patch_limit  50
 # setup margin, on the stage's own extraction. That reads less slack than
 # sign-off, but by under 1 ps in smr once recovery has filled the paths up to
 # the floor, so the margin stays whole. Ends already under the floor are left
-# as they are.
+# as they are. Where the worst end already lies under the floor, the aims
+# start 1 ps under that end's slack, and never under 11 ps.
 set eco_recover_power     1
 set eco_recover_size_down 1
 set eco_recover_vt_swap   1
 set eco_recover_percent   100
 set eco_recover_floor     15
+set eco_recover_floor_low 11
+
+# SLVT cells whose worst path keeps more than this slack go back to LVT, in
+# place, with the floor of the recovery above held round by round.
+set eco_vt_return         1
+set eco_vt_return_slack   40
+set eco_vt_return_rounds  6
 
 # Whether a recovery stays or is taken back varies from one aim to the next
 # without order. Aims 0.1 ps apart kept a try within six in both grades,
