@@ -60,7 +60,9 @@ with open(target, "w") as out:
         out.write(f"module {name} ();\nendmodule\n")
 EOF
 
-scan_flops=$(grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7_75t_(L|SL|R)\s' "$netlist" || true)
+# Spare flip-flops (spare_*) are on no chain, so they are not counted.
+scan_flops=$(grep -E '^\s*SDF[HL]x[0-9]+_ASAP7_75t_(L|SL|R)\s' "$netlist" | grep -cvE '^\s*\S+\s+spare_' || true)
+spare_flops=$(grep -E '^\s*SDF[HL]x[0-9]+_ASAP7_75t_(L|SL|R)\s+spare_' -c "$netlist" || true)
 [ "$scan_flops" -gt 0 ] || fail "no scan flip-flop in $netlist"
 
 printf '%s\n' "$out/cells.v" macros/fakeregfile_128x64.sv "$netlist" tb/smr_scan_tb.sv > "$out/files.f"
@@ -81,4 +83,11 @@ if grep -qi "error\|fatal\|assert" "$out/run.log"; then
     fail "errors in $out/run.log"
 fi
 grep -qx "SCAN SHIFT PASS" "$out/run.log" || fail "no pass line in $out/run.log"
-echo "scan_shift: PASS ($scan_flops flip-flops, seed $seed)"
+
+# The chains keep the lengths of the stitching rule: the flip-flops in 16
+# chains whose lengths differ by one at most.
+lengths=$(sed -n 's/^scan: chain [0-9]*: length \([0-9]*\),.*/\1/p' "$out/run.log")
+[ "$(echo "$lengths" | grep -c .)" -eq 16 ] || fail "$(echo "$lengths" | grep -c .) chain lengths in $out/run.log, not 16"
+expected=$(python3 -c "import sys; n=int(sys.argv[1]); print('\n'.join(str((c+1)*n//16 - c*n//16) for c in range(16)))" "$scan_flops")
+[ "$lengths" = "$expected" ] || fail "chain lengths $(echo $lengths) against $(echo $expected) for $scan_flops flip-flops"
+echo "scan_shift: PASS ($scan_flops flip-flops in 16 chains of $(echo "$lengths" | sort -n | head -1) to $(echo "$lengths" | sort -n | tail -1), $spare_flops spare flip-flops on none, seed $seed)"
