@@ -419,8 +419,10 @@ power-budget:
 
 # the whole sign-off run of one grade or of the change, with the figures
 # recorded
+CHANGE_CHECKS_smr_1500_eco1 := change-lef change-margin-case
+
 signoff-grade: gds views check-final check-floorplan-final clock-report loop-report vt-share hold-report \
-               scan-shift scan-capture xcheck buffer-test equivalence abstract-check
+               scan-shift scan-capture xcheck buffer-test equivalence abstract-check $(CHANGE_CHECKS_$(GRADE))
 	signoff run $(CONFIG) --record
 	@scripts/ir_share.sh build/signoff/$(GRADE)/report.json $(IR_SHARE)
 	@$(MAKE) --no-print-directory power-budget
@@ -439,17 +441,38 @@ ci-layout: gds views check-final check-floorplan check-floorplan-final early clo
 
 # the change on the grade's final database, with the checks of its layout
 ci-change: gds views check-final check-floorplan-final clock-report loop-report vt-share hold-report \
-           scan-shift scan-capture equivalence abstract-check
+           scan-shift scan-capture equivalence abstract-check change-lef change-margin-case
+
+# A metal-only change keeps the abstract of its base byte for byte.
+.PHONY: change-lef change-margin-case
+change-lef: $(BUILD)/views/smr.lef
+	@cmp $< views/smr_1500/smr.lef && echo "change-lef: PASS, $< equals views/smr_1500/smr.lef"
+
+# The change's input hold margin, checked on the base's committed views with
+# their own integration constraints, must refuse them.
+change-margin-case:
+	@$(MAKE) --no-print-directory GRADE=smr_1500 views
+	@if CHECK_OUT=$(BUILD)/margin_case CHECK_INPUT_HOLD_MARGIN=$(INPUT_HOLD_MARGIN_smr_1500_eco1) \
+	    CHECK_INPUT_HOLD_TOLERANCE=$(INPUT_HOLD_TOLERANCE_smr_1500_eco1) CHECK_LEF=views/smr_1500/smr.lef \
+	    CHECK_LIB_SS=views/smr_1500/smr_ss.lib CHECK_LIB_FF=views/smr_1500/smr_ff.lib \
+	    CHECK_SDC_DIR=build/smr_1500/views scripts/abstract_check.sh > $(BUILD)/margin_case.log 2>&1; then \
+	    echo "change-margin-case: FAIL, the base's views keep the input hold margin"; false; fi
+	@grep -m1 "hold is" $(BUILD)/margin_case.log || { echo "change-margin-case: FAIL, no input hold line"; false; }
+	@echo "change-margin-case: PASS, the base's views are refused"
 
 # The change list of the metal-only change: every input of the grade whose
-# hold margin at FF, in the grade's committed views, is under 10 ps. It is
-# committed, and written again only by hand, from the release database.
+# hold margin at FF, in the grade's committed views, is under 10 ps once 1%
+# of the arc is taken off, the share within which sign-off takes a rebuilt
+# Liberty view as equal. It is committed, and written again only by hand,
+# from the release database.
 ECO_HOLD_MARGIN  := 10
+ECO_HOLD_TOLERANCE := 1
 
 eco-list:
 	$(MAKE) --no-print-directory GRADE=smr_1500 abstract-check
 	@CHECK_DB=build/smr_1500/final.def CHECK_ARCS=build/smr_1500/abstract_check/arcs_ff.txt \
-	    CHECK_MARGIN=$(ECO_HOLD_MARGIN) CHECK_REPORT=eco/smr_1500_eco1.txt scripts/run_check.sh eco_hold_inputs
+	    CHECK_MARGIN=$(ECO_HOLD_MARGIN) CHECK_TOLERANCE=$(ECO_HOLD_TOLERANCE) CHECK_REPORT=eco/smr_1500_eco1.txt \
+	    scripts/run_check.sh eco_hold_inputs
 
 # Both grades side by side, each in its own build folder and in turn within
 # it, with the checks of the RTL and the project's own checks once. Each

@@ -11,6 +11,7 @@ VIEW_FILES       := $(VIEWS)/smr.gds $(VIEWS)/smr.lef $(VIEWS)/smr.v \
 # each grade's committed LEF and Liberty, as the chip team receives them
 VIEWS_DIR_smr    := views
 VIEWS_DIR_smr_1500 := views/smr_1500
+VIEWS_DIR_smr_1500_eco1 := views/smr_1500_eco1
 VIEWS_DIR        := $(VIEWS_DIR_$(GRADE))
 COMMITTED_VIEWS  := $(VIEWS_DIR)/smr.lef $(VIEWS_DIR)/smr_ss.lib $(VIEWS_DIR)/smr_ff.lib
 
@@ -83,9 +84,15 @@ copy-views: $(addprefix $(VIEWS)/,$(notdir $(COMMITTED_VIEWS)))
 	@mkdir -p $(VIEWS_DIR)
 	cp $^ $(VIEWS_DIR)/
 
-# the committed abstract and Liberty views in a chip of their own
+# the committed abstract and Liberty views in a chip of their own; the
+# change's inputs must keep 10 ps of hold margin, and 1% of the arc for the
+# tolerance within which sign-off takes a rebuilt view as equal
+INPUT_HOLD_MARGIN_smr_1500_eco1 := 10
+INPUT_HOLD_TOLERANCE_smr_1500_eco1 := 1
+
 abstract-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/smr_func_$(corner).sdc)
-	@CHECK_LEF=$(VIEWS_DIR)/smr.lef CHECK_LIB_SS=$(VIEWS_DIR)/smr_ss.lib CHECK_LIB_FF=$(VIEWS_DIR)/smr_ff.lib \
+	@CHECK_INPUT_HOLD_MARGIN=$(or $(INPUT_HOLD_MARGIN_$(GRADE)),0) \
+	    CHECK_INPUT_HOLD_TOLERANCE=$(or $(INPUT_HOLD_TOLERANCE_$(GRADE)),0) CHECK_LEF=$(VIEWS_DIR)/smr.lef CHECK_LIB_SS=$(VIEWS_DIR)/smr_ss.lib CHECK_LIB_FF=$(VIEWS_DIR)/smr_ff.lib \
 	    CHECK_SDC_DIR=$(VIEWS) CHECK_OUT=$(BUILD)/abstract_check scripts/abstract_check.sh
 
 # The bad Liberty case reads the integration SDC of SS.

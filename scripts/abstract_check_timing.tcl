@@ -187,6 +187,20 @@ lappend lines "arcs at a $transition ps input transition and the SDC's load; bud
 uncertainty $setup_uncertainty ps (setup) and $hold_uncertainty ps (hold), $derates derate lines left out"
 lappend lines ""
 lappend lines [format "%-20s %-22s %10s %10s %10s  %s" port arc arc_ps budget_ps margin_ps bound]
+# An input's hold arc may have to keep a margin inside its budget, for a
+# change whose target is that margin (CHECK_INPUT_HOLD_MARGIN, in ps), plus
+# a share of the arc (CHECK_INPUT_HOLD_TOLERANCE, in percent).
+set input_hold_margin    [env_or CHECK_INPUT_HOLD_MARGIN 0]
+set input_hold_tolerance [env_or CHECK_INPUT_HOLD_TOLERANCE 0]
+foreach value [list $input_hold_margin $input_hold_tolerance] {
+    if {![string is double -strict $value]} {
+        fail "input hold margin or tolerance is not a number: $value"
+    }
+}
+if {$input_hold_margin > 0} {
+    lappend lines "input hold arcs must keep a margin of $input_hold_margin ps and $input_hold_tolerance% of the arc"
+}
+
 set worst [dict create]
 foreach row $rows {
     lassign $row port kind arc budget margin bound
@@ -196,7 +210,11 @@ foreach row $rows {
     }
     incr checked
     lappend lines [format "%-20s %-22s %10.2f %10.2f %10.2f  %s" $port $kind $arc $budget $margin $bound]
-    if {$margin < 0} {
+    set required [expr {$input_hold_margin + $arc * $input_hold_tolerance / 100.0}]
+    if {$kind eq "hold" && $input_hold_margin > 0 && $margin < $required} {
+        problem [format "input %s hold is %.2f ps, a margin of %.2f ps to its budget of %.2f ps at %s, under %.2f ps" \
+            $port $arc $margin $budget $label $required]
+    } elseif {$margin < 0} {
         set relation [expr {$bound eq "at most" ? "over" : "under"}]
         problem [format "%s %s %s is %.2f ps, %s its budget of %.2f ps at %s" \
             [expr {$kind eq "clock_to_output" || $kind eq "clock_to_output_early" ? "output" : "input"}] \

@@ -21,7 +21,7 @@ set slvt_limit 0.25
 
 # Release 1.2 holds the count of SLVT cells to release 1.1's, since a share
 # would rise from removed buffers alone. CHECK_SLVT_COUNT sets another count.
-set slvt_counts {smr 6797 smr_1500 11131}
+set slvt_counts {smr 6797 smr_1500 11131 smr_1500_eco1 11131}
 set slvt_count_limit [dict get $slvt_counts $grade]
 if {[info exists ::env(CHECK_SLVT_COUNT)] && $::env(CHECK_SLVT_COUNT) ne ""} {
     set slvt_count_limit $::env(CHECK_SLVT_COUNT)
