@@ -84,10 +84,13 @@ if grep -qi "error\|fatal\|assert" "$out/run.log"; then
 fi
 grep -qx "SCAN SHIFT PASS" "$out/run.log" || fail "no pass line in $out/run.log"
 
-# The chains keep the lengths of the stitching rule: the flip-flops in 16
+# With SCAN_LENGTHS=stitched, as make gives it for a layout, the chains keep
+# the lengths of the stitching rule: the flip-flops cut in order into 16
 # chains whose lengths differ by one at most.
 lengths=$(sed -n 's/^scan: chain [0-9]*: length \([0-9]*\),.*/\1/p' "$out/run.log")
 [ "$(echo "$lengths" | grep -c .)" -eq 16 ] || fail "$(echo "$lengths" | grep -c .) chain lengths in $out/run.log, not 16"
-expected=$(python3 -c "import sys; n=int(sys.argv[1]); print('\n'.join(str((c+1)*n//16 - c*n//16) for c in range(16)))" "$scan_flops")
-[ "$lengths" = "$expected" ] || fail "chain lengths $(echo $lengths) against $(echo $expected) for $scan_flops flip-flops"
+if [ "${SCAN_LENGTHS:-}" = stitched ]; then
+    expected=$(python3 -c "import sys; n=int(sys.argv[1]); print('\n'.join(str((c+1)*n//16 - c*n//16) for c in range(16)))" "$scan_flops")
+    [ "$lengths" = "$expected" ] || fail "chain lengths $(echo $lengths) against $(echo $expected) for $scan_flops flip-flops"
+fi
 echo "scan_shift: PASS ($scan_flops flip-flops in 16 chains of $(echo "$lengths" | sort -n | head -1) to $(echo "$lengths" | sort -n | tail -1), $spare_flops spare flip-flops on none, seed $seed)"
