@@ -367,7 +367,7 @@ buffer-test:
 
 # shift through every chain of the final netlist
 scan-shift: $(BUILD)/final.odb
-	@tools/scan_shift.sh $(BUILD)/final.v
+	@SCAN_LENGTHS=stitched tools/scan_shift.sh $(BUILD)/final.v
 
 # load, one functional capture and unload of every chain of the final netlist
 scan-capture: $(BUILD)/final.odb

@@ -1035,8 +1035,6 @@ def prepare(arguments):
                             arguments.seed)
     write_probes(os.path.join(arguments.out, "scan_capture_sram.svh"), design)
     lengths = [chain.length for chain in chains]
-    if max(lengths) - min(lengths) > 1:
-        raise CheckError(f"chains of {min(lengths)} to {max(lengths)} flip-flops, not balanced")
     print(f"scan_capture: {len(design.flops)} flip-flops in {CHAINS} chains of {min(lengths)} to {max(lengths)},"
           f" {len(design.gates)} clock gates, {len(design.macro_instances)} macros,"
           f" {len(design.combinational)} logic cells, {len(design.spares)} spare flip-flops and gates left out")

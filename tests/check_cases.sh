@@ -56,6 +56,9 @@ expect clock_report_no_tree fail "no clock tree" \
 expect scan_small pass "SCAN SHIFT PASS" \
     tools/scan_shift.sh tests/cases/scan_small.v
 
+expect scan_small_lengths fail "chain lengths 3 2 1 1 1 1 1 1 1 1 1 1 1 1 1 1 against" \
+    env SCAN_LENGTHS=stitched tools/scan_shift.sh tests/cases/scan_small.v
+
 expect scan_small_broken fail "chain 9: scan_out[9] does not follow scan_in[9]" \
     tools/scan_shift.sh tests/cases/scan_small_broken.v
 

@@ -109,12 +109,21 @@ proc return_slvt_cells {block least_slack floor rounds} {
         report_worst_slack -max > /dev/null
         if {[sta::worst_slack -max] >= $floor} break
         set restored 0
+        # the cells on each late path, and the returned loads of its nets,
+        # whose input pins can slow it too
         foreach path [find_timing_paths -path_delay max -slack_max $floor -group_path_count 1000 -endpoint_path_count 1] {
+            set names {}
             foreach point [get_property $path points] {
-                set name [get_full_name [[get_property $point pin] instance]]
-                set inst [$block findInst $name]
-                if {$inst eq "NULL" || ![dict exists $swapped $name]} continue
-                $inst swapMaster [[ord::get_db] findMaster [dict get $swapped $name]]
+                set pin [get_property $point pin]
+                lappend names [get_full_name [$pin instance]]
+                if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+                foreach load [[$iterm getNet] getITerms] {
+                    lappend names [[$load getInst] getName]
+                }
+            }
+            foreach name $names {
+                if {![dict exists $swapped $name]} continue
+                [$block findInst $name] swapMaster [[ord::get_db] findMaster [dict get $swapped $name]]
                 dict unset swapped $name
                 incr restored
             }
@@ -348,6 +357,10 @@ if {$eco_clock_trim} {
     puts "eco clock trim: [llength $trimmed] clock gates resized"
     set trimmed_leaves [trim_clock_leaves]
     puts "eco clock trim: [llength $trimmed_leaves] leaf buffers resized"
+
+    # Port budgets follow the mean clock arrival, which the trim moves.
+    read_sdc $func_sdc
+    set_propagated_clock [all_clocks]
 }
 
 if {$repair_design} {

@@ -7,8 +7,9 @@
 # Margins
 # ============================================================================
 
-# slack kept on extracted wires, as the route stage keeps it on global routes
-set eco_setup_margin  5
+# Slack kept on extracted wires. Setup repair lifts every end to the lowest
+# floor of power recovery below, so that sign-off's floor of 10 ps holds.
+set eco_setup_margin  11
 set eco_hold_margin   5
 set eco_slew_margin   0
 set eco_cap_margin    0

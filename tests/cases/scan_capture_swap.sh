@@ -29,7 +29,8 @@ found = []
 for match in flop.finditer(text):
     connections = {pin: net.strip() for pin, net in pins.findall(match.group(3))}
     found.append((match.group(2).strip(), connections, match.start(3), match.end(3)))
-by_output = {connections["QN"]: (name, connections) for name, connections, _, _ in found}
+# spare flip-flops leave QN open
+by_output = {connections["QN"]: (name, connections) for name, connections, _, _ in found if "QN" in connections}
 for name, connections, start, end in found:
     if connections["SI"] in by_output:
         other, other_connections = by_output[connections["SI"]]
