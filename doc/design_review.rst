@@ -9,8 +9,9 @@ The plan of the block was reviewed twice before design work, by working concrete
 cases through it and recomputing its budgets, and the plan of the 1.5 GHz speed
 grade once more before its build. Each finding below is a fault that a case showed.
 R1 to R11 come from the first review, S1 to S3 from the second, G1 to G3 from the
-review of the grade and P1 to P5 from the review of the power and area recovery of
-release 1.2, and every fix is part of Noakhali-SMR Specification. A finding
+review of the grade, P1 to P5 from the review of the power and area recovery of
+release 1.2, and E1 to E5 from the review of the spare cells and the metal-only
+change of releases 1.3 and 1.3.1, and every fix is part of Noakhali-SMR Specification. A finding
 is closed when the run named beside it passes. The findings are these.
 
 .. list-table::
@@ -205,3 +206,52 @@ is closed when the run named beside it passes. The findings are these.
      - the rule is a count, at most 6,797 SLVT cells in ``smr`` and 11,131 in
        the grade
      - ``make vt-share`` in both grades' records
+   * - E1
+     - high
+     - Scan stitching chained every ``SDFH*`` instance, so the 128 spare
+       flip-flops of a grade would join the 16 chains (849 or 850 a chain), and
+       with their clocks held they would break every chain.
+     - scan swap, stitching and reordering leave out ``spare_*`` by name, and the
+       floorplan, shift and capture checks hold that no spare is on a chain and
+       that the chains keep 841 and 842 flip-flops
+     - ``make check-floorplan-final``, ``scan-shift`` and ``scan-capture`` in both
+       grades' records
+   * - E2
+     - high
+     - Spare flip-flops with tied clocks were expected to fail sign-off's
+       ``constrained`` check as unclocked registers. The case did not fail with
+       sign-off 1.6d: the routed ``smr`` of release 1.3 with every spare clock pin
+       on its island's tie-low net passed ``constrained`` (19 of 19).
+     - the island's spare gate, enable and test enable tied low, on the nearest
+       free leaf of its region's tree, clocks the island's flip-flops; taken as
+       planned, so that timing sees a clock pin on the tree at every flip-flop
+     - ``constrained`` in both grades' records, the clock report's count of the 64
+       gates, and the trials in the release 1.3 record
+   * - E3
+     - medium
+     - Tie repair gives each tied pin its own movable tie cell, about 2,176 more
+       cells a grade under new names, and recovery may resize spares.
+     - island cells and their tie nets fixed and don't-touch before global
+       placement; 15 spare cells and 2 tie cells an island, 1,088 a grade
+     - the floorplan check's count by name on both final layouts, and its bad
+       cases (an island taken out, a spare renamed)
+   * - E4
+     - high
+     - One configuration cannot sign off both the grade's release and its change:
+       a ``[frozen]`` table either drops the base from sign-off or never judges the
+       change.
+     - the change is ``smr_1500_eco1``, a script and change list on the grade's
+       final database, with its own configuration, files, views and ``[frozen]``
+       start at release 1.3's final DEF; ``make signoff`` runs the grades and then
+       the change
+     - both configurations' SIGNOFF PASS in the release 1.3.1 record
+   * - E5
+     - medium
+     - The change's hand-off named the Liberty, netlist and GDS only, while the
+       change reroutes the changed input nets, so release 1.3's SPEF would
+       misannotate exactly the paths that it fixes.
+     - the integration notes list the netlist, both SPEF files, both Liberty views
+       and the GDS, and say that the LEF, SDC and insertion delay are unchanged
+     - ``[[rebuilt]]`` of the change's views, the abstract check on them with a
+       10 ps input hold margin, and the LEF comparison (``make change-lef``)
+

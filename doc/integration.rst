@@ -595,9 +595,9 @@ The chip team must do the following.
    rail.
 3. Drive ``rst_n`` from a register on ``clk``, low for at least 2 cycles, with the
    clock running.
-4. Balance the ``clk`` pin to the mean insertion delay of release 1.2, 197.5 ps at
-   SS and 131.8 ps at FF, or 199.5 ps and 132.3 ps for the grade ``smr_1500``
-   (section 12), not to release 1.1's.
+4. Balance the ``clk`` pin to the mean insertion delay of release 1.3, 191.6 ps at
+   SS and 127.2 ps at FF, or 197.2 ps and 130.6 ps for the grade ``smr_1500`` and
+   its release 1.3.1 (sections 13 and 14), not to release 1.2's.
 5. Keep each port path within its budget, drive every input with at least the
    strength of a ``BUFx2_ASAP7_75t_L`` and buffer every output next to its pin to
    keep its load within 3 fF.
@@ -765,3 +765,176 @@ groups add up to the whole, and leakage is part of them.
 Every clock cell of both grades stands on an M5 strap, and the macro's own static
 drop is 1.13% on VDD and 1.23% on VSS in ``smr`` and 1.27% on VDD and 1.38% on VSS in the grade, within
 the 2.25% that leaves the chip 0.75% for its grid.
+
+13 Release 1.3
+==============
+
+Release 1.3 adds spare cells to the base layers of both grades, so that a later fix
+can be made on metal alone. The outline, pins, obstructions, supply pins, port
+budgets, modes, constraints and reset stay, and the LEF views are byte for byte
+those of release 1.2. The layout is placed and routed again around the spares, so
+every Liberty figure, the netlist, the SPEF and the GDS change. The chip must reload
+the views and balance ``clk`` to the new insertion delay below.
+
+Each grade holds 64 spare islands of 15 cells and two tie cells, 1,088 cells in all
+(Noakhali-SMR Specification, section 19). An island holds 2 ``SDFHx1``, 1 ``ICGx1``,
+``INVx1`` and ``INVx2``, 2 ``BUFx2``, ``NAND2x1`` and ``NAND2x2``, ``NOR2x1`` and
+``NOR2x2``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and the delay cell ``HB2xp67``, all
+LVT, with its own ``TIEHIx1`` and ``TIELOx1``. The islands stand on a lattice of
+about 21.7 by 17.1 um over the south arm and 21.7 by 14.6 um over the north-west
+arm, so every register lies within 15 um of an island (12.8 um at most in both
+grades). The first column stands 5.3 um inside the west edge, beside the west port
+channel, and two islands of the first row beside the south one. The islands keep
+out of the SRAM halos and the notch. Each cell is named
+``spare_<island>_<kind>_<n>`` and keeps its name, place and master through every
+stage. Every input is tied, NAND2 and OAI22 inputs high and the rest low, and every
+output is open. The island's gate has its clock pin on the nearest free leaf of its
+region's tree and its enables tied low, so it clocks the island's two flip-flops
+and no edge passes. The spare flip-flops are on no scan chain: full scan covers the
+13,470 functional registers, whose 16 chains keep 841 and 842 flip-flops.
+
+A change uses a spare by a change list (``eco/``) of three operations on pins: it
+frees the spare's inputs from their tie net, cuts the pins that the spare is to
+drive from their net, and connects them again. Only the touched nets are routed
+again, on M2 to M7, so the base layers, the placement and the LEF stay.
+
+The insertion delays from the ``clk`` pin are these (views of the release 1.3
+build, with a 20 ps transition at the pin for the Liberty figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - figure
+     - ``smr`` SS
+     - ``smr`` FF
+     - grade SS
+     - grade FF
+   * - earliest sink (an SRAM clock pin), ``min_clock_tree_path``
+     - 104.7 ps
+     - 74.4 ps
+     - 104.7 ps
+     - 74.2 ps
+   * - latest sink (a register), ``max_clock_tree_path``
+     - 217.0 ps
+     - 143.0 ps
+     - 219.9 ps
+     - 145.9 ps
+   * - mean arrival at the registers, the insertion delay to balance to
+     - 191.6 ps
+     - 127.2 ps
+     - 197.2 ps
+     - 130.6 ps
+   * - release 1.2, mean arrival
+     - 197.5 ps
+     - 131.8 ps
+     - 199.5 ps
+     - 132.3 ps
+
+``make abstract-check`` holds every arc of both grades' views to the port budgets
+of section 6, at the new reference arrivals. The least margins are these (all in
+ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 12 12 12 12
+
+   * - arc
+     - grade
+     - margin SS
+     - port
+     - margin FF
+     - port
+   * - input setup
+     - ``smr``
+     - 41.0
+     - ``s_axis_tvalid``
+     - 174.7
+     - ``m_axis_tready``
+   * - input hold
+     - ``smr``
+     - 28.3
+     - ``s_axis_tdata[13]``
+     - 8.8
+     - ``s_axis_tdata[13]``
+   * - clock to output, late
+     - ``smr``
+     - 101.2
+     - ``m_axis_tvalid``
+     - 219.9
+     - ``m_axis_tvalid``
+   * - clock to output, early
+     - ``smr``
+     - 105.8
+     - ``scan_out[0]``
+     - 47.9
+     - ``scan_out[0]``
+   * - input setup
+     - grade
+     - 26.4
+     - ``m_axis_tready``
+     - 129.0
+     - ``m_axis_tready``
+   * - input hold
+     - grade
+     - 28.1
+     - ``s_axis_tdata[34]``
+     - 11.3
+     - ``s_axis_tdata[64]``
+   * - clock to output, late
+     - grade
+     - 39.8
+     - ``scan_out[7]``
+     - 161.5
+     - ``m_axis_tdata[26]``
+   * - clock to output, early
+     - grade
+     - 105.4
+     - ``m_axis_tlast``
+     - 47.8
+     - ``scan_out[0]``
+
+The grade's three thin inputs of release 1.2 (``s_axis_tdata[37]``, ``[126]`` and
+``[127]``) keep 41 ps or more of hold margin at FF in release 1.3, and no input of
+the grade is under 10 ps. Its least, 11.32 ps at ``s_axis_tdata[64]``, is taken up
+by release 1.3.1. ``smr``'s least input hold margin, 8.8 ps at FF at
+``s_axis_tdata[13]``, is within budget but thin, so the
+chip's input paths to ``smr`` need their hold checked with care.
+
+14 Release 1.3.1
+================
+
+Release 1.3.1 is a metal-only change on the grade's release 1.3. It keeps the base
+layers, the placement, the pins, the LEF, the SDC and the insertion delay of section
+13. The input of least hold margin at FF, ``s_axis_tdata[64]`` with 11.32 ps, now
+passes through the spare delay cell ``spare_18_delay_0``, 8 um from its port
+buffer. No input of release 1.3 was under the 10 ps that the grade's inputs must
+keep, so the change list took the least one. Three nets were routed again for it:
+the port buffer's output, the delay cell's output and the island's tie-low net.
+Sign-off counts a fourth rerouted net, a neighbour whose wire the router moved.
+
+The chip reloads the grade's netlist, both SPEF files, both Liberty views and the
+GDS (``views/smr_1500_eco1/`` and the build's views folder), and keeps the LEF, the
+integration SDC files, which are byte for byte release 1.3's, and the balance of
+``clk``: the mean arrival at the registers is 197.2 ps at SS and 130.6 ps at FF, as
+in release 1.3. A release 1.3 SPEF with the release 1.3.1 netlist would
+misannotate the changed input path. The input hold margins at FF change as
+follows (views of the release 1.3 and 1.3.1 builds, in ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - input
+     - release 1.3
+     - release 1.3.1
+     - setup margin at SS, 1.3.1
+   * - ``s_axis_tdata[64]``
+     - 11.32
+     - 58.70
+     - 78.1 (194.8 in release 1.3)
+   * - ``s_axis_tdata[30]``, the least of release 1.3.1
+     - 11.44
+     - 11.44
+     - 194.7, unchanged
+

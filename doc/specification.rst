@@ -783,6 +783,12 @@ each flip-flop, and the shift simulation allows for it. The synthesis of the rou
 layout has 13,470 flip-flops, so chains 0 and 8 hold 841 and the other 14 hold
 842.
 
+Full scan covers the functional registers. From release 1.3 the 128 spare
+flip-flops of section 19 are left out by name (``spare_*``) of the scan swap,
+stitching and reordering, and of the floorplan, shift and capture checks. These
+checks hold that no spare is on a chain and that the chains keep the lengths
+above.
+
 LVT cells are used freely. SLVT cells are at most 25% of all cells. From release
 1.2 their count may not exceed release 1.1's, 6,797 in ``smr`` and 11,131 in the
 grade, since a share would rise from removed hold buffers alone. The loops get SLVT
@@ -898,3 +904,91 @@ Liberty's 1.345 pJ an edge, about 8.9 mW at full rate, and sign-off adds the
 specification's estimate of 1.11 mW, the 1.0 mW of section 15 scaled with the
 clock. The chip keeps 0.75% of the 3% drop limit for its own grid, as for ``smr``, so
 the grade's own static drop must stay within 2.25% on each rail.
+
+19 Spare cells and metal-only change
+====================================
+
+From release 1.3 both grades carry spare cells in their base layers, so that a
+later fix can be made on metal alone. They stand in 64 islands, each of the 15
+spare cells and two tie cells below, 1,088 cells in each grade, all LVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - kind
+     - cells
+     - inputs
+   * - ``sdff``
+     - 2 ``SDFHx1``
+     - D, SE and SI to the tie-low cell, CLK on the island's gate
+   * - ``icg``
+     - 1 ``ICGx1``
+     - ENA and SE to the tie-low cell, CLK on a leaf of the tree
+   * - ``inv``
+     - ``INVx1``, ``INVx2``
+     - tie-low
+   * - ``buf``
+     - 2 ``BUFx2``
+     - tie-low
+   * - ``nand2``
+     - ``NAND2x1``, ``NAND2x2``
+     - tie-high
+   * - ``nor2``
+     - ``NOR2x1``, ``NOR2x2``
+     - tie-low
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1``, ``OAI22x1``
+     - tie-low, tie-high
+   * - ``xor2``
+     - ``XOR2x1``
+     - tie-low
+   * - ``delay``
+     - ``HB2xp67``
+     - tie-low
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - the island's own ties
+
+The kit's delay cells come in the 0.67 drive only, so the island's delay cell is
+``HB2xp67``. Every output is open. Each cell is named ``spare_<island>_<kind>_<n>``,
+with the island numbered from 00 to 63 and ``n`` from 0, and the names are kept
+through every stage, so that a change list names the cells that it uses.
+
+An island is two rows high and 4.48 um wide. The islands stand on a lattice of 8
+columns over the south arm (5 rows) and 4 columns over the north-west arm (6 rows),
+each at the nearest free spot within 8 um of its lattice point. The diagonal of a
+lattice cell is under 30 um, so every register lies within 15 um of an island.
+No island lies in an SRAM halo, in the notch, or in a port channel, the strip of
+4.32 um inside the west edge and inside the stretch of the south edge that holds
+pins. The first column stands beside the west channel, and two islands of the
+first row beside the south one. The islands are placed, fixed and marked don't-touch,
+with their tie and gated-clock nets, after the taps and before global placement.
+Placement, tie repair, the tree, every repair and power recovery then work round
+them.
+
+The spare gate of each island is held off the clock while the trees are built, so
+that the tree builder never meets the fixed spare flip-flops, and is then hung on
+the nearest free leaf of its region's tree (gated or not), at most one gate a
+leaf. Its enable is tied low, so no edge reaches the spare flip-flops, while every
+flip-flop has a clock pin on the tree. The clock report counts the 64 gates.
+
+A metal-only change is a list of connections on spare cells (``eco/``), applied by a
+script to a copy of the release's final database. The list frees the used spares'
+inputs from their ties, cuts pins from their nets and connects them again. The
+script checks each operation against the database, refuses a freed pin that is
+not a spare's tie and a used spare with an input still tied, and routes only the
+nets that the list touched. No cell is added, removed, moved or resized, so the
+base layers, the placement and the LEF stay those of the release. The change has
+its own sign-off configuration with the grade's limits and a ``[frozen]`` table,
+whose start is the release's final DEF.
+
+The first change, release 1.3.1, is on the grade. Each input whose hold margin
+at FF in release 1.3's Liberty view, less 1% of its arc, is under 10 ps takes the
+nearest spare delay cell between its port buffer and that buffer's loads, so that
+every input keeps at least 10 ps of hold margin against a chip clock that arrives
+within a few ps of the balance point. The 1% is the share within which sign-off
+takes a rebuilt Liberty view as equal. Where no input falls under the limit, the
+input of least margin takes the cell, so that the change is never empty. The
+change's load check holds every input to the same limit.
+

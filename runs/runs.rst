@@ -46,6 +46,10 @@ Run    Name                    Stage        WNS     TNS     Hold   Overflow   DR
 030    clock tree of 1.2       final        +15.7   0       +9.9   14 / 3     0    14928
 031    smr, clean checkout     sign-off     +22.3   0       +9.6   14 / 3     0    14928
 032    grade, clean checkout   sign-off     +14.1   0       +8.4   64 / 16    0    15046
+033    spare islands, grade    final        +9.3    0       +5.3   39 / 4     0    15144
+034    smr 1.3, clean          sign-off     +19.1   0       +8.0   64 / 30    0    15060
+035    grade 1.3, clean        sign-off     +12.9   0       +5.7   39 / 4     0    15144
+036    change 1.3.1, clean     sign-off     +12.9   0       +5.7   n/a        0    15144
 =====  ======================  ===========  ======  ======  =====  =========  ===  ==========
 
 Runs 007 to 013 were made on the frozen RTL. Run 007 is a sign-off run of
@@ -103,6 +107,19 @@ in ``031_clean_signoff.rst`` with their summaries in
 clock reports in ``clock_report_031.txt`` and ``clock_report_032.txt``.
 Both passed (SIGNOFF PASS, 29 checks each).
 
+Runs 033 to 036 belong to releases 1.3 and 1.3.1, which put spare islands
+into both grades and make the first metal-only change on the grade. Run
+033, ``033_spare_islands.rst``, holds the trials of the islands, their
+clock and the ECO stage's leaf trim and SLVT return; its row gives the
+grade's flow before the port budgets were read again in the ECO stage.
+Runs 034 to 036 are the whole sign-off runs of ``smr``, the grade and the
+change ``smr_1500_eco1`` from one ``make signoff`` on a clean checkout of
+commit 7d7630a, beside the locked files, in ``034_clean_signoff.rst`` with
+their summaries in ``signoff_011_smr.txt``, ``signoff_012_smr_1500.txt``
+and ``signoff_013_smr_1500_eco1.txt`` and the clock reports in
+``clock_report_034.txt`` and ``clock_report_035.txt``. The change has no
+route stage of its own, so its overflow is not read.
+
 The ECO stage runs between detailed routing and the final stage from run
 010 on (``eco_stage.rst``). The table gives its figures: the slack that it
 reads on its own extraction, and its changes.
@@ -127,6 +144,9 @@ Run    Setup ps   Hold ps   Cells    Resized   Nets
 027    +22.5      +9.8      0        0         0
 031    +15.7      +9.9      178      554       5071
 032    +12.9      +9.6      0        0         25
+034    +14.9      +8.1      0        0         6557
+035    +10.9      +5.3      0        11        11276
+036    n/a        n/a       0        0         3
 =====  =========  ========  =======  ========  =======
 
 From release 1.2 the stage also sizes early clock gates (three in each
@@ -134,6 +154,12 @@ grade) and recovers power: in run 031 it downsized 448 cells and returned
 1,224 SLVT cells to LVT, 1,120 of them swapped in place, and in run 032 no
 try of the recovery was kept. Cells counts added cells, and the 178 of run
 031 are hold buffers.
+
+From release 1.3 the stage also trims early leaf buffers and returns SLVT
+cells with over 40 ps of slack to LVT in place: 3,165 cells swapped in run
+034 and 5,400 in run 035. In run 036 the stage is the metal-only change,
+which connects one spare cell and routes the 3 nets that it touched; sign-off
+counts 4 rerouted nets against the start.
 
 Its two trials on run 006's routed database, one with margins raised to
 force work (1,222 buffers, 160 resized cells, 2,991 nets routed again, 0

@@ -12,97 +12,114 @@ and `smr_1500` at 1.5 GHz.
 
 <img src="doc/smr_layout.png" width="320" alt="routed smr layout">
 
-## Release 1.2
+## Releases 1.3 and 1.3.1
 
-Release 1.2 recovers power and area from the clock tree and the hold fixing
-of release 1.1 in both grades, with the RTL, outline, pins, modes,
-constraints and locked limits unchanged. The clock tree is shallower: the
-region taps are fed straight from the root, the tree builder's buffer
-behind each gate is merged into the gate, and the tree cells are SLVT. The
-SRAM ports hang on their group's gate fed from an SRAM trunk at the clock
-pin, while a copy of that gate clocks the group's registers. Hold repair
-takes the kit's delay cells, and the ECO stage sizes early gates and
-recovers power. Because the registers are now clocked about 40 ps earlier,
-this is a hand-off change: the chip must reload the views and balance
-`clk` to the new insertion delay (`doc/integration.rst`, section 12).
+A chip that has taken a block's base layers can take a later fix on metal
+only, and release 1.2 had no spare cells for one. Release 1.3 puts 64
+spare islands into the base layers of both grades: 15 spare cells each (2
+scan flip-flops, a clock gate, inverters, buffers, NAND2, NOR2, AOI22,
+OAI22, XOR2 and a delay cell) with their own tie cells, 1,088 cells a
+grade, fixed before placement, within 15 um of every register, on no scan
+chain, with the flip-flops behind a gate on the nearest free leaf of the
+tree whose enable is tied low. The RTL (frozen at 784381d), outline, pins,
+modes, constraints, locked limits and LEF views stay; the layouts were
+placed and routed again, so the chip reloads the other views and balances
+`clk` to the new insertion delay (`doc/integration.rst`, section 13).
 
-Both grades were built from a clean checkout of commit d7d2fce, beside the
-locked files, with `make signoff`, each to GDS with its views, the
-project's own checks and the whole sign-off run:
+Release 1.3.1 is the first metal-only change, `smr_1500_eco1`, a script
+and a change list (`eco/smr_1500_eco1.txt`) on the grade's release 1.3
+database. It puts the spare delay cell of island 18 into the path of the
+grade's input of least hold margin at FF, `s_axis_tdata[64]`, and
+reroutes only the nets that it touched. In release 1.3's own views no
+input was under the 10 ps target any more (least 11.32 ps), so the change
+took the least one, by the rule of its list generator. The chip reloads
+the grade's netlist, both SPEF files, both Liberty views and the GDS
+(section 14).
 
-- `smr`: **SIGNOFF PASS** (run 031, 29 checks, the lock and the 2.25%
-  drop goal included), and the project's drop share check passed.
-- `smr_1500`: **SIGNOFF PASS** (run 032, 29 checks, the lock and the drop
-  goal included), and the project's drop share check passed.
+All three were built and signed off by one `make signoff` on a clean
+checkout of commit 7d7630a beside the locked files, each to GDS with its
+views, the project's own checks and the whole sign-off run, in 69 minutes:
 
-Record and release 1.1 comparison: `runs/031_clean_signoff.rst`, summaries
-`runs/signoff_009_clean.txt` and `runs/signoff_010_clean_1500.txt`.
-CI (`.ci/run`) passed on a clean checkout of commit 2beb5a0, which adds only
-the tools README to d7d2fce, in 17 minutes (1,034 s), with both final
-layouts byte for byte those of runs 031 and 032. Later commits change only
-documents, run records, `runs/signoff.csv`, the layout pictures and
-`signoff/pending`.
+- `smr`, release 1.3: **SIGNOFF PASS** (run 034, 29 checks, the lock and
+  the 2.25% drop goal included).
+- `smr_1500`, release 1.3: **SIGNOFF PASS** (run 035, 29 checks).
+- `smr_1500_eco1`, release 1.3.1: **SIGNOFF PASS** (run 036, 30 checks,
+  `[frozen]` with release 1.3's final DEF as start included).
 
-The recovery targets are met for the clock's mean arrival and skew over all
-registers, the drop, the setup floor and the SLVT count, and missed for
-hold buffers, power and `smr`'s south-west region skew; each miss is
-listed in `signoff/pending` with its best figure and cause
-(`runs/030_clock_recovery.rst`). Release 1.1 stays buildable from commit
-2db67a4 (tag v1.1) and release 1.0 from commit af78e90.
+The project's drop share check and power budget passed in each. Record and
+release 1.2 comparison: `runs/034_clean_signoff.rst`, summaries
+`runs/signoff_011_smr.txt`, `runs/signoff_012_smr_1500.txt` and
+`runs/signoff_013_smr_1500_eco1.txt`. CI (`.ci/run`) passed on a clean
+checkout of the same commit in 22 minutes (1,294 s), the change included.
+Later commits change only documents, run records, `runs/signoff.csv`, the
+layout pictures and `signoff/pending`.
 
-The targets of each grade against their measured figures follow, the
-mission's first and then the recovery's. Sign-off gives a figure unless the
-row names a command of the same build.
+Release 1.2 stays buildable from commit a6d6f53, release 1.1 from 2db67a4
+and release 1.0 from af78e90.
 
-### `smr`, 1.35 GHz
+The targets of each grade and of the change against their measured
+figures follow. Sign-off gives a figure unless the row names a command of
+the same build; release 1.2's figure is in parentheses where it is
+compared.
 
-The figures come from run 031.
+### `smr`, 1.35 GHz, release 1.3
+
+The figures come from run 034.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Clock, setup at SS 0.63 V 100 C | 740.7 ps, 22 ps uncertainty, 5% OCV | +22.3 ps |
-| Hold at SS and FF | 8 ps uncertainty | +9.6 ps (FF), +26.7 ps (SS) |
-| Scan shift | 200 MHz | +2,606 ps setup, +9.6 ps hold |
-| Row-sweep loops at SS | met, SLVT share reported | +22.8 to +35.4 ps, 7.1 to 8.6% SLVT |
+| Clock, setup at SS 0.63 V 100 C | 740.7 ps, 22 ps uncertainty, 5% OCV; at least +10 ps | +19.1 ps (+22.3) |
+| Hold at SS and FF | 8 ps uncertainty | +8.0 ps (FF), +25.4 ps (SS) |
+| Scan shift | 200 MHz | +2,589 ps setup, +8.0 ps hold |
+| Row-sweep loops at SS | met, SLVT share reported | +17.1 to +24.3 ps, 3.1 to 3.5% SLVT |
 | Throughput | two 128-pixel rows every 136 cycles | 136 cycles |
-| Placed cells | about 78,000 (ceiling 156,000) | 64,659 (57,257 synthesized) |
+| Placed cells | about 78,000 (ceiling 156,000) | 65,243 (57,257 synthesized), 1,088 of them spare |
 | Outline | L, die area 30,800.0 to 30,800.5 um2 | 30,800.25 um2, 175.50 um square less its 87.75 um north-east quarter |
-| Static IR drop | 3% per rail, the block's own share 2.25% | 1.23% VSS, 1.13% VDD |
-| Scan | 16 chains within one flip-flop, shift and capture | 16 chains of 841 or 842, `make scan-shift` and `make scan-capture` pass |
+| Static IR drop | 3% per rail, the block's own share 2.25% | 1.15% VSS, 1.07% VDD |
+| Scan | 16 chains within one flip-flop, shift and capture, no spare on a chain | 16 chains of 841 or 842, `make scan-shift` and `make scan-capture` pass |
 | Router and DRC | no violation | 0 and 0 |
 | Equivalence, final netlist to RTL | proved | proved, with the gate copies checked and folded (`tools/README.rst`) |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 100% and 85% |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | `views/`, load check passes |
-| Recovery: setup floor at SS | at least +10 ps | +22.3 ps |
-| Recovery: SLVT cells | at most 6,797 | 5,338, 8.26% (`make vt-share`) |
-| Recovery: mean register arrival at SS | at most 244 ps (`make clock-report`) | 241.4 ps (release 1.1: 270.4) |
-| Recovery: register skew at SS | 22 ps over all, 20 ps in each region | 22.0 ps; 17.3, 18.0 and **21.3** ps (release 1.1: 25.0) |
-| Recovery: hold buffers | at most 1,500, 300 on SRAM pins (`make hold-report`) | **3,687, 1,184** (release 1.1: 3,871, 2,031) |
-| Recovery: power at TT | at most 192.6 mW | **195.6 mW** (release 1.1: 198.1) |
-| Recovery: logic power (whole less SRAM group) | at most 62.0 mW | **65.0 mW** (67.5) |
-| Recovery: clock tree and gates | at most 13.0 mW | **13.5 mW** (14.9) |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | `views/`, LEF as release 1.2's, load check passes |
+| Spare islands | 64 of 15 cells and 2 ties, 1,088 cells, every register within 15 um (`make check-floorplan-final`) | 1,088 by name, 12.8 um at most |
+| SLVT cells | at most 6,797 (`make vt-share`) | 3,304, 5.06% (5,338) |
+| Mean register arrival at SS | at most 244 ps (`make clock-report`) | 234.0 ps (241.4) |
+| Register skew at SS | at most 22 ps over all registers | 20.3 ps; 12.9, 12.8 and 20.3 ps by region (22.0) |
+| Power at TT | at most 196.6 mW, release 1.2 plus 1.0 mW | 195.6 mW (195.6); spare cells 0.03 mW (`make power-budget`) |
+| Recovery targets of release 1.2 | hold buffers 1,500 (300 on SRAM pins), power 192.6 mW, logic 62.0, clock 13.0, 20 ps skew in each region | **3,080 (1,225)**, **195.6**, **65.1**, **13.7 mW**, **20.3 ps** in the south-west |
 
-### `smr_1500`, 1.5 GHz
+### `smr_1500`, 1.5 GHz, release 1.3
 
-The figures come from run 032.
+The figures come from run 035.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Clock, setup at SS 0.63 V 100 C | 666.6 ps, 22 ps uncertainty, 5% OCV | +14.1 ps |
-| Hold at SS and FF | 8 ps uncertainty | +8.4 ps (FF), +26.1 ps (SS) |
-| Scan shift | 200 MHz | +2,655 ps setup, +8.4 ps hold |
-| Row-sweep loops at SS | met, SLVT share reported | +18.7 to +22.5 ps, 15.8 to 16.5% SLVT |
-| Placed cells | about 78,000 (ceiling 156,000) | 65,632 (57,995 synthesized) |
-| Static IR drop | 3% per rail, the block's own share 2.25% | 1.38% VSS, 1.27% VDD |
+| Clock, setup at SS 0.63 V 100 C | 666.6 ps, 22 ps uncertainty, 5% OCV; at least +10 ps | +12.9 ps (+14.1) |
+| Hold at SS and FF | 8 ps uncertainty | +5.7 ps (FF), +20.4 ps (SS) |
+| Scan shift | 200 MHz | +2,650 ps setup, +5.7 ps hold |
+| Row-sweep loops at SS | met, SLVT share reported | +11.8 to +16.7 ps, 12.1 to 13.5% SLVT |
+| Placed cells | about 78,000 (ceiling 156,000) | 66,027 (57,995 synthesized), 1,088 of them spare |
+| Static IR drop | 3% per rail, the block's own share 2.25% | 1.17% VSS, 1.29% VDD |
 | Scan, router and DRC, equivalence, views | as for `smr` | pass, 0 and 0, proved, `views/smr_1500/` with its load check |
-| Recovery: setup floor at SS | at least +10 ps | +14.1 ps |
-| Recovery: SLVT cells | at most 11,131 | 9,937, 15.18% (`make GRADE=smr_1500 vt-share`) |
-| Recovery: mean register arrival at SS | at most 255 ps | 243.9 ps (release 1.1: 290.9) |
-| Recovery: register skew at SS | 22 ps over all, 20 ps in each region | 20.5 ps; 17.3, 15.7 and 19.7 ps (release 1.1: 32.7) |
-| Recovery: hold buffers | at most 1,800, 300 on SRAM pins | **3,586, 1,074** (release 1.1: 4,287, 1,746) |
-| Recovery: power at TT | at most 213.7 mW | **217.6 mW** (219.6) |
-| Recovery: logic power | at most 69.0 mW | **72.8 mW** (74.9) |
-| Recovery: clock tree and gates | at most 14.0 mW | **15.2 mW** (16.0) |
+| Spare islands | as for `smr` | 1,088 by name, 12.8 um at most |
+| SLVT cells | at most 11,131 | 6,726, 10.19% (9,937) |
+| Mean register arrival at SS | at most 255 ps | 240.2 ps (243.9) |
+| Register skew at SS | at most 22 ps over all registers | 21.2 ps; 16.8, 21.1 and 20.0 ps by region (20.5) |
+| Power at TT | at most 218.6 mW | 217.4 mW (217.6); spare cells 0.04 mW |
+| Recovery targets of release 1.2 | hold buffers 1,800 (300 on SRAM pins), power 213.7 mW, logic 69.0, clock 14.0, 20 ps skew in each region | **2,934 (1,143)**, **217.4**, **72.6**, **15.2 mW**, **21.1 ps** in the south-east |
+
+### `smr_1500_eco1`, release 1.3.1
+
+The figures come from run 036, against release 1.3 of the grade (run 035).
+
+| Target | Specification | Measured |
+|---|---|---|
+| Sign-off | SIGNOFF PASS with `[frozen]`: base layers, placement, pins, pin order, outline, logic, clock tree, and M8 to M9 | SIGNOFF PASS, 30 checks, frozen 10 of 10 items |
+| Metal-only | no cell added, removed, moved or resized | 0, 0, 0, 0; 1 spare delay cell used, 4 nets rerouted |
+| LEF | byte for byte release 1.3's (`make change-lef`) | equal |
+| Input hold margin at FF | at least 10 ps at every input (`make abstract-check`, with 1% of the arc on top) | 11.44 ps least (`s_axis_tdata[30]`); `s_axis_tdata[64]` from 11.32 to 58.70 ps |
+| Every arc within its budget at SS and FF | load check on the change's views | pass; `s_axis_tdata[64]` keeps 78.1 ps of setup at SS |
+| Closure rules of release 1.3 | setup +10 ps, SLVT, drop, arrival, skew | +12.9 ps, 6,726 SLVT, 1.29% VDD, 1.17% VSS, 240.2 ps, 21.2 ps |
 
 Power and every figure that involves the SRAM macros rest on their
 typical-only timing view and on the specification's power estimate (1.0 mW
@@ -110,42 +127,36 @@ a macro at 1.35 GHz, 1.11 mW at 1.5 GHz), so they are estimates.
 
 ## Status
 
-Closed in release 1.2: the budget of release 1.1 by group and cell class,
-with the leakage explained (2.06 of its 2.2 mW are the SRAM macros) and the
-grade's later tree traced to a clock gate on the boundary of two regions
-(run 029); the shallower tree, which meets the mean arrival in both grades
-and the skew over all registers and in every region of the grade; the SRAM
-gates with their enable slack reported (64.5 ps at SS at least); clock
-cells placed on straps as the tree is built in both grades, and the 2.25%
-drop share held by sign-off's own goal and the project's check in both
-grades, which closes release 1.1's 'tool:' row; sizing recovery in the ECO
-stage; the new views with their load check; the scan capture simulation of
-both grades' final netlists, in CI.
+Closed in releases 1.3 and 1.3.1: spare islands in both grades, counted by
+name with their reach to every register in both final layouts and refused
+when an island is taken out or a spare renamed; spare flip-flops clocked
+through their gates on the tree's leaves, off every scan chain, with the
+chains' lengths held by the shift run; both grades signed off with the
+closure rules of release 1.2 (setup floor, SLVT count, drop, mean arrival,
+skew over all registers) and power within 1.0 mW of release 1.2; the
+metal-only change stage, its own configuration with `[frozen]`, views
+and load check, and `make signoff` running both grades and then the change
+from a clean checkout; CI builds the change too.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending`: the recovery targets of
+release 1.2 that release 1.3 still misses (hold buffers, power, logic and
+clock power, and the region skew of 20 ps in `smr`'s south-west and the
+grade's south-east region), the overflow at the start of detailed routing
+(30 edges in `smr`, 4 in the grade, which the router routes clean), and
+three control mutants that survive, from release 1.0.
 
-- Hold buffers, 3,687 and 3,586 against 1,500 and 1,800, with 1,184 and
-  1,074 on SRAM pins against 300. The SRAM path is mostly wire from the
-  clock pin, which does not scale with the corner, so lane 1's SRAMs lead
-  their registers by about 20 ps at FF against the 48 ps that their write
-  hold needs.
-- Power: 195.6 and 217.6 mW against 192.6 and 213.7 mW, logic 65.0 and
-  72.8 mW against 62.0 and 69.0, the tree and gates 13.5 and 15.2 mW
-  against 13.0 and 14.0. The registers' clock pins (20.5 and 22.8 mW) and
-  the last tree levels that drive them are set by the register count.
-- `smr`'s south-west region skew, 21.3 ps against 20.
-- Overflow at the start of detailed routing (3 edges in `smr`, 16 in the
-  grade), which the router routes clean, and three control mutants that
-  survive, from release 1.0.
-
-Weak: the grade's least input hold margin in its new views is 3.5 ps at FF
-(`s_axis_tdata[37]`), within budget but thin (`doc/integration.rst`,
-section 12); the equivalence proof covers the final netlist with the SRAM gates'
-copies folded back, and the copies rest on a structural check
-(`scripts/fold_gate_copies.py`), because the checker gives no answer on a
-gate copy; the scan capture takes the SRAM read data from the simulation;
-the load check uses a test abstract in the notch, not the statistics
-block's.
+Weak: release 1.3 of the grade has no input under the 10 ps hold target
+(least 11.32 ps), so the change took the input of least margin by the list
+generator's rule, not by a miss; `smr`'s least input hold margin at FF is
+8.8 ps (`s_axis_tdata[13]`), within budget but thin; sign-off 1.6d did not
+refuse spare flip-flops with tied clock pins, so the review's failing case
+for the spare gates (design review E2) was not seen; the spare gates'
+enable is tied low, so the flow's own timer passes no edge to the spare
+flip-flops and the clock reports list the gates' clock pins instead; the
+equivalence proof covers the final netlist with the SRAM gates' copies
+folded back after a structural check; the scan capture takes the SRAM read
+data from the simulation; the load check uses a test abstract in the
+notch, not the statistics block's.
 
 The RTL is frozen at commit 784381d, and with it the outline: the die is
 the 175.50 um square less its north-east quarter of 87.75 um, 23,100.2 um2.
@@ -157,42 +168,54 @@ final database: the GDS, the LEF abstract of the L with its OVERLAP outline,
 Liberty at SS and at FF (each from a session with that corner alone), the
 routed netlist with its scan chains, SPEF and the functional and scan shift
 SDC for integration. `make copy-views` refreshes the committed LEF and
-Liberty (`views/` for `smr`, `views/smr_1500/` for the grade), which sign-off
-compares with the rebuilt ones. `make abstract-check` loads the LEF and each
-Liberty view as a chip floorplan would, places a neighbour that fills the
-notch, routes chip nets past it, and checks the pins, the size and every
-port's arc against its budget. `doc/integration.rst` describes the views,
-the notch, the pins, the clock, the budgets, power and scan for the chip
-team, with the grade in its section 10.
+Liberty (`views/` for `smr`, `views/smr_1500/` for the grade and
+`views/smr_1500_eco1/` for the change), which sign-off compares with the
+rebuilt ones. `make abstract-check` loads the LEF and each Liberty view as a
+chip floorplan would, places a neighbour that fills the notch, routes chip
+nets past it, and checks the pins, the size and every port's arc against its
+budget. `doc/integration.rst` describes the views, the notch, the pins, the
+clock, the budgets, power and scan for the chip team, with the grade in its
+section 10, release 1.3 and the spare islands in section 13 and release 1.3.1
+in section 14.
 
 ## Using the repository
 
 `GRADE=smr_1500` on make's command line selects the 1.5 GHz grade for any
-target below; without it, make builds the 1.35 GHz grade `smr`. Each grade
-builds into its own folder under `build/`.
+target below, and `GRADE=smr_1500_eco1` the metal-only change on it, from
+its final stage on; without either, make builds the 1.35 GHz grade `smr`.
+Each builds into its own folder under `build/`. The change's database is a
+copy of the grade's final one with the connections of
+`eco/smr_1500_eco1.txt` made, so make builds the grade first, and the
+grade's scripts and database are never edited for it.
 
 The test command is `make ci`, which `.ci/run` calls. For each grade it
 builds the layout from the RTL through detailed routing, the ECO stage and
 GDS (about 2 minutes on 8 threads), builds the hand-off views, and checks
-the slack and router violations, the floorplan and scan targets, the
-constraints before routing, the clock tree and its regions, the four loops,
-the SLVT count and share, the hold buffers, a shift through every scan chain
-and a capture cycle through all of them, the equivalence of the final
-netlist with the RTL, the abstract load check and
-sign-off's lock, design and bench groups. For `smr` it also runs sign-off's
-coverage and mutant groups, the four-state reset run, the SRAM wrapper test
-and every check against its own bad inputs, which the grades share.
+the slack and router violations, the floorplan, spare and scan targets on
+the placed and final layouts, the constraints before routing, the clock tree
+and its regions, the four loops, the SLVT count and share, the hold buffers,
+a shift through every scan chain and a capture cycle through all of them,
+the equivalence of the final netlist with the RTL, the abstract load check
+and sign-off's lock, design and bench groups. It then builds the change on
+the grade with the same checks of its layout, compares its LEF with the
+grade's and sees its hold margin check refuse a thinner input. For `smr` it
+also runs sign-off's coverage and mutant groups, the four-state reset run,
+the SRAM wrapper test and every check against its own bad inputs, which the
+grades share.
 
 | Command | Result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds` | one stage each, under `build/GRADE/` |
 | `make views`, `copy-views`, `abstract-check` | hand-off views, their committed copies, their load check |
 | `make unit-timing`, `loop-report`, `vt-share`, `clock-report`, `hold-report` | reports of the final layout |
+| `make check-floorplan`, `check-floorplan-final` | floorplan, spare and scan targets of the placed and of the final layout |
 | `make scan-shift`, `scan-capture` | shift, and load, capture and unload, through every chain of the final netlist |
 | `make power-budget` | power by group and cell class from the last whole sign-off run |
-| `make layout-image` | `doc/smr_layout.png`, or `doc/smr_1500_layout.png` |
-| `make signoff` | the whole sign-off run with the project's own checks, the drop share and the power budget |
-| `make ci` | the CI checks above, both grades |
+| `make eco-list` | the change list of release 1.3.1 from the grade's committed views |
+| `make layout-image` | `doc/smr_layout.png`, `doc/smr_1500_layout.png` or `doc/smr_1500_eco1_layout.png` |
+| `make signoff-grade` | the whole sign-off run of one grade or of the change, with the project's own checks, the drop share and the power budget |
+| `make signoff` | `signoff-grade` for `smr`, `smr_1500` and `smr_1500_eco1` in turn |
+| `make ci` | the CI checks above, both grades and the change |
 
 A stage runs again only when the content of its inputs changes. `build/` may
 be a link to a cache folder. The tools that each step needs, with their
@@ -202,7 +225,7 @@ SIGNOFF PASS verdict counts as signed off.
 
 ## Documents
 
-- `doc/specification.rst`: the design, formats, timing, floorplan and test plan, and the grade in section 18.
+- `doc/specification.rst`: the design, formats, timing, floorplan and test plan, the grade in section 18 and the spare cells and metal-only change in section 19.
 - `doc/interface.rst`: ports, stream rules and port timing.
 - `doc/integration.rst`: the views and what the chip team must do.
 - `doc/design_review.rst`: review findings and the runs that cover them.
