@@ -220,7 +220,7 @@ is closed when the run named beside it passes. The findings are these.
      - high
      - Spare flip-flops with tied clocks were expected to fail sign-off's
        ``constrained`` check as unclocked registers. The case did not fail with
-       sign-off 1.6d: the routed ``smr`` of release 1.3 with every spare clock pin
+       sign-off 1.6d: a routed ``smr`` build of release 1.3 with every spare clock pin
        on its island's tie-low net passed ``constrained`` (19 of 19).
      - the island's spare gate, enable and test enable tied low, on the nearest
        free leaf of its region's tree, clocks the island's flip-flops; taken as
