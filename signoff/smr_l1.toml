@@ -1,0 +1,52 @@
+# smr_l1 sign-off configuration, following the implementation
+
+include = "signoff/smr_l1.limits.toml"
+design  = "design_l1.json"
+
+# The chip keeps 0.75% of the 3% drop limit for its own grid, so the block's
+# own drop stays within 2.25% on each rail. A second ir_drop_pct beside the
+# included one is refused, so the bound stands as a goal on the same figure.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.25
+
+# logic power, the whole less the SRAM group, recorded beside the groups
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+
+# power at TT, the SRAM group half of smr's and the logic 52% of it, with 3% margin
+[[goal]]
+figure = "power_mw"
+max    = 102
+
+# functional mode first: it is the main mode
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[files]
+synth = "build/smr_l1/synth.v"
+def   = "build/smr_l1/final.def"
+gds   = "build/smr_l1/final.gds"
+
+# the four top bits of lane 0's half of an output beat
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]"]
+reason = "the interface defines bits 15 to 12 of m_axis_tdata as zero"
+
+# scan flip-flops are swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added by the layout flow, after synthesis"
