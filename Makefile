@@ -5,7 +5,6 @@
 # output has a .sum file beside it with the hashes of its inputs and its
 # command, and the .sum is rewritten only when these differ.
 
-THREADS          := $(shell sed -n 's/^set threads *//p' flow/smr/setup.tcl)
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
@@ -23,36 +22,54 @@ SHELL            := /bin/bash
 # smr is the 1.35 GHz grade and the default. GRADE=smr_1500 builds the
 # 1.5 GHz grade into its own folder, with its own sign-off configuration.
 # GRADE=smr_1500_eco1 is the metal-only change on that grade's final
-# database: it has no stages of its own before the change.
+# database: it has no stages of its own before the change. GRADE=smr_l1
+# builds the one-lane derivative, a design of its own.
 GRADE            ?= smr
-GRADES           := smr smr_1500 smr_1500_eco1
+GRADES           := smr smr_1500 smr_1500_eco1 smr_l1
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE is '$(GRADE)', not one of $(GRADES))
 endif
 export FLOW_GRADE := $(GRADE)
 
-DESIGN           := smr
+DESIGN           := $(if $(filter smr_l1,$(GRADE)),smr_l1,smr)
 BUILD            := build/$(GRADE)
 CONFIG           := signoff/$(GRADE).toml
 LIMITS           := signoff/$(GRADE:_eco1=).limits.toml
 FUNC_SDC_smr     := constraints/func.sdc
 FUNC_SDC_smr_1500 := constraints/func_1500.sdc
 FUNC_SDC_smr_1500_eco1 := constraints/func_1500.sdc
+FUNC_SDC_smr_l1  := constraints/func.sdc
 FUNC_SDC         := $(FUNC_SDC_$(GRADE))
 DESIGN_JSON_smr  := design.json
 DESIGN_JSON_smr_1500 := design_1500.json
 DESIGN_JSON_smr_1500_eco1 := design_1500.json
+DESIGN_JSON_smr_l1 := design_l1.json
 DESIGN_JSON      := $(DESIGN_JSON_$(GRADE))
 LAYOUT_PNG_smr   := doc/smr_layout.png
 LAYOUT_PNG_smr_1500 := doc/smr_1500_layout.png
 LAYOUT_PNG_smr_1500_eco1 := doc/smr_1500_eco1_layout.png
+LAYOUT_PNG_smr_l1 := doc/smr_l1_layout.png
 LAYOUT_PNG       := $(LAYOUT_PNG_$(GRADE))
 # the change has the synthesis of its base
 FIGURES          := build/$(GRADE:_eco1=)/synth_figures.txt
 
-RTL              := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SETUP            := flow/smr/setup.tcl
-LOAD             := flow/lib/load.tcl $(SETUP) $(FUNC_SDC) tools/tools.mk
+RTL              := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+# Settings by design. The derivative runs flow/lib's stage scripts, the
+# synthesis script and the report scripts as copies in its build folder that
+# read flow/smr_l1/ for flow/smr/, so the released builds keep their files.
+SETTINGS         := flow/$(DESIGN)
+SETUP            := $(SETTINGS)/setup.tcl
+THREADS          := $(shell sed -n 's/^set threads *//p' $(SETUP))
+SRC              := $(if $(filter smr,$(DESIGN)),,$(BUILD)/src/)
+LOAD             := $(SRC)flow/lib/load.tcl $(SETUP) $(FUNC_SDC) tools/tools.mk
+SYNTH_RUN        := $(if $(SRC),$(SYNTH_TOOL) $(SRC)tools/synth.tcl,$(SYNTH))
+
+$(BUILD)/src/%: % FORCE
+	@mkdir -p $(@D)
+	@sed -e 's|flow/smr/|$(SETTINGS)/|g' -e 's|flow/lib/|$(SRC)flow/lib/|g' \
+	    -e '/^top_name = /s/"smr"/"$(DESIGN)"/' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 all: image check-floorplan gds layout-image clock-report
 
@@ -96,7 +113,7 @@ constraints/func_1500.sdc: constraints/func.sdc
 # Synthesis
 # ============================================================================
 
-SYNTH_INPUTS     := $(RTL) $(SETUP) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS     := $(RTL) $(SETUP) $(FUNC_SDC) $(SRC)tools/synth.tcl tools/tools.mk
 
 synth: $(BUILD)/synth.v
 
@@ -104,15 +121,15 @@ $(BUILD)/synth.sum: $(SYNTH_INPUTS) FORCE
 	$(call inputs,$(SYNTH_INPUTS),$(SYNTH) $(THREADS))
 
 $(BUILD)/synth.v $(BUILD)/synth_figures.txt &: $(BUILD)/synth.sum
-	$(call timed,synth,$(SYNTH) $(BUILD) $(RTL) > $(BUILD)/synth.log 2>&1)
+	$(call timed,synth,$(SYNTH_RUN) $(BUILD) $(RTL) > $(BUILD)/synth.log 2>&1)
 	@cat $(BUILD)/synth_figures.txt
 
 # ============================================================================
 # Floorplan, scan flip-flops and power grid
 # ============================================================================
 
-FLOORPLAN_INPUTS := $(BUILD)/synth.v $(LOAD) flow/lib/floorplan.tcl flow/smr/floorplan.tcl \
-                    flow/lib/scan_swap.tcl flow/smr/spares.tcl flow/smr/pdn.tcl
+FLOORPLAN_INPUTS := $(BUILD)/synth.v $(LOAD) $(SRC)flow/lib/floorplan.tcl $(SETTINGS)/floorplan.tcl \
+                    $(SRC)flow/lib/scan_swap.tcl $(SETTINGS)/spares.tcl $(SETTINGS)/pdn.tcl
 
 floorplan: $(BUILD)/1_floorplan.odb
 
@@ -121,13 +138,13 @@ $(BUILD)/1_floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
 
 $(BUILD)/1_floorplan.odb $(BUILD)/1_floorplan.def &: $(BUILD)/1_floorplan.sum
 	$(call timed,floorplan,FLOW_NETLIST=$(BUILD)/synth.v FLOW_OUT=$(BUILD)/1_floorplan \
-	    $(LAYOUT) flow/lib/floorplan.tcl > $(BUILD)/1_floorplan.log 2>&1)
+	    $(LAYOUT) $(SRC)flow/lib/floorplan.tcl > $(BUILD)/1_floorplan.log 2>&1)
 
 # ============================================================================
 # Placement, with scan stitching
 # ============================================================================
 
-PLACE_INPUTS     := $(BUILD)/1_floorplan.odb $(LOAD) flow/lib/place.tcl flow/lib/scan_stitch.tcl
+PLACE_INPUTS     := $(BUILD)/1_floorplan.odb $(LOAD) $(SRC)flow/lib/place.tcl $(SRC)flow/lib/scan_stitch.tcl
 
 place: $(BUILD)/2_place.odb
 
@@ -136,14 +153,14 @@ $(BUILD)/2_place.sum: $(PLACE_INPUTS) FORCE
 
 $(BUILD)/2_place.odb $(BUILD)/2_place.def $(BUILD)/2_place_setup.rpt &: $(BUILD)/2_place.sum
 	$(call timed,place,FLOW_DB=$(BUILD)/1_floorplan.odb FLOW_OUT=$(BUILD)/2_place \
-	    $(LAYOUT) flow/lib/place.tcl > $(BUILD)/2_place.log 2>&1)
+	    $(LAYOUT) $(SRC)flow/lib/place.tcl > $(BUILD)/2_place.log 2>&1)
 	@grep -E "^(worst slack|tns|Design area)" $(BUILD)/2_place.log
 
 # ============================================================================
 # Clock tree, with setup and hold repair
 # ============================================================================
 
-CTS_INPUTS       := $(BUILD)/2_place.odb $(LOAD) flow/lib/cts.tcl flow/smr/clock.tcl flow/lib/scan_reorder.tcl
+CTS_INPUTS       := $(BUILD)/2_place.odb $(LOAD) $(SRC)flow/lib/cts.tcl $(SETTINGS)/clock.tcl $(SRC)flow/lib/scan_reorder.tcl
 
 cts: $(BUILD)/3_cts.odb
 
@@ -152,14 +169,14 @@ $(BUILD)/3_cts.sum: $(CTS_INPUTS) FORCE
 
 $(BUILD)/3_cts.odb $(BUILD)/3_cts.def &: $(BUILD)/3_cts.sum
 	$(call timed,cts,FLOW_DB=$(BUILD)/2_place.odb FLOW_OUT=$(BUILD)/3_cts \
-	    $(LAYOUT) flow/lib/cts.tcl > $(BUILD)/3_cts.log 2>&1)
+	    $(LAYOUT) $(SRC)flow/lib/cts.tcl > $(BUILD)/3_cts.log 2>&1)
 	@grep -E "^(worst slack|tns|Design area)" $(BUILD)/3_cts.log
 
 # ============================================================================
 # Global and detailed route
 # ============================================================================
 
-ROUTE_INPUTS     := $(BUILD)/3_cts.odb $(LOAD) flow/lib/route.tcl flow/smr/clock.tcl
+ROUTE_INPUTS     := $(BUILD)/3_cts.odb $(LOAD) $(SRC)flow/lib/route.tcl $(SETTINGS)/clock.tcl
 
 route: $(BUILD)/4_route.odb
 
@@ -168,7 +185,7 @@ $(BUILD)/4_route.sum: $(ROUTE_INPUTS) FORCE
 
 $(BUILD)/4_route.odb $(BUILD)/4_route.def &: $(BUILD)/4_route.sum
 	$(call timed,route,FLOW_DB=$(BUILD)/3_cts.odb FLOW_OUT=$(BUILD)/4_route \
-	    $(LAYOUT) flow/lib/route.tcl > $(BUILD)/4_route.log 2>&1)
+	    $(LAYOUT) $(SRC)flow/lib/route.tcl > $(BUILD)/4_route.log 2>&1)
 	@grep -E "^(worst slack|tns)" $(BUILD)/4_route.log
 
 # ============================================================================
@@ -179,7 +196,7 @@ $(BUILD)/4_route.odb $(BUILD)/4_route.def &: $(BUILD)/4_route.sum
 
 ifneq ($(GRADE),smr_1500_eco1)
 
-ECO_INPUTS       := $(BUILD)/4_route.odb $(LOAD) flow/lib/eco.tcl flow/smr/eco.tcl flow/smr/clock.tcl
+ECO_INPUTS       := $(BUILD)/4_route.odb $(LOAD) $(SRC)flow/lib/eco.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/clock.tcl
 
 eco: $(BUILD)/5_eco.odb
 
@@ -189,7 +206,7 @@ $(BUILD)/5_eco.sum: $(ECO_INPUTS) FORCE
 
 $(BUILD)/5_eco.odb $(BUILD)/5_eco.def $(BUILD)/5_eco_changes.txt &: $(BUILD)/5_eco.sum
 	$(call timed,eco,FLOW_DB=$(BUILD)/4_route.odb FLOW_OUT=$(BUILD)/5_eco \
-	    $(LAYOUT) flow/lib/eco.tcl > $(BUILD)/5_eco.log 2>&1)
+	    $(LAYOUT) $(SRC)flow/lib/eco.tcl > $(BUILD)/5_eco.log 2>&1)
 	@grep -E "^eco " $(BUILD)/5_eco.log
 
 else
@@ -222,7 +239,7 @@ endif
 # Fill, final database, netlist and parasitics
 # ============================================================================
 
-FINAL_INPUTS     := $(BUILD)/5_eco.odb $(LOAD) flow/lib/final.tcl
+FINAL_INPUTS     := $(BUILD)/5_eco.odb $(LOAD) $(SRC)flow/lib/final.tcl
 
 final: $(BUILD)/final.odb
 
@@ -231,14 +248,14 @@ $(BUILD)/final.sum: $(FINAL_INPUTS) FORCE
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/final.sum
 	$(call timed,final,FLOW_DB=$(BUILD)/5_eco.odb FLOW_OUT=$(BUILD)/final \
-	    $(LAYOUT) flow/lib/final.tcl > $(BUILD)/final.log 2>&1)
+	    $(LAYOUT) $(SRC)flow/lib/final.tcl > $(BUILD)/final.log 2>&1)
 	@grep -E "^(worst slack|tns|Design area)" $(BUILD)/final.log
 
 # ============================================================================
 # GDS, from the DEF and the cells' layouts
 # ============================================================================
 
-GDS_INPUTS       := $(BUILD)/final.def $(SETUP) flow/lib/gds.py
+GDS_INPUTS       := $(BUILD)/final.def $(SETUP) $(SRC)flow/lib/gds.py
 
 gds: $(BUILD)/final.gds
 
@@ -247,14 +264,14 @@ $(BUILD)/final.gds.sum: $(GDS_INPUTS) FORCE
 
 $(BUILD)/final.gds: $(BUILD)/final.gds.sum
 	$(call timed,gds,klayout -zz -rd def=$(BUILD)/final.def -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
-	    -r flow/lib/gds.py > $(BUILD)/final_gds.log 2>&1 || { tail -5 $(BUILD)/final_gds.log; false; })
+	    -r $(SRC)flow/lib/gds.py > $(BUILD)/final_gds.log 2>&1 || { tail -5 $(BUILD)/final_gds.log; false; })
 
 # ============================================================================
 # Clock report and picture of the routed layout
 # ============================================================================
 
-CLOCK_INPUTS     := $(BUILD)/final.def $(BUILD)/final.spef $(SETUP) scripts/clock_report.tcl \
-                    scripts/clock_regions.tcl flow/smr/clock.tcl
+CLOCK_INPUTS     := $(BUILD)/final.def $(BUILD)/final.spef $(SETUP) $(SRC)scripts/clock_report.tcl \
+                    $(SRC)scripts/clock_regions.tcl $(SETTINGS)/clock.tcl
 
 clock-report: $(BUILD)/clock_report.txt
 
@@ -263,7 +280,7 @@ $(BUILD)/clock_report.sum: $(CLOCK_INPUTS) FORCE
 
 $(BUILD)/clock_report.txt: $(BUILD)/clock_report.sum
 	@CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_REPORT=$@ \
-	    $(VIEWER) scripts/clock_report.tcl > $(BUILD)/clock_report.log 2>&1 || { tail -5 $(BUILD)/clock_report.log; false; }
+	    $(VIEWER) $(SRC)scripts/clock_report.tcl > $(BUILD)/clock_report.log 2>&1 || { tail -5 $(BUILD)/clock_report.log; false; }
 	@rm -f $@.regions; for corner in ss tt ff; do \
 	    CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_CORNER=$$corner CHECK_REPORT=$@.regions \
 	        CHECK_LOG=$(BUILD)/clock_regions_$$corner.log scripts/run_check.sh clock_regions > /dev/null \
@@ -272,7 +289,7 @@ $(BUILD)/clock_report.txt: $(BUILD)/clock_report.sum
 	@cat $@.regions >> $@ && rm $@.regions
 	@cat $@
 
-LAYOUT_IMAGE_INPUTS := $(BUILD)/final.def $(SETUP) flow/lib/image.tcl tools/tools.mk
+LAYOUT_IMAGE_INPUTS := $(BUILD)/final.def $(SETUP) $(SRC)flow/lib/image.tcl tools/tools.mk
 
 layout-image: $(LAYOUT_PNG)
 
@@ -281,13 +298,13 @@ $(BUILD)/final.png.sum: $(LAYOUT_IMAGE_INPUTS) FORCE
 
 $(LAYOUT_PNG): $(BUILD)/final.png.sum
 	$(call timed,layout-image,FLOW_DEF=$(BUILD)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_WIRES=1 FLOW_IMAGE_WIDTH=480 \
-	    $(VIEWER) flow/lib/image.tcl > $(BUILD)/final_image.log 2>&1)
+	    $(VIEWER) $(SRC)flow/lib/image.tcl > $(BUILD)/final_image.log 2>&1)
 
 # ============================================================================
 # Picture of the placed layout
 # ============================================================================
 
-IMAGE_INPUTS     := $(BUILD)/2_place.def $(SETUP) flow/lib/image.tcl tools/tools.mk
+IMAGE_INPUTS     := $(BUILD)/2_place.def $(SETUP) $(SRC)flow/lib/image.tcl tools/tools.mk
 
 image: $(BUILD)/2_place.png
 
@@ -296,7 +313,7 @@ $(BUILD)/2_place.png.sum: $(IMAGE_INPUTS) FORCE
 
 $(BUILD)/2_place.png: $(BUILD)/2_place.png.sum
 	$(call timed,image,FLOW_DEF=$(BUILD)/2_place.def FLOW_IMAGE=$@ \
-	    $(VIEWER) flow/lib/image.tcl > $(BUILD)/2_place_image.log 2>&1)
+	    $(VIEWER) $(SRC)flow/lib/image.tcl > $(BUILD)/2_place_image.log 2>&1)
 
 # ============================================================================
 # Checks
@@ -317,7 +334,7 @@ $(BUILD)/early.log: $(BUILD)/early.sum
 	@mv $@.run $@; tail -1 $@
 
 # floorplan and scan targets of the placed layout
-CHECK_INPUTS     := $(BUILD)/2_place.def $(BUILD)/synth_figures.txt $(SETUP) scripts/check_floorplan.tcl
+CHECK_INPUTS     := $(BUILD)/2_place.def $(BUILD)/synth_figures.txt $(SETUP) $(SRC)scripts/check_floorplan.tcl
 
 check-floorplan: $(BUILD)/check_floorplan.log
 
@@ -326,11 +343,11 @@ $(BUILD)/check_floorplan.sum: $(CHECK_INPUTS) FORCE
 
 $(BUILD)/check_floorplan.log: $(BUILD)/check_floorplan.sum
 	@FLOW_DEF=$(BUILD)/2_place.def FLOW_FIGURES=$(BUILD)/synth_figures.txt \
-	    $(VIEWER) scripts/check_floorplan.tcl > $@.run 2>&1 || { grep -E "^(check|FAIL)" $@.run; false; }
+	    $(VIEWER) $(SRC)scripts/check_floorplan.tcl > $@.run 2>&1 || { grep -E "^(check|FAIL)" $@.run; false; }
 	@mv $@.run $@; grep -E "^check" $@
 
 # the same targets, the spare islands and their reach in the final layout
-CHECK_FINAL_INPUTS := $(BUILD)/final.def $(FIGURES) $(SETUP) scripts/check_floorplan.tcl
+CHECK_FINAL_INPUTS := $(BUILD)/final.def $(FIGURES) $(SETUP) $(SRC)scripts/check_floorplan.tcl
 
 check-floorplan-final: $(BUILD)/check_floorplan_final.log
 
@@ -339,7 +356,7 @@ $(BUILD)/check_floorplan_final.sum: $(CHECK_FINAL_INPUTS) FORCE
 
 $(BUILD)/check_floorplan_final.log: $(BUILD)/check_floorplan_final.sum
 	@FLOW_DEF=$(BUILD)/final.def FLOW_FIGURES=$(FIGURES) \
-	    $(VIEWER) scripts/check_floorplan.tcl > $@.run 2>&1 || { grep -E "^(check|FAIL)" $@.run; false; }
+	    $(VIEWER) $(SRC)scripts/check_floorplan.tcl > $@.run 2>&1 || { grep -E "^(check|FAIL)" $@.run; false; }
 	@mv $@.run $@; grep -E "^check" $@
 
 # the floorplan check on inputs that it must refuse
@@ -428,12 +445,23 @@ signoff-grade: gds views check-final check-floorplan-final clock-report loop-rep
 	@$(MAKE) --no-print-directory power-budget
 
 # both grades' releases, then the metal-only change on the 1.5 GHz grade,
-# one whole sign-off run at a time
-.PHONY: signoff-grade
+# one whole sign-off run at a time, the rebuilt layouts against their
+# releases, and then the derivative
+.PHONY: signoff-grade released-sums
 signoff:
 	$(MAKE) GRADE=smr signoff-grade
 	$(MAKE) GRADE=smr_1500 signoff-grade
 	$(MAKE) GRADE=smr_1500_eco1 signoff-grade
+	$(MAKE) released-sums
+	$(MAKE) GRADE=smr_l1 signoff-grade
+
+# The final DEF, netlist and GDS of every released layout, as rebuilt, must
+# equal the release's, since neither the change's frozen check nor the
+# views' comparison would see a moved cell.
+RELEASED_SUMS    := signoff/released_layouts.sha256
+
+released-sums:
+	@scripts/layout_sums.py check $(RELEASED_SUMS)
 
 # the layout of one grade from the RTL to GDS and its views, with its checks
 ci-layout: gds views check-final check-floorplan check-floorplan-final early clock-report loop-report vt-share \

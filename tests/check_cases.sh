@@ -37,6 +37,9 @@ expect() {
 # Cases
 # ============================================================================
 
+expect released_sums_moved_cell fail "build/smr/final.def differs from its release" \
+    tests/cases/released_sums_moved_cell.sh signoff/released_layouts.sha256 scripts/layout_sums.py
+
 expect xcheck_tvalid_unreset fail "m_axis_tvalid unknown" \
     tools/xcheck.sh 1 tests/cases/xcheck_tvalid_unreset.patch
 
