@@ -10,8 +10,9 @@ cases through it and recomputing its budgets, and the plan of the 1.5 GHz speed
 grade once more before its build. Each finding below is a fault that a case showed.
 R1 to R11 come from the first review, S1 to S3 from the second, G1 to G3 from the
 review of the grade, P1 to P5 from the review of the power and area recovery of
-release 1.2, and E1 to E5 from the review of the spare cells and the metal-only
-change of releases 1.3 and 1.3.1, and every fix is part of Noakhali-SMR Specification. A finding
+release 1.2, E1 to E5 from the review of the spare cells and the metal-only
+change of releases 1.3 and 1.3.1, and L1 to L4 from the review of the one-lane
+derivative ``smr_l1``. Every fix is part of Noakhali-SMR Specification. A finding
 is closed when the run named beside it passes. The findings are these.
 
 .. list-table::
@@ -254,4 +255,48 @@ is closed when the run named beside it passes. The findings are these.
        and the GDS, and say that the LEF, SDC and insertion delay are unchanged
      - ``[[rebuilt]]`` of the change's views, the abstract check on them with a
        10 ps input hold margin, and the LEF comparison (``make change-lef``)
-
+   * - L1
+     - high
+     - Every stage loads the settings of ``smr`` (the L core of 175.50 um, macro
+       groups matched from ``g_lane``, the spare lattice over two arms), and the
+       derivative's top prefixes every instance name. Editing those files for
+       ``smr_l1`` would rebuild the released grades from edited scripts, and
+       nothing would see a moved cell: ``[frozen]`` of the change starts at the
+       rebuilt base, the LEF comparison sees only the abstract, and
+       ``[[rebuilt]]`` takes Liberty figures 1% apart.
+     - the derivative's settings in ``flow/smr_l1``, chosen by make, with the
+       shared stage and report scripts run as copies that read them, so the
+       released builds keep every input byte for byte; the SHA-256 sums of the
+       released final DEF, netlist and GDS, committed before any shared file
+       changed; a ``LANES`` = 1 fix only as a patch to a copy of the RTL
+     - ``make released-sums`` in CI and ``make signoff``, and the check case
+       ``released_sums_moved_cell`` (one cell of the smr DEF moved, refused)
+   * - L2
+     - high
+     - ``smr.sv`` holds no procedure, so sign-off holds it to 85% of its named bits
+       toggled. At one lane its tied input half (128 bits), ``scan_out``,
+       ``scan_en`` and the zero output bits never toggle, at least 153 of about
+       656 bits, which leaves at most 77%.
+     - each bit that one lane ties or that the flow stitches is a coverage
+       exclusion with its reason in the derivative's configuration, and the bench
+       toggles all that it can reach
+     - sign-off's coverage check of ``smr_l1``
+   * - L3
+     - medium
+     - The derivative's die area stood only in the project's own configuration,
+       so the outline and its goal could change together and the hand-off would
+       have no locked reference for the outline.
+     - once area and aspect are fixed, the die area is a goal on
+       ``die_area_um2`` in the derivative's configuration, and joins its locked
+       limits before closure and release 1.4
+     - sign-off's goals check of ``smr_l1``, with the locked goal from then on
+   * - L4
+     - medium
+     - CI ran 1,294 s as two chains of 8 threads on 15 cores. A third layout with
+       its own coverage and mutants either oversubscribes the machine or runs
+       after the others, and the released chains cannot drop below 8 threads
+       without changing their layouts.
+     - the derivative's chain runs beside the released ones at its own pinned
+       count of 4 threads, and a clean CI run is timed against the 30-minute aim
+     - the timed clean CI run in the README and the run record of the
+       derivative's first pass

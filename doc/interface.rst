@@ -382,3 +382,33 @@ these outcomes.
        reset configuration unless it is itself a configuration beat.
    * - ``err_row`` and ``err_cfg`` from one beat
      - both pulse, as section 8 says
+
+11 One-lane derivative smr_l1
+=============================
+
+The derivative ``smr_l1`` (Noakhali-SMR Specification, section 20) has the ports of
+section 1, on the same edges and with the same rules, except two narrower streams.
+Their bits are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bits
+     - content
+   * - ``s_axis_tdata[8l + 7 : 8l]``, row beat
+     - cost of label l (0 to 15), unsigned
+   * - ``s_axis_tdata[29:0]``, configuration beat
+     - the fields of section 3, lanes enabled (bits [29:28]) 01
+   * - ``s_axis_tdata[127:30]``, configuration beat
+     - ignored
+   * - ``m_axis_tdata[3:0]``
+     - label, the least belief, ties to the lower label
+   * - ``m_axis_tdata[11:4]``
+     - margin, second-least belief less the least, saturated at 255
+   * - ``m_axis_tdata[15:12]``
+     - zero
+
+A configuration beat with lanes enabled 00, 10 or 11 is illegal: it is dropped and
+``err_cfg`` pulses, as section 3 gives for ``LANES`` = 1. Every other rule of
+sections 4 to 10 holds as written, with one lane.

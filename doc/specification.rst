@@ -992,3 +992,234 @@ takes a rebuilt Liberty view as equal. Where no input falls under the limit, the
 input of least margin takes the cell, so that the change is never empty. The
 change's load check holds every input to the same limit.
 
+
+20 One-lane derivative smr_l1
+=============================
+
+A second SoC of the family needs the regularizer at half the pixel rate, one
+128-pixel tile row every 136 cycles. Its macro, ``smr_l1``, is ``smr`` at ``LANES`` =
+1, the low end of the accepted range, with its own outline, 8 SRAM macros and
+narrower streams. The RTL of the units is that of ``smr``. A top of its own,
+``smr_l1``, holds ``smr`` with ``LANES`` = 1, ties lane 1's half of its input to zero
+and passes on lane 0's half of its output. Lane 0 sustains one pixel a cycle, so
+inside a strip one output row leaves every 136 cycles, as section 7 gives, and the
+workload's ``FIGURE row_cycles`` must not exceed 136. ``make GRADE=smr_l1`` builds
+it into its own folder, with its settings in ``flow/smr_l1``. The released grades
+and their change are built as before.
+
+20.1 Ports
+----------
+
+The ports are those of ``smr`` (Noakhali-SMR Interface, section 1), on the same
+edges and with the same timing, except the two streams below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - one column of a tile row (cost of label l in bits [8l + 7 : 8l]), or a
+       configuration word
+   * - ``m_axis_tdata``
+     - out
+     - 16
+     - label [3:0] and margin [11:4] of one column, [15:12] zero
+
+The configuration word keeps the fields and rules of Noakhali-SMR Interface,
+section 3, in bits [29:0], and bits [127:30] are ignored. Lanes enabled must be
+01. A beat with 00, 10 or 11 is illegal, so it is dropped and ``err_cfg`` pulses.
+Lanes enabled resets to 01.
+
+20.2 Buffers and units
+----------------------
+
+The block holds one lane: its forward, backward and downward engines, its belief
+unit and its eight buffers (cost 2, forward message 3, downward message 3), each a
+``fakeregfile_128x64``. The input slice keeps the queue of section 6 at one lane's
+width. The sequencer, output slice, reset and the clock gates of section 12 are
+those of ``smr``, with lane 1's gates absent.
+
+20.3 Planned size
+-----------------
+
+The first synthesis at 740.7 ps gave the planned size below. Logic cells keep no
+unit in the flat netlist, so each is shared out equally among the units whose
+registers or macros it feeds (``scripts/unit_size.py``), and the figures of a unit
+are estimates while the totals are exact. Area counts each flip-flop as the scan
+flip-flop that replaces it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - unit
+     - cells
+     - flip-flops
+     - area (um²)
+     - with scan (um²)
+   * - forward engine
+     - 6,612
+     - 1,148
+     - 988.9
+     - 1,072.6
+   * - belief unit
+     - 6,556
+     - 1,509
+     - 926.3
+     - 1,036.3
+   * - backward engine
+     - 6,161
+     - 892
+     - 906.2
+     - 971.3
+   * - downward engine
+     - 4,499
+     - 1,017
+     - 667.5
+     - 741.6
+   * - buffer wrappers
+     - 1,527
+     - 1,088
+     - 336.6
+     - 415.9
+   * - lane's own registers
+     - 1,458
+     - 657
+     - 239.2
+     - 287.0
+   * - input slice
+     - 841
+     - 305
+     - 138.7
+     - 161.0
+   * - sequencer
+     - 558
+     - 163
+     - 83.4
+     - 95.3
+   * - output slice
+     - 243
+     - 60
+     - 35.9
+     - 40.3
+   * - logic to ports only
+     - 618
+     - 0
+     - 27.6
+     - 27.6
+   * - clock gates and reset
+     - 14
+     - 2
+     - 2.8
+     - 2.9
+   * - total
+     - 29,087
+     - 6,841
+     - 4,353.1
+     - 4,851.8
+
+The total is 50.8% of the 57,257 cells of ``smr``'s synthesis. With the growth of
+about 36% that ``smr`` showed from synthesis to the final layout (taps, buffers, the
+tree and hold repair), it gives some 39,600 placed cells, in line with the estimate
+of 40,000.
+
+20.4 Outline
+------------
+
+The outline is a rectangle with no notch. The core lies 1.08 um inside the die, its
+height is a whole number of row pairs (0.54 um) and its width of sites (0.054 um),
+so the die's sides are too. The core area is the standard-cell area with scan
+flip-flops and the macro area over a utilization of 0.63.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 42
+
+   * - quantity
+     - value
+   * - macro area, 8 x 8.36 um x 33.6 um
+     - 2,247.2 um²
+   * - standard-cell area A_cell with scan flip-flops
+     - 4,851.8 um²
+   * - core area A = (A_cell + 2,247.2 um²) / 0.63
+     - 11,268.3 um²
+   * - core height at an aspect of 1.25, sqrt(A / 1.25), to row pairs
+     - 94.94 um, rounded to 95.04 um (176 pairs)
+   * - core width A / 95.04 um, to sites
+     - 118.56 um, rounded to 118.584 um (2,196 sites)
+   * - die, core plus 2 x 1.08 um
+     - 120.744 um x 97.200 um
+   * - die area
+     - 11,736.3 um²
+
+The aspect came from placements of the first netlist at 1:1, 1.25:1, 1.5:1 and
+2:1 (width to height) with the floorplan below. A column of two SRAMs is 71.5 um
+high. At 1.5:1 and 2:1 the columns fill the core's height and global routing
+overflowed 22 and 480 gcell edges after its iterations, against 2 at 1.25:1 and 3
+at 1:1. The two row-sweep loops had 46 to 55 ps of slack at SS in every trial, a
+spread within 2% of the period. At 1:1 the three columns of cost and forward
+buffers push the downward buffers into the west quarter, away from the middle, so
+1.25:1 was taken. The die area is a goal of the derivative's sign-off
+configuration from then on.
+
+Macros stand upright in R0, pins to the west. The cost and forward buffers fill
+columns of two against the east edge, the downward buffers two columns whose
+eastern one stands a channel of 12.96 um west of the others, each column centred
+on the core's height. The input slice's pins are on the west edge, lane 0's
+costs in two halves with the handshake at the middle. The clock pin stands on the
+south edge below the centre of the die, reset and scan west of it, the label
+stream and status east of it. No pin is on the north or east edge. Signals use M2
+to M7, and M8 and M9 carry power.
+
+20.5 Grid, clock, scan and spares
+---------------------------------
+
+The grid is that of section 15. The clock tree follows section 12 over four
+regions, the quarters of the rectangle. Scan has 16 chains balanced within one
+flip-flop, with the ports of ``smr``. Spare islands follow section 19 on a lattice
+over the whole core whose cells are at most 21 um a side, so that every register
+lies within 15 um of an island. Each island stands at the nearest free spot within
+12 um of its lattice point, because the SRAM columns fill most of the core's
+height.
+
+20.6 Targets
+------------
+
+The targets are those of ``smr`` where the derivative does not change them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - target
+   * - setup at SS 0.63 V 100 C, 22 ps uncertainty, 5% OCV, SRAM derate
+     - at least +10 ps
+   * - hold at SS and FF, 8 ps uncertainty
+     - met
+   * - scan shift
+     - 200 MHz, 40% port budgets
+   * - port budgets (cost stream, label stream, status)
+     - 296, 370 and 333 ps
+   * - SLVT cells
+     - at most 25% of the cells
+   * - static drop, each rail
+     - within 2.25% (limit 3%)
+   * - power at TT under the workload
+     - at most 102 mW (SRAM group 65.3 mW, logic about 33.9 mW, 3% margin)
+   * - hold margin of every input at FF, in the base layers
+     - at least 10 ps
+   * - register skew at SS over all registers
+     - at most 22 ps
+   * - both row-sweep loops at SS
+     - met, with their SLVT share reported
+   * - router and DRC
+     - clean
+   * - throughput
+     - one tile row every 136 cycles

@@ -20,6 +20,13 @@ value  = "power_mw - macro_power_mw"
 figure = "power_mw"
 max    = 102
 
+# The outline, fixed from the first synthesis at 63% utilization and an
+# aspect of 1.25: a die of 120.744 by 97.200 um.
+[[goal]]
+figure = "die_area_um2"
+min    = 11736.0
+max    = 11736.5
+
 # functional mode first: it is the main mode
 [[mode]]
 name = "func"

@@ -39,15 +39,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The core is the die less the margin on each side. Its height is a whole
-# number of row pairs and its width of sites, so the die's sides are too.
-if {![info exists die_width]} {
-    set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-    set core_height [expr {round(sqrt($core_target / $die_aspect) / (2 * $row_height)) * 2 * $row_height}]
-    set core_width  [expr {round($core_target / $core_height / $site_width) * $site_width}]
-    set die_width   [expr {$core_width + 2 * $core_margin}]
-    set die_height  [expr {$core_height + 2 * $core_margin}]
-}
+# The core is the die less the margin on each side.
 set core_low_x  $core_margin
 set core_low_y  $core_margin
 set core_high_x [expr {$die_width - $core_margin}]

@@ -72,14 +72,12 @@ set dont_use {
 # Floorplan
 # ============================================================================
 
-# Rectangular core, a margin inside the die, sized from the first netlist at
-# 63% utilization with each side a whole number of row pairs and sites.
-# Until the aspect is fixed, the floorplan takes it from the trial's setting.
+# Rectangular core, a margin inside the die. The first netlist at 63%
+# utilization and an aspect of 1.25 gave the die, each side a whole number of
+# row pairs (180) and of sites (2236). The outline is fixed from here on.
 set core_utilization 0.63
-set die_aspect       1.5
-if {[info exists ::env(FLOW_ASPECT)] && $::env(FLOW_ASPECT) ne ""} {
-    set die_aspect $::env(FLOW_ASPECT)
-}
+set die_width        120.744
+set die_height       97.200
 set core_margin      1.08
 set site_name        asap7sc7p5t
 set row_height       0.27
