@@ -3,6 +3,8 @@
 # eqcheck.sh : equivalence of a smr netlist with the RTL
 # ----------------------------------------------------------------------------
 # tools/eqcheck.sh NETLIST.v [RUN_NAME]
+# EQCHECK_DESIGN, EQCHECK_SETUP and EQCHECK_SYNTH name another design
+# description, flow setup and synthesis script (the derivative's).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -19,7 +21,14 @@ for command in gatesyn eqcheck python3 tclsh; do
 done
 [ -n "$netlist" ] || fail "usage: tools/eqcheck.sh NETLIST.v [RUN_NAME]"
 [ -f "$netlist" ] || fail "no netlist $netlist"
-[ -f design.json ] || fail "no design.json"
+design_json="${EQCHECK_DESIGN:-design.json}"
+setup="${EQCHECK_SETUP:-flow/smr/setup.tcl}"
+export EQCHECK_SYNTH="${EQCHECK_SYNTH:-tools/synth.tcl}"
+[ -f "$design_json" ] || fail "no $design_json"
+[ -f "$setup" ] || fail "no $setup"
+[ -f "$EQCHECK_SYNTH" ] || fail "no $EQCHECK_SYNTH"
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design_json") \
+    || fail "no top in $design_json"
 
 # eqcheck refuses a path through a symbolic link, and build/ is one.
 mkdir -p build/eqcheck
@@ -27,12 +36,12 @@ run="$(realpath build/eqcheck)/$name"
 rm -rf "$run"
 mkdir -p "$run/in" "$run/synth"
 
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-libs=$(tclsh <<'TCL'
-source flow/smr/setup.tcl
-puts [join [concat $slow_libs $macro_libs] \n]
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
+libs=$(tclsh <<TCL
+source $setup
+puts [join [concat \$slow_libs \$macro_libs] \n]
 TCL
-) || fail "libraries not read from flow/smr/setup.tcl"
+) || fail "libraries not read from $setup"
 mapfile -t libs <<< "$libs"
 
 # ============================================================================
@@ -43,7 +52,7 @@ gatesyn tools/eqcheck_synth.tcl "$run/in/stages" "$run/synth" "${rtl[@]}" > "$ru
     || { tail -5 "$run/synth.log"; fail "synthesis with stages failed, see $run/synth.log"; }
 
 # scan_out is tied low in the RTL and carries the chains in the layout.
-gatesyn ref --top smr $(printf -- '--lib %s ' "${libs[@]}") --remove-port scan_out \
+gatesyn ref --top "$top" $(printf -- '--lib %s ' "${libs[@]}") --remove-port scan_out \
     --findings "$run/ref_findings.txt" -o "$run/in/ref.v" "${rtl[@]}" > "$run/ref.log" 2>&1 \
     || { tail -5 "$run/ref.log"; fail "reference not written, see $run/ref.log"; }
 
@@ -75,7 +84,7 @@ tail -1 "$run/fold.log"
 # ============================================================================
 
 liberty="[$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
-sed -e '/^#/d' -e "s|@LIBERTY@|$liberty|" -e "s|@THREADS@|$threads|" -e "s|@WALL_S@|$wall_s|" \
+sed -e '/^#/d' -e "s|@LIBERTY@|$liberty|" -e "s|@THREADS@|$threads|" -e "s|@WALL_S@|$wall_s|" -e "s|@TOP@|$top|" \
     tools/eqcheck.yaml > "$run/job.yaml"
 
 start=$(date +%s)

@@ -13,4 +13,4 @@ proc synthesize {args} {
     synthesize_plain {*}$args -stages $::stages_dir
 }
 
-source tools/synth.tcl
+source $::env(EQCHECK_SYNTH)

@@ -85,7 +85,17 @@ cat "$out/prepare.log"
 [ "$status" -ne 124 ] || fail "pattern step time-out after $limit_s s"
 [ "$status" -eq 0 ] || fail "no patterns for $netlist"
 
-printf '%s\n' "$out/cells.v" "$macro" "$simulated" tests/scan_capture_tb.sv > "$out/files.f"
+# A netlist of smr_l1 runs under an adapter with the ports of smr.
+top_of() { awk '$1 == "module" { sub(/\(.*/, "", $2); print $2; exit }' "$1"; }
+top=$(top_of "$simulated")
+[ "$top" = "$(top_of "$netlist")" ] || fail "top modules of $netlist and $simulated differ"
+case "$top" in
+    smr)    adapter="" ;;
+    smr_l1) adapter=tests/smr_l1_as_smr.sv ;;
+    *)      fail "top module '$top' of $simulated is neither smr nor smr_l1" ;;
+esac
+
+printf '%s\n' "$out/cells.v" "$macro" "$simulated" $adapter tests/scan_capture_tb.sv > "$out/files.f"
 
 # ============================================================================
 # Run

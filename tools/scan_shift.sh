@@ -65,7 +65,15 @@ scan_flops=$(grep -E '^\s*SDF[HL]x[0-9]+_ASAP7_75t_(L|SL|R)\s' "$netlist" | grep
 spare_flops=$(grep -E '^\s*SDF[HL]x[0-9]+_ASAP7_75t_(L|SL|R)\s+spare_' -c "$netlist" || true)
 [ "$scan_flops" -gt 0 ] || fail "no scan flip-flop in $netlist"
 
-printf '%s\n' "$out/cells.v" macros/fakeregfile_128x64.sv "$netlist" tb/smr_scan_tb.sv > "$out/files.f"
+# A netlist of smr_l1 runs under an adapter with the ports of smr.
+top=$(awk '$1 == "module" { sub(/\(.*/, "", $2); print $2; exit }' "$netlist")
+case "$top" in
+    smr)    adapter="" ;;
+    smr_l1) adapter=tests/smr_l1_as_smr.sv ;;
+    *)      fail "top module '$top' of $netlist is neither smr nor smr_l1" ;;
+esac
+
+printf '%s\n' "$out/cells.v" macros/fakeregfile_128x64.sv "$netlist" $adapter tb/smr_scan_tb.sv > "$out/files.f"
 
 # ============================================================================
 # Run
