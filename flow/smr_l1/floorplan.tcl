@@ -56,6 +56,13 @@ initialize_floorplan \
     -site      $site_name
 source $tracks_script
 
+# The router puts a VIA45 on each SRAM pin beside the macro's M4 supply
+# rects, and shorts them, while the block holds no V4 obstruction at all
+# (2,458 violations). A small one in the die's corner, outside the core,
+# turns that off, and the pins are reached on M4 from the west.
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer V4] \
+    0 0 [to_dbu $via_keepout] [to_dbu $via_keepout]
+
 # ============================================================================
 # Macros
 # ============================================================================

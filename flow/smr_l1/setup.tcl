@@ -90,6 +90,9 @@ set macro_halo       2.16
 set macro_channel    12.96
 set macro_gap_y      4.32
 
+# side of the V4 obstruction in the die's south-west corner
+set via_keepout      0.5
+
 # macro groups by instance name, brackets escaped or not
 set macro_groups {
     sweep {^u_core\.g_lane\\?\[0\\?\]\.u_lane\.g_(cost|forward)\\?\[}
