@@ -67,8 +67,8 @@ SYNTH_RUN        := $(if $(SRC),$(SYNTH_TOOL) $(SRC)tools/synth.tcl,$(SYNTH))
 
 $(BUILD)/src/%: % FORCE
 	@mkdir -p $(@D)
-	@sed -e 's|flow/smr/|$(SETTINGS)/|g' -e 's|flow/lib/|$(SRC)flow/lib/|g' \
-	    -e '/^top_name = /s/"smr"/"$(DESIGN)"/' $< > $@.new
+	@sed -e 's|flow/smr/|$(SETTINGS)/|g' -e 's|flow/lib/|$(SRC)flow/lib/|g' -e 's|source scripts/|source $(SRC)scripts/|g' \
+	    -e '/^top_name = /s/"smr"/"$(DESIGN)"/' -e 's/ of smr / of $(DESIGN) /g' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 all: image check-floorplan gds layout-image clock-report
@@ -283,7 +283,7 @@ $(BUILD)/clock_report.txt: $(BUILD)/clock_report.sum
 	    $(VIEWER) $(SRC)scripts/clock_report.tcl > $(BUILD)/clock_report.log 2>&1 || { tail -5 $(BUILD)/clock_report.log; false; }
 	@rm -f $@.regions; for corner in ss tt ff; do \
 	    CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_CORNER=$$corner CHECK_REPORT=$@.regions \
-	        CHECK_LOG=$(BUILD)/clock_regions_$$corner.log scripts/run_check.sh clock_regions > /dev/null \
+	        CHECK_LOG=$(BUILD)/clock_regions_$$corner.log CHECK_SCRIPTS=$(SRC)scripts scripts/run_check.sh clock_regions > /dev/null \
 	        || { rm -f $@ $@.regions; tail -3 $(BUILD)/clock_regions_$$corner.log; exit 1; }; \
 	done
 	@cat $@.regions >> $@ && rm $@.regions
@@ -333,8 +333,10 @@ $(BUILD)/early.log: $(BUILD)/early.sum
 	    || { tail -20 $@.run; false; })
 	@mv $@.run $@; tail -1 $@
 
-# floorplan and scan targets of the placed layout
-CHECK_INPUTS     := $(BUILD)/2_place.def $(BUILD)/synth_figures.txt $(SETUP) $(SRC)scripts/check_floorplan.tcl
+# floorplan and scan targets of the placed layout; the derivative's outline
+# has a check of its own
+FLOORPLAN_CHECK  := $(if $(filter smr_l1,$(DESIGN)),scripts/check_floorplan_l1.tcl,$(SRC)scripts/check_floorplan.tcl)
+CHECK_INPUTS     := $(BUILD)/2_place.def $(BUILD)/synth_figures.txt $(SETUP) $(FLOORPLAN_CHECK)
 
 check-floorplan: $(BUILD)/check_floorplan.log
 
@@ -343,11 +345,11 @@ $(BUILD)/check_floorplan.sum: $(CHECK_INPUTS) FORCE
 
 $(BUILD)/check_floorplan.log: $(BUILD)/check_floorplan.sum
 	@FLOW_DEF=$(BUILD)/2_place.def FLOW_FIGURES=$(BUILD)/synth_figures.txt \
-	    $(VIEWER) $(SRC)scripts/check_floorplan.tcl > $@.run 2>&1 || { grep -E "^(check|FAIL)" $@.run; false; }
+	    $(VIEWER) $(FLOORPLAN_CHECK) > $@.run 2>&1 || { grep -E "^(check|FAIL)" $@.run; false; }
 	@mv $@.run $@; grep -E "^check" $@
 
 # the same targets, the spare islands and their reach in the final layout
-CHECK_FINAL_INPUTS := $(BUILD)/final.def $(FIGURES) $(SETUP) $(SRC)scripts/check_floorplan.tcl
+CHECK_FINAL_INPUTS := $(BUILD)/final.def $(FIGURES) $(SETUP) $(FLOORPLAN_CHECK)
 
 check-floorplan-final: $(BUILD)/check_floorplan_final.log
 
@@ -356,7 +358,7 @@ $(BUILD)/check_floorplan_final.sum: $(CHECK_FINAL_INPUTS) FORCE
 
 $(BUILD)/check_floorplan_final.log: $(BUILD)/check_floorplan_final.sum
 	@FLOW_DEF=$(BUILD)/final.def FLOW_FIGURES=$(FIGURES) \
-	    $(VIEWER) $(SRC)scripts/check_floorplan.tcl > $@.run 2>&1 || { grep -E "^(check|FAIL)" $@.run; false; }
+	    $(VIEWER) $(FLOORPLAN_CHECK) > $@.run 2>&1 || { grep -E "^(check|FAIL)" $@.run; false; }
 	@mv $@.run $@; grep -E "^check" $@
 
 # the floorplan check on inputs that it must refuse
@@ -390,9 +392,9 @@ scan-shift: $(BUILD)/final.odb
 scan-capture: $(BUILD)/final.odb
 	@tools/scan_capture.sh $(BUILD)/final.v
 
-# worst slack and SLVT share of the four row-sweep loops at SS
-loop-report: $(BUILD)/final.odb
-	@CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_REPORT=$(BUILD)/loop_report.txt \
+# worst slack and SLVT share of the row-sweep loops at SS
+loop-report: $(BUILD)/final.odb $(if $(SRC),$(SRC)scripts/loop_report.tcl)
+	@CHECK_SCRIPTS=$(SRC)scripts CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_REPORT=$(BUILD)/loop_report.txt \
 	    scripts/run_check.sh loop_report
 
 # setup slack by unit at SS: loops, minimum trees, belief units, slices, SRAM pins, ports
@@ -401,26 +403,37 @@ unit-timing: $(BUILD)/final.odb
 	    scripts/run_check.sh unit_timing
 
 # hold buffers by endpoint kind, and the skew of the scan links at FF
-hold-report: $(BUILD)/final.odb
-	@CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_REPORT=$(BUILD)/hold_report.txt \
+hold-report: $(BUILD)/final.odb $(if $(SRC),$(SRC)scripts/hold_report.tcl)
+	@CHECK_SCRIPTS=$(SRC)scripts CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_REPORT=$(BUILD)/hold_report.txt \
 	    scripts/run_check.sh hold_report
 
 # SLVT share of all standard cells
-vt-share: $(BUILD)/final.odb
-	@CHECK_DB=$(BUILD)/final.def CHECK_REPORT=$(BUILD)/vt_share.txt scripts/run_check.sh vt_share
+vt-share: $(BUILD)/final.odb $(if $(SRC),$(SRC)scripts/vt_share.tcl)
+	@CHECK_SCRIPTS=$(SRC)scripts CHECK_DB=$(BUILD)/final.def CHECK_REPORT=$(BUILD)/vt_share.txt scripts/run_check.sh vt_share
+
+# cells, flip-flops and area of the synthesized netlist by unit
+KIT_LEFS         := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+                        asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
+
+.PHONY: unit-size
+unit-size: $(BUILD)/synth.v
+	@scripts/unit_size.py $(BUILD)/synth.v $(BUILD)/synth_figures.txt $(BUILD)/unit_size.txt $(KIT_LEFS)
 
 # every project check against its bad inputs
 check-cases:
 	@EQUIV_CHECK=$(EQUIV_CHECK) tests/check_cases.sh
 
 # final netlist against the RTL
-equivalence: $(BUILD)/final.odb
-	@$(EQUIV_CHECK) $(BUILD)/final.v $(GRADE)
+EQUIV_DESIGN     := $(if $(SRC),EQCHECK_DESIGN=$(DESIGN_JSON) EQCHECK_SETUP=$(SETUP) EQCHECK_SYNTH=$(SRC)tools/synth.tcl)
+
+equivalence: $(BUILD)/final.odb $(if $(SRC),$(SRC)tools/synth.tcl)
+	@$(EQUIV_DESIGN) $(EQUIV_CHECK) $(BUILD)/final.v $(GRADE)
 
 # The RTL and testbench groups of sign-off, in their own folder. The grades
 # share the RTL and the bench, so coverage and mutants run for smr alone.
 FUNCTION_GROUPS_smr      := lock,design,bench,coverage,mutants
 FUNCTION_GROUPS_smr_1500 := lock,design,bench
+FUNCTION_GROUPS_smr_l1   := lock,design,bench,coverage,mutants
 
 signoff-function:
 	signoff run $(CONFIG) --only $(FUNCTION_GROUPS_$(GRADE)) --out build/signoff/function_$(GRADE)
@@ -430,8 +443,8 @@ signoff-function:
 IR_SHARE         := 2.25
 
 # power at TT by group and cell class, from the whole sign-off run's power check
-power-budget:
-	@CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_POWER=build/signoff/$(GRADE)/power \
+power-budget: $(if $(SRC),$(SRC)scripts/power_budget.tcl)
+	@CHECK_SCRIPTS=$(SRC)scripts CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_POWER=build/signoff/$(GRADE)/power \
 	    CHECK_REPORT=$(BUILD)/power_budget.txt scripts/run_check.sh power_budget
 
 # the whole sign-off run of one grade or of the change, with the figures
@@ -466,6 +479,10 @@ released-sums:
 # the layout of one grade from the RTL to GDS and its views, with its checks
 ci-layout: gds views check-final check-floorplan check-floorplan-final early clock-report loop-report vt-share \
            hold-report scan-shift scan-capture equivalence abstract-check signoff-function
+
+# the derivative's layout from the RTL to GDS, with its checks
+ci-derivative: gds views check-final check-floorplan check-floorplan-final early clock-report loop-report vt-share \
+               hold-report scan-shift scan-capture equivalence abstract-check signoff-function
 
 # the change on the grade's final database, with the checks of its layout
 ci-change: gds views check-final check-floorplan-final clock-report loop-report vt-share hold-report \
@@ -508,20 +525,28 @@ eco-list:
 	    CHECK_MARGIN=$(ECO_HOLD_MARGIN) CHECK_TOLERANCE=$(ECO_HOLD_TOLERANCE) CHECK_REPORT=eco/smr_1500_eco1.txt \
 	    scripts/run_check.sh eco_hold_inputs
 
-# Both grades side by side, each in its own build folder and in turn within
-# it, with the checks of the RTL and the project's own checks once. Each
-# layout stage keeps its thread count, so the layouts do not depend on what
-# runs beside them.
+# Both grades and the derivative side by side, each in its own build folder
+# and in turn within it, then every check against its bad inputs, which
+# read all three builds, and the rebuilt layouts against their releases.
+# Each layout stage keeps its thread count, so the layouts do not depend on
+# what runs beside them.
 ci:
-	$(MAKE) -j2 --output-sync=target ci-smr ci-smr_1500
+	$(MAKE) -j3 --output-sync=target ci-smr ci-smr_1500 ci-smr_l1
+	$(MAKE) check-cases
+	$(MAKE) released-sums
 
-.PHONY: ci-smr ci-smr_1500
+.PHONY: ci-smr ci-smr_1500 ci-smr_l1 ci-derivative
 ci-smr:
-	$(MAKE) -j1 GRADE=smr ci-layout test xcheck buffer-test check-cases
+	$(MAKE) -j1 GRADE=smr ci-layout test xcheck buffer-test
 
 ci-smr_1500:
 	$(MAKE) -j1 GRADE=smr_1500 ci-layout
 	$(MAKE) -j1 GRADE=smr_1500_eco1 ci-change
+
+# The derivative's chain runs beside the released ones at its own pinned
+# count of 4 threads (flow/smr_l1/setup.tcl), with its own RTL checks.
+ci-smr_l1:
+	$(MAKE) -j1 GRADE=smr_l1 ci-derivative
 
 clean:
 	rm -rf $(BUILD)

@@ -280,7 +280,12 @@ is closed when the run named beside it passes. The findings are these.
      - each bit that one lane ties or that the flow stitches is a coverage
        exclusion with its reason in the derivative's configuration, and the bench
        toggles all that it can reach
-     - sign-off's coverage check of ``smr_l1``
+     - sign-off's coverage check of ``smr_l1``. Sign-off 1.6d counted the
+       continuous assignments of ``smr.sv`` and ``smr_l1.sv`` as lines, not
+       toggles, and the bench covered 402 of 402 lines and 162 of 162 branches.
+       An exclusion on ``scan_out`` or ``scan_en`` failed the check as matching
+       nothing, so the configuration lists none, and the finding's failing case
+       was not seen
    * - L3
      - medium
      - The derivative's die area stood only in the project's own configuration,

@@ -4,16 +4,18 @@
 # Included by the Makefile, after BUILD, SETUP and the input hashes.
 
 VIEWS            := $(BUILD)/views
+VIEW_NAME        := $(DESIGN)
 VIEW_CORNERS     := ss ff
-VIEW_FILES       := $(VIEWS)/smr.gds $(VIEWS)/smr.lef $(VIEWS)/smr.v \
-                    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/smr_$(corner).lib $(VIEWS)/smr_$(corner).spef \
-                        $(VIEWS)/smr_func_$(corner).sdc $(VIEWS)/smr_shift_$(corner).sdc)
+VIEW_FILES       := $(VIEWS)/$(VIEW_NAME).gds $(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME).v \
+                    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).lib $(VIEWS)/$(VIEW_NAME)_$(corner).spef \
+                        $(VIEWS)/$(VIEW_NAME)_func_$(corner).sdc $(VIEWS)/$(VIEW_NAME)_shift_$(corner).sdc)
 # each grade's committed LEF and Liberty, as the chip team receives them
 VIEWS_DIR_smr    := views
 VIEWS_DIR_smr_1500 := views/smr_1500
 VIEWS_DIR_smr_1500_eco1 := views/smr_1500_eco1
+VIEWS_DIR_smr_l1 := views/smr_l1
 VIEWS_DIR        := $(VIEWS_DIR_$(GRADE))
-COMMITTED_VIEWS  := $(VIEWS_DIR)/smr.lef $(VIEWS_DIR)/smr_ss.lib $(VIEWS_DIR)/smr_ff.lib
+COMMITTED_VIEWS  := $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEWS_DIR)/$(VIEW_NAME)_ss.lib $(VIEWS_DIR)/$(VIEW_NAME)_ff.lib
 
 .PHONY: views copy-views abstract-check
 
@@ -23,32 +25,34 @@ views: $(VIEW_FILES)
 # LEF abstract
 # ============================================================================
 
-LEF_VIEW_INPUTS  := $(BUILD)/final.odb $(SETUP) flow/smr/clock.tcl flow/lib/views_lef.tcl tools/tools.mk
+# the derivative's rectangle has an abstract script of its own
+LEF_SCRIPT       := $(if $(SRC),$(SETTINGS)/views_lef.tcl,flow/lib/views_lef.tcl)
+LEF_VIEW_INPUTS  := $(BUILD)/final.odb $(SETUP) $(SETTINGS)/clock.tcl $(LEF_SCRIPT) tools/tools.mk
 
-$(VIEWS)/smr.lef.sum: $(LEF_VIEW_INPUTS) FORCE
+$(VIEWS)/$(VIEW_NAME).lef.sum: $(LEF_VIEW_INPUTS) FORCE
 	$(call inputs,$(LEF_VIEW_INPUTS),$(LAYOUT))
 
-$(VIEWS)/smr.lef: $(VIEWS)/smr.lef.sum
-	@FLOW_DB=$(BUILD)/final.odb FLOW_OUT=$@ $(LAYOUT) flow/lib/views_lef.tcl > $(VIEWS)/smr_lef.log 2>&1 \
-	    || { tail -5 $(VIEWS)/smr_lef.log; false; }
-	@grep "^views_lef:" $(VIEWS)/smr_lef.log
+$(VIEWS)/$(VIEW_NAME).lef: $(VIEWS)/$(VIEW_NAME).lef.sum
+	@FLOW_DB=$(BUILD)/final.odb FLOW_OUT=$@ $(LAYOUT) $(LEF_SCRIPT) > $(VIEWS)/$(VIEW_NAME)_lef.log 2>&1 \
+	    || { tail -5 $(VIEWS)/$(VIEW_NAME)_lef.log; false; }
+	@grep "^views_lef:" $(VIEWS)/$(VIEW_NAME)_lef.log
 
 # ============================================================================
 # Liberty and integration constraints, one session a corner
 # ============================================================================
 
 TIMING_VIEW_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef $(SETUP) $(FUNC_SDC) \
-                      constraints/shift.sdc flow/lib/views.tcl tools/tools.mk
-TIMING_VIEW_SUMS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/smr_$(corner).lib.sum)
+                      constraints/shift.sdc $(SRC)flow/lib/views.tcl tools/tools.mk
+TIMING_VIEW_SUMS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).lib.sum)
 
-$(TIMING_VIEW_SUMS): $(VIEWS)/smr_%.lib.sum: $(TIMING_VIEW_INPUTS) FORCE
+$(TIMING_VIEW_SUMS): $(VIEWS)/$(VIEW_NAME)_%.lib.sum: $(TIMING_VIEW_INPUTS) FORCE
 	$(call inputs,$(TIMING_VIEW_INPUTS),$(LAYOUT) $*)
 
 # The three files of a pattern rule come from one run of its recipe.
-$(VIEWS)/smr_%.lib $(VIEWS)/smr_func_%.sdc $(VIEWS)/smr_shift_%.sdc: $(VIEWS)/smr_%.lib.sum
-	@FLOW_CORNER=$* FLOW_DB=$(BUILD)/final.odb FLOW_SPEF=$(BUILD)/final.spef FLOW_OUT=$(VIEWS)/smr \
-	    $(LAYOUT) flow/lib/views.tcl > $(VIEWS)/smr_$*.log 2>&1 || { tail -5 $(VIEWS)/smr_$*.log; false; }
-	@grep -E "^(views:|worst slack)" $(VIEWS)/smr_$*.log
+$(VIEWS)/$(VIEW_NAME)_%.lib $(VIEWS)/$(VIEW_NAME)_func_%.sdc $(VIEWS)/$(VIEW_NAME)_shift_%.sdc: $(VIEWS)/$(VIEW_NAME)_%.lib.sum
+	@FLOW_CORNER=$* FLOW_DB=$(BUILD)/final.odb FLOW_SPEF=$(BUILD)/final.spef FLOW_OUT=$(VIEWS)/$(VIEW_NAME) \
+	    $(LAYOUT) $(SRC)flow/lib/views.tcl > $(VIEWS)/$(VIEW_NAME)_$*.log 2>&1 || { tail -5 $(VIEWS)/$(VIEW_NAME)_$*.log; false; }
+	@grep -E "^(views:|worst slack)" $(VIEWS)/$(VIEW_NAME)_$*.log
 
 # ============================================================================
 # Copies of the signed-off layout, netlist and parasitics
@@ -59,20 +63,20 @@ define copied
 	$(call inputs,$(1),cp)
 endef
 
-$(VIEWS)/smr.gds.sum: $(BUILD)/final.gds FORCE
+$(VIEWS)/$(VIEW_NAME).gds.sum: $(BUILD)/final.gds FORCE
 	$(call copied,$<)
 
-$(VIEWS)/smr.v.sum: $(BUILD)/final.v FORCE
+$(VIEWS)/$(VIEW_NAME).v.sum: $(BUILD)/final.v FORCE
 	$(call copied,$<)
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/smr_$(corner).spef.sum): $(BUILD)/final.spef FORCE
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).spef.sum): $(BUILD)/final.spef FORCE
 	$(call copied,$<)
 
-$(VIEWS)/smr.gds $(VIEWS)/smr.v: $(VIEWS)/%: $(VIEWS)/%.sum
+$(VIEWS)/$(VIEW_NAME).gds $(VIEWS)/$(VIEW_NAME).v: $(VIEWS)/%: $(VIEWS)/%.sum
 	@cp $(BUILD)/final$(suffix $@) $@
 
 # The kit has one extraction rule set, so both corners get the same file.
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/smr_$(corner).spef): $(VIEWS)/%: $(VIEWS)/%.sum
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).spef): $(VIEWS)/%: $(VIEWS)/%.sum
 	@cp $(BUILD)/final.spef $@
 
 # ============================================================================
@@ -86,13 +90,25 @@ copy-views: $(addprefix $(VIEWS)/,$(notdir $(COMMITTED_VIEWS)))
 
 # the committed abstract and Liberty views in a chip of their own; the
 # change's inputs must keep 10 ps of hold margin, and 1% of the arc for the
-# tolerance within which sign-off takes a rebuilt view as equal
+# tolerance within which sign-off takes a rebuilt view as equal. The
+# derivative has no committed views before its release, so its check reads
+# the built ones, with its timing steps alone and the same margin of its
+# base layers.
 INPUT_HOLD_MARGIN_smr_1500_eco1 := 10
 INPUT_HOLD_TOLERANCE_smr_1500_eco1 := 1
+INPUT_HOLD_MARGIN_smr_l1 := 10
+INPUT_HOLD_TOLERANCE_smr_l1 := 1
+ABSTRACT_DIR     := $(if $(SRC),$(VIEWS),$(VIEWS_DIR))
+ABSTRACT_STEPS   := $(if $(SRC),ss ff,layout neighbour ss ff)
+ABSTRACT_NETLIST := $(if $(SRC),CHECK_NETLIST=tests/cases/abstract_top_l1.v)
+ABSTRACT_SCRIPTS := $(if $(SRC),$(addprefix $(SRC)scripts/,abstract_check.tcl abstract_check_timing.tcl) \
+                        $(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME)_ss.lib $(VIEWS)/$(VIEW_NAME)_ff.lib)
 
-abstract-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/smr_func_$(corner).sdc)
+abstract-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_func_$(corner).sdc) $(ABSTRACT_SCRIPTS)
 	@CHECK_INPUT_HOLD_MARGIN=$(or $(INPUT_HOLD_MARGIN_$(GRADE)),0) \
-	    CHECK_INPUT_HOLD_TOLERANCE=$(or $(INPUT_HOLD_TOLERANCE_$(GRADE)),0) CHECK_LEF=$(VIEWS_DIR)/smr.lef CHECK_LIB_SS=$(VIEWS_DIR)/smr_ss.lib CHECK_LIB_FF=$(VIEWS_DIR)/smr_ff.lib \
+	    CHECK_INPUT_HOLD_TOLERANCE=$(or $(INPUT_HOLD_TOLERANCE_$(GRADE)),0) CHECK_LEF=$(ABSTRACT_DIR)/$(VIEW_NAME).lef \
+	    CHECK_LIB_SS=$(ABSTRACT_DIR)/$(VIEW_NAME)_ss.lib CHECK_LIB_FF=$(ABSTRACT_DIR)/$(VIEW_NAME)_ff.lib \
+	    CHECK_NAME=$(VIEW_NAME) CHECK_STEPS="$(ABSTRACT_STEPS)" CHECK_SCRIPTS=$(SRC)scripts $(ABSTRACT_NETLIST) \
 	    CHECK_SDC_DIR=$(VIEWS) CHECK_OUT=$(BUILD)/abstract_check scripts/abstract_check.sh
 
 # The bad Liberty case reads the integration SDC of SS.

@@ -3,7 +3,9 @@
 # abstract_check.sh : load check of the LEF and both Liberty views
 # ----------------------------------------------------------------------------
 # scripts/abstract_check.sh [LIMIT_S]
-# CHECK_LEF, CHECK_LIB_SS, CHECK_LIB_FF and CHECK_SDC_DIR name other views.
+# CHECK_LEF, CHECK_LIB_SS, CHECK_LIB_FF and CHECK_SDC_DIR name other views,
+# CHECK_NAME the views' name, CHECK_SCRIPTS another folder of the check
+# scripts and CHECK_STEPS a part of the steps.
 # Every step runs, each in a session of its own, and a failed step fails the
 # check after the last one.
 set -uo pipefail
@@ -14,6 +16,9 @@ tool="${CHECK_TOOL:-openroad}"
 lef="${CHECK_LEF:-views/smr.lef}"
 sdc_dir="${CHECK_SDC_DIR:-build/smr/views}"
 out="${CHECK_OUT:-build/abstract_check}"
+scripts="${CHECK_SCRIPTS:-scripts}"
+name="${CHECK_NAME:-smr}"
+steps="${CHECK_STEPS:-layout neighbour ss ff}"
 
 fail() { echo "abstract_check: FAIL: $*"; exit 1; }
 
@@ -23,7 +28,7 @@ mkdir -p "$out"
 # the abstract alone, the abstract with a neighbour in its notch and nets
 # routed past it, then each Liberty view alone
 failed=""
-for step in layout neighbour ss ff; do
+for step in $steps; do
     lib=""
     report="$out/arcs_$step.txt"
     case $step in
@@ -33,9 +38,9 @@ for step in layout neighbour ss ff; do
     esac
     log="$out/$step.log"
     status=0
-    CHECK_STEP=$step CHECK_LEF="$lef" CHECK_LIB="$lib" CHECK_SDC="$sdc_dir/smr_func_$step.sdc" \
+    CHECK_STEP=$step CHECK_LEF="$lef" CHECK_LIB="$lib" CHECK_SDC="$sdc_dir/${name}_func_$step.sdc" \
         CHECK_REPORT="$report" \
-        timeout "$limit_s" "$tool" -no_init -no_splash -threads 1 -exit scripts/abstract_check.tcl \
+        timeout "$limit_s" "$tool" -no_init -no_splash -threads 1 -exit "$scripts/abstract_check.tcl" \
         > "$log" 2>&1 || status=$?
 
     grep '^abstract_check' "$log"
@@ -52,4 +57,4 @@ for step in layout neighbour ss ff; do
 done
 
 [ -z "$failed" ] || fail "failed steps:$failed"
-echo "abstract_check: PASS (layout, neighbour, SS and FF)"
+echo "abstract_check: PASS ($steps)"

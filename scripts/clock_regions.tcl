@@ -83,17 +83,22 @@ report_worst_slack -max > /dev/null
 # ============================================================================
 
 # The L is the die less its north-east quarter: north-west (lane 1),
-# south-east (lane 0) and south-west (downward engines, common units).
+# south-east (lane 0) and south-west (downward engines, common units). The
+# rectangle of smr_l1 has a region in each quarter.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set half_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set half_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set region_names [expr {$design eq "smr_l1" ? {ne nw se sw} : {nw se sw}}]
 
 proc region_of {inst} {
-    global half_x half_y
+    global half_x half_y design
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$design eq "smr_l1"} {
+        return [expr {$y >= $half_y ? "n" : "s"}][expr {$x >= $half_x ? "e" : "w"}]
+    }
     if {$y >= $half_y} {
         return nw
     } elseif {$x >= $half_x} {
@@ -104,7 +109,10 @@ proc region_of {inst} {
 
 # The spare flip-flops sit behind gates whose enable is tied low, so no edge
 # reaches them. Their gates' clock pins are listed apart.
-set registers [dict create nw {} se {} sw {}]
+set registers [dict create]
+foreach region $region_names {
+    dict set registers $region {}
+}
 set srams {}
 set spare_gates {}
 foreach pin [get_pins -hierarchical * -filter "is_clock == 1"] {
@@ -150,7 +158,7 @@ set lines {}
 lappend lines "clock regions at $corner: late rise arrival at the clock pins, $parasitics"
 lappend lines [format "%-6s %-6s %7s %11s %11s %11s %9s" corner region sinks earliest_ps mean_ps latest_ps skew_ps]
 set all {}
-foreach region {nw se sw} {
+foreach region $region_names {
     set values [dict get $registers $region]
     if {[llength $values] == 0} {
         fail "region $region has no registers"

@@ -48,12 +48,22 @@ if {[file extension $db_file] eq ".odb"} {
 # The engines are the smr_row_sweep instances, forward and backward in each
 # lane. L is message, K is message_step, J is jump, and the first stage of
 # the minimum tree between L and J is group_least.
-set engines [env_or LOOP_ENGINES {
-    g_lane[0].u_lane.u_forward
-    g_lane[0].u_lane.u_backward
-    g_lane[1].u_lane.u_forward
-    g_lane[1].u_lane.u_backward
-}]
+set design_engines {
+    smr {
+        g_lane[0].u_lane.u_forward
+        g_lane[0].u_lane.u_backward
+        g_lane[1].u_lane.u_forward
+        g_lane[1].u_lane.u_backward
+    }
+    smr_l1 {
+        u_core.g_lane[0].u_lane.u_forward
+        u_core.g_lane[0].u_lane.u_backward
+    }
+}
+if {![dict exists $design_engines $design]} {
+    fail "no row-sweep engines known for $design (set LOOP_ENGINES)"
+}
+set engines [env_or LOOP_ENGINES [dict get $design_engines $design]]
 set group_tags {message L message_step K jump J group_least M}
 
 set registers [dict create]
@@ -219,12 +229,13 @@ lappend lines "path_cells: cells on that path from the launching register, captu
 lappend lines "tree_ps: worst setup slack from L to the minimum tree and on to J"
 lappend lines "engine_cells: registers of the engine and the logic in their data fan-in"
 lappend lines ""
-lappend lines [format "%-28s %4s %4s %4s %9s %10s %9s %8s %12s %11s" \
-    loop L K J slack_ps path_cells path_slvt tree_ps engine_cells engine_slvt]
+set name_width [tcl::mathfunc::max 28 {*}[lmap engine $engines {expr {[string length $engine] + 1}}]]
+lappend lines [format "%-*s %4s %4s %4s %9s %10s %9s %8s %12s %11s" \
+    $name_width loop L K J slack_ps path_cells path_slvt tree_ps engine_cells engine_slvt]
 foreach row $rows {
     lassign $row engine L K J slack path_cells path_slvt tree_slack cells share
-    lappend lines [format "%-28s %4d %4d %4d %9.1f %10d %9d %8.1f %12d %10.1f%%" \
-        $engine $L $K $J $slack $path_cells $path_slvt $tree_slack $cells $share]
+    lappend lines [format "%-*s %4d %4d %4d %9.1f %10d %9d %8.1f %12d %10.1f%%" \
+        $name_width $engine $L $K $J $slack $path_cells $path_slvt $tree_slack $cells $share]
 }
 lappend lines ""
 lappend lines "loop_report: PASS ([llength $rows] loops)"

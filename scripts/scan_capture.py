@@ -25,6 +25,12 @@ MISMATCHES_SHOWN = 10
 HELD_INPUTS = [("rst_n", 1), ("s_axis_tdata", 256), ("s_axis_tuser", 1),
                ("s_axis_tlast", 1), ("s_axis_tvalid", 1), ("m_axis_tready", 1)]
 
+# Width of the cost stream and path of the netlist's top in the testbench,
+# by top. The bench always drives 256 bits, and smr_l1 sits under the
+# adapter tests/smr_l1_as_smr.sv, which takes the lower 128.
+TOPS = {"smr": (256, "u_dut"), "smr_l1": (128, "u_dut.u_l1")}
+STREAM = "s_axis_tdata"
+
 FLAVORS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 
 
@@ -594,6 +600,7 @@ class Design:
             return net
 
         self.root = root
+        self.module = netlist.module
         self.ports = netlist.ports
         self.port_bits = {name: netlist.expand(name) for name in netlist.ports}
         self.drivers = {}
@@ -1014,12 +1021,13 @@ def read_words(path, width, count, what):
 
 
 def write_probes(path, design):
+    top = TOPS[design.module][1]
     with open(path, "w") as out:
         out.write("task automatic dump_sram(input int fd);\n")
         for instance in design.macro_instances:
             name = instance.name if PLAIN_NAME.match(instance.name) else instance.name + " "
             for pin in design.macros[instance.cell]:
-                out.write(f'  $fdisplay(fd, "%b", u_dut.{name}.{pin});\n')
+                out.write(f'  $fdisplay(fd, "%b", {top}.{name}.{pin});\n')
         out.write("endtask\n")
 
 
@@ -1042,11 +1050,15 @@ def prepare(arguments):
 
 
 def check_ports(design):
+    if design.module not in TOPS:
+        raise CheckError(f"top module {design.module} is not one of {', '.join(TOPS)}")
     expected = {name for name, _ in HELD_INPUTS} | {CLOCK, SCAN_ENABLE, SCAN_IN}
     inputs = {name for name, direction in design.ports.items() if direction == "input"}
     if inputs != expected:
         raise CheckError(f"inputs differ from the testbench's: {sorted(inputs ^ expected)}")
     for name, width in HELD_INPUTS:
+        if name == STREAM:
+            width = TOPS[design.module][0]
         if len(design.port_bits[name]) != width:
             raise CheckError(f"input {name} has {len(design.port_bits[name])} bits, not {width}")
     for name in (SCAN_IN, SCAN_OUT):

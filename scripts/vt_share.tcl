@@ -21,10 +21,17 @@ set slvt_limit 0.25
 
 # Release 1.2 holds the count of SLVT cells to release 1.1's, since a share
 # would rise from removed buffers alone. CHECK_SLVT_COUNT sets another count.
+# A grade without a count, such as the derivative, has the share limit only.
 set slvt_counts {smr 6797 smr_1500 11131 smr_1500_eco1 11131}
-set slvt_count_limit [dict get $slvt_counts $grade]
+set slvt_count_limit none
+if {[dict exists $slvt_counts $grade]} {
+    set slvt_count_limit [dict get $slvt_counts $grade]
+}
 if {[info exists ::env(CHECK_SLVT_COUNT)] && $::env(CHECK_SLVT_COUNT) ne ""} {
     set slvt_count_limit $::env(CHECK_SLVT_COUNT)
+}
+if {$slvt_count_limit ne "none" && ![string is integer -strict $slvt_count_limit]} {
+    fail "SLVT count limit '$slvt_count_limit' is not a whole number"
 }
 
 # ============================================================================
@@ -86,7 +93,8 @@ set share [expr {double([dict get $counts SLVT]) / $cells}]
 # ============================================================================
 
 set slvt [dict get $counts SLVT]
-set verdict [expr {$share > $slvt_limit || $slvt > $slvt_count_limit ? "FAIL" : "PASS"}]
+set over_count [expr {$slvt_count_limit ne "none" && $slvt > $slvt_count_limit}]
+set verdict [expr {$share > $slvt_limit || $over_count ? "FAIL" : "PASS"}]
 set lines {}
 lappend lines "vt share: $db_file"
 lappend lines "standard cells, without fillers, decaps, taps and antenna diodes ($physical left out) and macros ($macros)"
@@ -97,13 +105,15 @@ dict for {vt count} $counts {
 }
 lappend lines [format "%-24s %10d" all $cells]
 lappend lines [format "%-24s %19.2f%%" "SLVT limit" [expr {100.0 * $slvt_limit}]]
-lappend lines [format "%-24s %10d" "SLVT count limit" $slvt_count_limit]
+lappend lines [format "%-24s %10s" "SLVT count limit" $slvt_count_limit]
 lappend lines ""
-if {$slvt > $slvt_count_limit} {
+if {$over_count} {
     lappend lines [format "vt_share: FAIL: %d SLVT cells, over the count of %d" $slvt $slvt_count_limit]
 } elseif {$share > $slvt_limit} {
     lappend lines [format "vt_share: FAIL: SLVT share %.2f%% is over %.0f%%" [expr {100.0 * $share}] \
         [expr {100.0 * $slvt_limit}]]
+} elseif {$slvt_count_limit eq "none"} {
+    lappend lines [format "vt_share: PASS: %d SLVT cells, no count limit, share %.2f%%" $slvt [expr {100.0 * $share}]]
 } else {
     lappend lines [format "vt_share: PASS: %d SLVT cells of at most %d, share %.2f%%" $slvt \
         $slvt_count_limit [expr {100.0 * $share}]]

@@ -130,5 +130,56 @@ expect gate_copy_other_enable fail "ENA comes from d, its gate's from enable" \
 expect gate_copy_inverted_clock fail "CLK comes from clk inverted" \
     python3 scripts/fold_gate_copies.py tests/cases/gate_copy/copy_inverted_clock.v $log_dir/copy_inverted_clock.v
 
+expect vt_share_count_unparsed fail "SLVT count limit 'many' is not a whole number" \
+    env CHECK_DB=tests/cases/small_block.def CHECK_SLVT_COUNT=many CHECK_LOG=$log_dir/vt_share_count_unparsed.run \
+    scripts/run_check.sh vt_share
+
+expect vt_share_l1_over fail "SLVT share 40.00% is over 25%" \
+    env CHECK_DB=tests/cases/small_block.def CHECK_LOG=$log_dir/vt_share_l1.run \
+    tests/cases/derivative_check.sh vt_share
+
+expect loop_report_l1_no_loop fail "loop u_core.g_lane[0].u_lane.u_forward matches no L register" \
+    env CHECK_DB=tests/cases/small_block.def CHECK_LOG=$log_dir/loop_report_l1.run \
+    tests/cases/derivative_check.sh loop_report
+
+expect clock_regions_l1_empty_quarter fail "clock_regions: FAIL: region ne has no registers" \
+    env CHECK_DB=build/smr/final.def CHECK_CORNER=ss CHECK_LOG=$log_dir/clock_regions_l1.run \
+    tests/cases/derivative_check.sh clock_regions
+
+l1_placed=build/smr_l1/2_place.def
+l1_figures=build/smr_l1/synth_figures.txt
+
+expect floorplan_l1_island_removed fail "FAIL spares: 493 of 510 island cells" \
+    tests/cases/check_floorplan_l1/run_case.sh island_removed $l1_placed $l1_figures
+
+expect floorplan_l1_spare_renamed fail "spare_17_nand2_1 missing" \
+    tests/cases/check_floorplan_l1/run_case.sh spare_renamed $l1_placed $l1_figures
+
+expect floorplan_l1_pin_north fail "scan_out[3] on the north edge" \
+    tests/cases/check_floorplan_l1/run_case.sh pin_north $l1_placed $l1_figures
+
+expect floorplan_l1_macro_mirrored fail 'g_cost\[0\].u_buffer.u_macro MY, pins not west' \
+    tests/cases/check_floorplan_l1/run_case.sh macro_mirrored $l1_placed $l1_figures
+
+expect floorplan_l1_macro_off_grid fail 'g_down\[2\].u_buffer.u_macro at 25.434 10.800, off the macro grid' \
+    tests/cases/check_floorplan_l1/run_case.sh macro_off_grid $l1_placed $l1_figures
+
+expect floorplan_l1_die_widened fail "FAIL outline: die 121.176 by 97.200 um" \
+    tests/cases/check_floorplan_l1/run_case.sh die_widened $l1_placed $l1_figures
+
+expect scan_shift_other_top fail "top module 'smr_other' of build/check_cases/scan_small_other_top.v is neither smr nor smr_l1" \
+    tests/cases/scan_other_top.sh tests/cases/scan_small.v tools/scan_shift.sh
+
+expect scan_capture_other_top fail "top module smr_other is not one of smr, smr_l1" \
+    tests/cases/scan_other_top.sh tests/cases/scan_capture_small.v tools/scan_capture.sh
+
+expect scan_capture_l1_final_swapped fail "mismatches at the two exchanged flip-flops only" \
+    tests/cases/scan_capture_swap.sh build/smr_l1/final.v tools/scan_capture.sh build/smr_l1/final.v 1
+
+lefs=/opt/orfs/flow/platforms/asap7/lef
+expect unit_size_one_register_short fail "unit_size: FAIL: totals 29087 cells and 6841 registers against 29087 and 6840" \
+    scripts/unit_size.py build/smr_l1/synth.v tests/cases/unit_size_one_register_short.txt $log_dir/unit_size.txt \
+    $lefs/asap7sc7p5t_28_L_1x_220121a.lef $lefs/asap7sc7p5t_28_SL_1x_220121a.lef $lefs/fakeregfile_128x64.lef
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
