@@ -50,6 +50,9 @@ Run    Name                    Stage        WNS     TNS     Hold   Overflow   DR
 034    smr 1.3, clean          sign-off     +19.1   0       +8.0   64 / 30    0    15060
 035    grade 1.3, clean        sign-off     +12.9   0       +5.7   39 / 4     0    15144
 036    change 1.3.1, clean     sign-off     +12.9   0       +5.7   n/a        0    15144
+037    smr_l1 aspect 1.25      place        +53.1   0       n/a    2 / n/a    n/a  7400
+038    smr_l1 first route      route        +13.9   0       +8.9   30 / 1     2458 7560
+039    smr_l1 first pass       sign-off     +19.2   0       +9.2   30 / 1     0    7481
 =====  ======================  ===========  ======  ======  =====  =========  ===  ==========
 
 Runs 007 to 013 were made on the frozen RTL. Run 007 is a sign-off run of
@@ -120,6 +123,16 @@ and ``signoff_013_smr_1500_eco1.txt`` and the clock reports in
 ``clock_report_034.txt`` and ``clock_report_035.txt``. The change has no
 route stage of its own, so its overflow is not read.
 
+Runs 037 to 039 belong to the one-lane derivative ``smr_l1`` (record
+``037_derivative_first_pass.rst``). Run 037 is the placement of the first
+netlist at the aspect that was chosen, one of four trials, with the
+overflow of a global route of the placed trial; its area is the flow's
+placed design area. Run 038 is the first route, which left 2,458 router
+violations at the SRAM pins, and run 039 the first full pass with the fix,
+through the ECO stage, GDS and a whole sign-off run (SIGNOFF PASS, summary
+in ``signoff_014_smr_l1.txt``, clock report in ``clock_report_039.txt``).
+Its area is sign-off's standard-cell and macro area.
+
 The ECO stage runs between detailed routing and the final stage from run
 010 on (``eco_stage.rst``). The table gives its figures: the slack that it
 reads on its own extraction, and its changes.
@@ -147,6 +160,7 @@ Run    Setup ps   Hold ps   Cells    Resized   Nets
 034    +14.9      +8.1      0        0         6557
 035    +10.9      +5.3      0        11        11276
 036    n/a        n/a       0        0         3
+039    +11.5      +9.0      0        0         3288
 =====  =========  ========  =======  ========  =======
 
 From release 1.2 the stage also sizes early clock gates (three in each
@@ -159,7 +173,9 @@ From release 1.3 the stage also trims early leaf buffers and returns SLVT
 cells with over 40 ps of slack to LVT in place: 3,165 cells swapped in run
 034 and 5,400 in run 035. In run 036 the stage is the metal-only change,
 which connects one spare cell and routes the 3 nets that it touched; sign-off
-counts 4 rerouted nets against the start.
+counts 4 rerouted nets against the start. In run 039 it returned 1,556 SLVT
+cells of ``smr_l1`` to LVT in place (SLVT 3,402 to 1,846) and resized one
+clock gate and three leaf buffers.
 
 Its two trials on run 006's routed database, one with margins raised to
 force work (1,222 buffers, 160 resized cells, 2,991 nets routed again, 0
