@@ -27,4 +27,4 @@ FLOW_DEF=$def FLOW_EDIT=$case_dir/edit.tcl FLOW_EDITED=$out/$name.def \
     "${tool[@]}" tests/edit_def.tcl > "$out/$name.edit.log" 2>&1 || fail "the edit failed, see $out/$name.edit.log"
 [ -s "$out/$name.def" ] || fail "the edit wrote no layout"
 
-FLOW_DEF=$out/$name.def FLOW_FIGURES=$figures "${tool[@]}" scripts/check_floorplan_l1.tcl
+FLOW_GRADE=smr_l1 FLOW_DEF=$out/$name.def FLOW_FIGURES=$figures "${tool[@]}" scripts/check_floorplan_l1.tcl

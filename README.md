@@ -8,7 +8,8 @@ along each tile row and a downward sweep from row to row. It is one flat
 ASAP7 hard macro with two lanes, 16 two-port SRAM macros and an L-shaped
 outline that leaves the north-east quarter to the ISP statistics block. It
 comes in two speed grades from the same RTL and outline: `smr` at 1.35 GHz
-and `smr_1500` at 1.5 GHz.
+and `smr_1500` at 1.5 GHz. A one-lane derivative, `smr_l1`, for a second
+SoC at half the pixel rate, is in work toward release 1.4.
 
 <img src="doc/smr_layout.png" width="320" alt="routed smr layout">
 
@@ -125,6 +126,51 @@ Power and every figure that involves the SRAM macros rest on their
 typical-only timing view and on the specification's power estimate (1.0 mW
 a macro at 1.35 GHz, 1.11 mW at 1.5 GHz), so they are estimates.
 
+## One-lane derivative `smr_l1` (toward release 1.4)
+
+`smr_l1` is `smr` at `LANES` = 1 behind a top of its own with a 128-bit
+cost stream and a 16-bit label stream, 8 SRAM macros and a rectangular
+outline, for a SoC that needs one 128-pixel tile row every 136 cycles
+(`doc/specification.rst`, section 20; `doc/interface.rst`, section 11).
+`make GRADE=smr_l1` builds it from its own settings in `flow/smr_l1`; the
+shared stage and report scripts run as copies in its build folder that
+read those settings, so the released builds keep every input byte for
+byte. `make released-sums` compares the rebuilt final DEF, netlist and GDS
+of `smr`, `smr_1500` and `smr_1500_eco1` with their sums from release
+1.3's clean checkout (`signoff/released_layouts.sha256`, GDS time stamps
+zeroed); CI and `make signoff` run it.
+
+The outline is fixed at 120.744 x 97.200 um (11,736.3 um2, aspect 1.25)
+from placements of the first netlist at 1:1 to 2:1, and stands as a goal
+in `signoff/smr_l1.toml`; it joins the derivative's locked limits before
+closure and the release. The first full pass (run 039,
+`runs/037_derivative_first_pass.rst`, layout inputs of commit 7858f90)
+went to GDS and a whole sign-off run: **SIGNOFF PASS**, 28 checks. It is a
+first pass, not a release: there are no committed views, integration notes
+or locked outline yet.
+
+| Target | Specification | Measured, run 039 |
+|---|---|---|
+| Setup at SS | at least +10 ps | +19.2 ps |
+| Hold at SS and FF | met | +29.8 ps, +9.2 ps |
+| Row-sweep loops at SS | met, SLVT share reported | +19.7 and +12.5 ps, 4.5 and 5.1% SLVT |
+| Throughput | 136 cycles a row | 136 |
+| Placed cells | estimate 40,000 (ceiling 80,000) | 33,070 (29,087 synthesized), 510 of them spare |
+| SLVT cells | at most 25% | 1,846, 5.6% |
+| Power at TT | at most 102 mW | 97.8 mW, SRAM group 65.4, logic 32.5 |
+| Static IR drop | within 2.25% per rail | 1.05% VDD, 0.91% VSS |
+| Register skew at SS | at most 22 ps over all registers | 16.5 ps, mean arrival 200.2 ps |
+| Input hold margin at FF | at least 10 ps (`make abstract-check`, with 1% of the arc on top) | **10.52 ps** (`s_axis_tdata[124]`), 0.28 ps short of 10.80 |
+| Router and DRC | no violation | 0 and 0 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 30 of 30 and 17 of 20 |
+
+Closed: the released layouts' sums and their check, the derivative's own
+settings, RTL top, bench, specification, outline, first synthesis and
+first full pass with the project's checks. Open: the input hold margin
+above, the locked outline, closure and the hand-off of release 1.4 (views,
+integration notes, the abstract check's layout and neighbour steps for the
+rectangle).
+
 ## Status
 
 Closed in releases 1.3 and 1.3.1: spare islands in both grades, counted by
@@ -158,6 +204,16 @@ folded back after a structural check; the scan capture takes the SRAM read
 data from the simulation; the load check uses a test abstract in the
 notch, not the statistics block's.
 
+For the derivative `smr_l1`, weak: sign-off 1.6d counted the continuous
+assignments of `smr.sv` and `smr_l1.sv` as lines, so the review's case for
+toggle coverage at one lane (design review L2) was not seen and the
+configuration lists no exclusion, since one that matches nothing fails;
+the router's fault at the SRAM pins is cured by a V4 obstruction in the die's
+corner, found by trials, and its cause inside the router was inferred, not
+read; the floorplan check's SLVT line on the final DEF counts the SLVT
+fillers, as `smr`'s does, while `make vt-share` leaves them out; three
+control mutants survive (17 of 20, the bar is 14).
+
 The RTL is frozen at commit 784381d, and with it the outline: the die is
 the 175.50 um square less its north-east quarter of 87.75 um, 23,100.2 um2.
 
@@ -181,14 +237,18 @@ in section 14.
 ## Using the repository
 
 `GRADE=smr_1500` on make's command line selects the 1.5 GHz grade for any
-target below, and `GRADE=smr_1500_eco1` the metal-only change on it, from
-its final stage on; without either, make builds the 1.35 GHz grade `smr`.
+target below, `GRADE=smr_1500_eco1` the metal-only change on it, from its
+final stage on, and `GRADE=smr_l1` the one-lane derivative; without any,
+make builds the 1.35 GHz grade `smr`.
 Each builds into its own folder under `build/`. The change's database is a
 copy of the grade's final one with the connections of
 `eco/smr_1500_eco1.txt` made, so make builds the grade first, and the
 grade's scripts and database are never edited for it.
 
-The test command is `make ci`, which `.ci/run` calls. For each grade it
+The test command is `make ci`, which `.ci/run` calls. It runs three chains
+side by side: `smr`, `smr_1500` with its change, and `smr_l1` at its own 4
+threads, then every check against its bad inputs and the released layouts'
+sums. For each grade it
 builds the layout from the RTL through detailed routing, the ECO stage and
 GDS (about 2 minutes on 8 threads), builds the hand-off views, and checks
 the slack and router violations, the floorplan, spare and scan targets on
@@ -199,9 +259,11 @@ the equivalence of the final netlist with the RTL, the abstract load check
 and sign-off's lock, design and bench groups. It then builds the change on
 the grade with the same checks of its layout, compares its LEF with the
 grade's and sees its hold margin check refuse a thinner input. For `smr` it
-also runs sign-off's coverage and mutant groups, the four-state reset run,
-the SRAM wrapper test and every check against its own bad inputs, which the
-grades share.
+also runs sign-off's coverage and mutant groups, the four-state reset run
+and the SRAM wrapper test. The derivative's chain builds its layout to GDS
+with its views and runs the same checks of its layout but the abstract
+check, which waits for its input hold margin, and sign-off's lock, design,
+bench, coverage and mutant groups on its own bench.
 
 | Command | Result |
 |---|---|
@@ -214,8 +276,10 @@ grades share.
 | `make eco-list` | the change list of release 1.3.1 from the grade's committed views |
 | `make layout-image` | `doc/smr_layout.png`, `doc/smr_1500_layout.png` or `doc/smr_1500_eco1_layout.png` |
 | `make signoff-grade` | the whole sign-off run of one grade or of the change, with the project's own checks, the drop share and the power budget |
-| `make signoff` | `signoff-grade` for `smr`, `smr_1500` and `smr_1500_eco1` in turn |
-| `make ci` | the CI checks above, both grades and the change |
+| `make signoff` | `signoff-grade` for `smr`, `smr_1500` and `smr_1500_eco1` in turn, `released-sums`, then the derivative's checks and whole run |
+| `make released-sums` | the rebuilt released layouts against their sums |
+| `make GRADE=smr_l1 unit-size` | cells, flip-flops and area of the synthesized netlist by unit |
+| `make ci` | the CI checks above, both grades, the change and the derivative |
 
 A stage runs again only when the content of its inputs changes. `build/` may
 be a link to a cache folder. The tools that each step needs, with their
@@ -225,8 +289,8 @@ SIGNOFF PASS verdict counts as signed off.
 
 ## Documents
 
-- `doc/specification.rst`: the design, formats, timing, floorplan and test plan, the grade in section 18 and the spare cells and metal-only change in section 19.
-- `doc/interface.rst`: ports, stream rules and port timing.
+- `doc/specification.rst`: the design, formats, timing, floorplan and test plan, the grade in section 18, the spare cells and metal-only change in section 19 and the derivative in section 20.
+- `doc/interface.rst`: ports, stream rules and port timing, the derivative's streams in section 11.
 - `doc/integration.rst`: the views and what the chip team must do.
 - `doc/design_review.rst`: review findings and the runs that cover them.
 - `runs/runs.rst`: the table of runs and their records.
