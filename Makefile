@@ -494,12 +494,9 @@ released-sums:
 ci-layout: gds views check-final check-floorplan check-floorplan-final early clock-report loop-report vt-share \
            hold-report scan-shift scan-capture equivalence abstract-check signoff-function
 
-# The derivative's layout from the RTL to GDS, with its checks. Its input
-# hold margin in the abstract check misses the 10 ps and 1% of the arc by
-# 0.28 ps (signoff/pending), so the abstract check runs in make signoff
-# alone until closure.
+# the derivative's layout from the RTL to GDS, with its checks
 ci-derivative: gds views check-final check-floorplan check-floorplan-final early clock-report loop-report vt-share \
-               hold-report scan-shift scan-capture equivalence unit-size signoff-function
+               hold-report scan-shift scan-capture equivalence abstract-check unit-size signoff-function
 
 # the change on the grade's final database, with the checks of its layout
 ci-change: gds views check-final check-floorplan-final clock-report loop-report vt-share hold-report \
@@ -543,14 +540,20 @@ eco-list:
 	    scripts/run_check.sh eco_hold_inputs
 
 # Both grades and the derivative side by side, each in its own build folder
-# and in turn within it, then every check against its bad inputs, which
-# read all three builds, and the rebuilt layouts against their releases.
+# and in turn within it, every check against its bad inputs once the builds
+# of smr and the derivative stand, and the rebuilt layouts against their
+# releases.
 # Each layout stage keeps its thread count, so the layouts do not depend on
 # what runs beside them.
 ci:
-	$(MAKE) -j3 --output-sync=target ci-smr ci-smr_1500 ci-smr_l1
-	$(MAKE) check-cases
+	$(MAKE) -j3 --output-sync=target ci-smr_1500 ci-cases
 	$(MAKE) released-sums
+
+# the check cases read the builds of smr and the derivative, not the grade's,
+# so they run beside the end of the grade's chain
+.PHONY: ci-cases
+ci-cases: ci-smr ci-smr_l1
+	$(MAKE) check-cases
 
 .PHONY: ci-smr ci-smr_1500 ci-smr_l1 ci-derivative
 ci-smr:

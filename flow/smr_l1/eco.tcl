@@ -9,8 +9,12 @@
 
 # Slack kept on extracted wires. Setup repair lifts every end to the lowest
 # floor of power recovery below, so that sign-off's floor of 10 ps holds.
+# Hold keeps 12 ps: the worst input's Liberty view read 1.4 ps more margin
+# than its flat hold slack (10.52 against 9.09 ps), and every input must keep
+# 10 ps and 1% of its arc in the view. The stage found 17 ends under 12 ps
+# in the first pass, and repair put 715 buffers on their paths.
 set eco_setup_margin  11
-set eco_hold_margin   5
+set eco_hold_margin   12
 set eco_slew_margin   0
 set eco_cap_margin    0
 
@@ -75,8 +79,9 @@ set eco_recover_tries     10
 # all cells, about 1,500 here. A change of that size belongs in the route stage.
 set eco_hold_buffer_percent 2
 
-# cell area as a share of the core
-set eco_max_utilization     60
+# Cell area as a share of the core. The derivative's core holds 67% after
+# the tree and routing, against about 50% in smr, so its bound is higher.
+set eco_max_utilization     75
 
 # legalization of new and resized cells, in um
 set eco_max_displacement    10
