@@ -1175,7 +1175,11 @@ on the core's height. The input slice's pins are on the west edge, lane 0's
 costs in two halves with the handshake at the middle. The clock pin stands on the
 south edge below the centre of the die, reset and scan west of it, the label
 stream and status east of it. No pin is on the north or east edge. Signals use M2
-to M7, and M8 and M9 carry power.
+to M7, and M8 and M9 carry power. A V4 obstruction of 0.5 um by 0.5 um stands in
+the die's south-west corner, outside the core. Without any V4 obstruction in the
+block, the router reaches the SRAM pins beside the macro's M4 supply shapes with a
+via on the pin and shorts them, while ``smr``'s notch obstructions hold every
+layer.
 
 20.5 Grid, clock, scan and spares
 ---------------------------------
@@ -1183,8 +1187,8 @@ to M7, and M8 and M9 carry power.
 The grid is that of section 15. The clock tree follows section 12 over four
 regions, the quarters of the rectangle. Scan has 16 chains balanced within one
 flip-flop, with the ports of ``smr``. Spare islands follow section 19 on a lattice
-over the whole core whose cells are at most 21 um a side, so that every register
-lies within 15 um of an island. Each island stands at the nearest free spot within
+over the whole core whose cells are at most 21 um a side (6 columns by 5 rows, 30
+islands and 510 cells), so that every register lies within 15 um of an island. Each island stands at the nearest free spot within
 12 um of its lattice point, because the SRAM columns fill most of the core's
 height.
 

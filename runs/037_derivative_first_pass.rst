@@ -1,4 +1,4 @@
-Runs 037 to 039: first synthesis, outline and first full pass of smr_l1
+Runs 037 to 040: first synthesis, outline and first full pass of smr_l1
 =======================================================================
 
 The derivative ``smr_l1`` holds ``smr`` at ``LANES`` = 1 behind 128-bit and
@@ -146,3 +146,37 @@ one state of the output FIFO and changes no beat, which only a cycle-exact
 model would catch, and mutants 97 and 107 remove resets of registers that the
 second cycle of the shortest legal reset, or the first period, sets anyway.
 The spare flip-flops' gates have their enable tied low, as in ``smr``.
+
+Input hold margin (run 040)
+---------------------------
+
+The abstract check of run 039 found ``s_axis_tdata[124]`` with 10.52 ps of hold
+margin at FF in the Liberty view, under the 10.80 ps that 10 ps and 1% of its
+arc make. Its flat hold slack at FF was 9.09 ps, 1.4 ps under the view's
+margin, and 17 ends lay under 12 ps on the ECO stage's extraction. The
+derivative's ECO stage now keeps 12 ps of hold, and its bound on utilization
+rose from 60% to 75%, since its core holds 67% after routing (the first try
+stopped with RSZ-0050 at the old bound). Repair put 715 buffers on the paths
+of those 17 ends, resized 30 cells and rerouted 4,772 nets with no violation.
+
+=====================================  ===========================  ===========================
+Figure                                 Run 039                      Run 040
+=====================================  ===========================  ===========================
+least input hold margin at FF (view)   10.52 ps, s_axis_tdata[124]  20.73 ps, s_axis_tdata[116]
+setup at SS                            +19.2 ps                     +19.0 ps
+hold at SS, TT and FF                  +29.8, +17.7, +9.2 ps        +38.3, +21.8, +13.5 ps
+loops at SS                            +19.7 and +12.5 ps           +19.7 and +12.6 ps
+hold buffers (on SRAM pins)            1,706 (507)                  2,421 (653)
+placed standard cells                  33,070                       33,785
+cell area                              5,233.8 um²                  5,275.3 um²
+power at TT, logic                     97.8 mW, 32.5 mW             97.9 mW, 32.6 mW
+register skew at SS, mean arrival      16.5 ps, 200.2 ps            16.4 ps, 200.1 ps
+SLVT cells                             1,846 (5.6%)                 1,846 (5.5%)
+static drop, VDD and VSS               1.05%, 0.91%                 1.05%, 0.91%
+router and DRC                         0 and 0                      0 and 0
+=====================================  ===========================  ===========================
+
+The whole sign-off run gave SIGNOFF PASS with 28 checks again, and every
+project check passed, the abstract check's timing steps with them. Repair
+added about 42 buffers for each end it fixed, which the 0.1 mW of power
+shows to be cheap here, and it was not pared down.

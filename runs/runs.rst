@@ -53,6 +53,7 @@ Run    Name                    Stage        WNS     TNS     Hold   Overflow   DR
 037    smr_l1 aspect 1.25      place        +53.1   0       n/a    2 / n/a    n/a  7400
 038    smr_l1 first route      route        +13.9   0       +8.9   30 / 1     2458 7560
 039    smr_l1 first pass       sign-off     +19.2   0       +9.2   30 / 1     0    7481
+040    smr_l1 input hold       sign-off     +19.0   0       +13.5  30 / 1     0    7522
 =====  ======================  ===========  ======  ======  =====  =========  ===  ==========
 
 Runs 007 to 013 were made on the frozen RTL. Run 007 is a sign-off run of
@@ -131,7 +132,10 @@ placed design area. Run 038 is the first route, which left 2,458 router
 violations at the SRAM pins, and run 039 the first full pass with the fix,
 through the ECO stage, GDS and a whole sign-off run (SIGNOFF PASS, summary
 in ``signoff_014_smr_l1.txt``, clock report in ``clock_report_039.txt``).
-Its area is sign-off's standard-cell and macro area.
+Its area is sign-off's standard-cell and macro area. Run 040 raised the
+ECO stage's hold margin of the derivative to 12 ps, so that every input keeps
+its hold margin in the Liberty view (summary ``signoff_015_smr_l1.txt``,
+clock report ``clock_report_040.txt``).
 
 The ECO stage runs between detailed routing and the final stage from run
 010 on (``eco_stage.rst``). The table gives its figures: the slack that it
@@ -161,6 +165,7 @@ Run    Setup ps   Hold ps   Cells    Resized   Nets
 035    +10.9      +5.3      0        11        11276
 036    n/a        n/a       0        0         3
 039    +11.5      +9.0      0        0         3288
+040    +11.5      +9.0      715      30        4772
 =====  =========  ========  =======  ========  =======
 
 From release 1.2 the stage also sizes early clock gates (three in each
@@ -175,7 +180,9 @@ cells with over 40 ps of slack to LVT in place: 3,165 cells swapped in run
 which connects one spare cell and routes the 3 nets that it touched; sign-off
 counts 4 rerouted nets against the start. In run 039 it returned 1,556 SLVT
 cells of ``smr_l1`` to LVT in place (SLVT 3,402 to 1,846) and resized one
-clock gate and three leaf buffers.
+clock gate and three leaf buffers. In run 040 it also put 715 hold
+buffers on the paths of 17 ends under its 12 ps hold margin and resized 30
+cells.
 
 Its two trials on run 006's routed database, one with margins raised to
 force work (1,222 buffers, 160 resized cells, 2,991 nets routed again, 0

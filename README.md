@@ -145,31 +145,34 @@ from placements of the first netlist at 1:1 to 2:1, and stands as a goal
 in `signoff/smr_l1.toml`; it joins the derivative's locked limits before
 closure and the release. The first full pass (run 039,
 `runs/037_derivative_first_pass.rst`, layout inputs of commit 7858f90)
-went to GDS and a whole sign-off run: **SIGNOFF PASS**, 28 checks. It is a
-first pass, not a release: there are no committed views, integration notes
-or locked outline yet.
+went to GDS and a whole sign-off run: **SIGNOFF PASS**, 28 checks, with one
+miss of the project's own input hold margin. Run 040 (layout inputs of
+commit b34a030) closed that with a hold margin of 12 ps in the ECO stage and
+gave **SIGNOFF PASS** again, 28 checks, with every project check passing.
+It is not a release: there are no committed views, integration notes or
+locked outline yet.
 
-| Target | Specification | Measured, run 039 |
+| Target | Specification | Measured, run 040 (run 039) |
 |---|---|---|
-| Setup at SS | at least +10 ps | +19.2 ps |
-| Hold at SS and FF | met | +29.8 ps, +9.2 ps |
-| Row-sweep loops at SS | met, SLVT share reported | +19.7 and +12.5 ps, 4.5 and 5.1% SLVT |
+| Setup at SS | at least +10 ps | +19.0 ps (+19.2) |
+| Hold at SS and FF | met | +38.3 ps, +13.5 ps (+29.8, +9.2) |
+| Row-sweep loops at SS | met, SLVT share reported | +19.7 and +12.6 ps, 4.5 and 5.1% SLVT |
 | Throughput | 136 cycles a row | 136 |
-| Placed cells | estimate 40,000 (ceiling 80,000) | 33,070 (29,087 synthesized), 510 of them spare |
-| SLVT cells | at most 25% | 1,846, 5.6% |
-| Power at TT | at most 102 mW | 97.8 mW, SRAM group 65.4, logic 32.5 |
+| Placed cells | estimate 40,000 (ceiling 80,000) | 33,785 (29,087 synthesized), 510 spare, 2,421 hold buffers |
+| SLVT cells | at most 25% | 1,846, 5.5% |
+| Power at TT | at most 102 mW | 97.9 mW (97.8), SRAM group 65.4, logic 32.6 |
 | Static IR drop | within 2.25% per rail | 1.05% VDD, 0.91% VSS |
-| Register skew at SS | at most 22 ps over all registers | 16.5 ps, mean arrival 200.2 ps |
-| Input hold margin at FF | at least 10 ps (`make abstract-check`, with 1% of the arc on top) | **10.52 ps** (`s_axis_tdata[124]`), 0.28 ps short of 10.80 |
+| Register skew at SS | at most 22 ps over all registers | 16.4 ps, mean arrival 200.1 ps |
+| Input hold margin at FF | at least 10 ps (`make abstract-check`, with 1% of the arc on top) | 20.73 ps, `s_axis_tdata[116]` (10.52 ps) |
 | Router and DRC | no violation | 0 and 0 |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 30 of 30 and 17 of 20 |
 
 Closed: the released layouts' sums and their check, the derivative's own
-settings, RTL top, bench, specification, outline, first synthesis and
-first full pass with the project's checks. Open: the input hold margin
-above, the locked outline, closure and the hand-off of release 1.4 (views,
+settings, RTL top, bench, specification, outline, first synthesis, first
+full pass and the input hold margin, with the project's checks. Open: the
+locked outline, and the hand-off of release 1.4 (committed views,
 integration notes, the abstract check's layout and neighbour steps for the
-rectangle).
+rectangle with its neighbours on the west and south edges).
 
 ## Status
 
@@ -247,8 +250,8 @@ grade's scripts and database are never edited for it.
 
 The test command is `make ci`, which `.ci/run` calls. It runs three chains
 side by side: `smr`, `smr_1500` with its change, and `smr_l1` at its own 4
-threads, then every check against its bad inputs and the released layouts'
-sums. For each grade it
+threads, every check against its bad inputs once `smr` and `smr_l1` stand,
+and the released layouts' sums. For each grade it
 builds the layout from the RTL through detailed routing, the ECO stage and
 GDS (about 2 minutes on 8 threads), builds the hand-off views, and checks
 the slack and router violations, the floorplan, spare and scan targets on
@@ -261,9 +264,9 @@ the grade with the same checks of its layout, compares its LEF with the
 grade's and sees its hold margin check refuse a thinner input. For `smr` it
 also runs sign-off's coverage and mutant groups, the four-state reset run
 and the SRAM wrapper test. The derivative's chain builds its layout to GDS
-with its views and runs the same checks of its layout but the abstract
-check, which waits for its input hold margin, and sign-off's lock, design,
-bench, coverage and mutant groups on its own bench.
+with its views and runs the same checks of its layout, the abstract
+check's timing steps among them, and sign-off's lock, design, bench,
+coverage and mutant groups on its own bench.
 
 | Command | Result |
 |---|---|
