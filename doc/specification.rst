@@ -1127,7 +1127,7 @@ flip-flop that replaces it.
 The total is 50.8% of the 57,257 cells of ``smr``'s synthesis. With the growth of
 about 36% that ``smr`` showed from synthesis to the final layout (taps, buffers, the
 tree and hold repair), it gives some 39,600 placed cells, in line with the estimate
-of 40,000.
+of 40,000. The first full pass placed 33,785 standard cells, 510 of them spare.
 
 20.4 Outline
 ------------

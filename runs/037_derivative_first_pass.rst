@@ -180,3 +180,14 @@ The whole sign-off run gave SIGNOFF PASS with 28 checks again, and every
 project check passed, the abstract check's timing steps with them. Repair
 added about 42 buffers for each end it fixed, which the 0.1 mW of power
 shows to be cheap here, and it was not pared down.
+
+CI
+--
+
+``.ci/run`` on a clean checkout of commit c5b7c71 beside the locked files,
+with the derivative's chain at 4 threads beside the released grades' chains
+at 8, passed in 1,486 s: 42 check cases, the released layouts' sums equal,
+the derivative's layout, checks and sign-off groups. A run that started the
+check cases only after all three chains took 1,923 s, over the 30-minute
+aim, so the cases now run as soon as ``smr`` and the derivative stand,
+beside the end of the grade's chain.

@@ -150,7 +150,10 @@ miss of the project's own input hold margin. Run 040 (layout inputs of
 commit b34a030) closed that with a hold margin of 12 ps in the ECO stage and
 gave **SIGNOFF PASS** again, 28 checks, with every project check passing.
 It is not a release: there are no committed views, integration notes or
-locked outline yet.
+locked outline yet. CI (`.ci/run`) with the derivative's chain beside the
+released ones passed on a clean checkout of commit c5b7c71 in 1,486 s (25
+minutes), within the 30-minute aim; an earlier run that held the check
+cases until all three chains ended took 1,923 s.
 
 | Target | Specification | Measured, run 040 (run 039) |
 |---|---|---|
