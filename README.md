@@ -153,7 +153,11 @@ It is not a release: there are no committed views, integration notes or
 locked outline yet. CI (`.ci/run`) with the derivative's chain beside the
 released ones passed on a clean checkout of commit c5b7c71 in 1,486 s (25
 minutes), within the 30-minute aim; an earlier run that held the check
-cases until all three chains ended took 1,923 s.
+cases until all three chains ended took 1,923 s. One `make signoff` on a
+clean checkout of commit 9f3ca39 beside the locked files rebuilt all four
+layouts in 100 minutes: SIGNOFF PASS for `smr`, `smr_1500`,
+`smr_1500_eco1` and `smr_l1`, the released layouts equal to their sums, and
+the derivative's figures equal to run 040's.
 
 | Target | Specification | Measured, run 040 (run 039) |
 |---|---|---|
