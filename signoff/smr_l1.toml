@@ -1,5 +1,7 @@
 # smr_l1 sign-off configuration, following the implementation
 
+# the included limits hold the outline: a die of 120.744 by 97.200 um,
+# fixed from the first synthesis at 63% utilization and an aspect of 1.25
 include = "signoff/smr_l1.limits.toml"
 design  = "design_l1.json"
 
@@ -19,13 +21,6 @@ value  = "power_mw - macro_power_mw"
 [[goal]]
 figure = "power_mw"
 max    = 102
-
-# The outline, fixed from the first synthesis at 63% utilization and an
-# aspect of 1.25: a die of 120.744 by 97.200 um.
-[[goal]]
-figure = "die_area_um2"
-min    = 11736.0
-max    = 11736.5
 
 # functional mode first: it is the main mode
 [[mode]]
