@@ -55,21 +55,15 @@ FIGURES          := build/$(GRADE:_eco1=)/synth_figures.txt
 
 RTL              := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-# Settings by design. The derivative runs flow/lib's stage scripts, the
-# synthesis script and the report scripts as copies in its build folder that
-# read flow/smr_l1/ for flow/smr/, so the released builds keep their files.
+# Settings by design. Every stage, the synthesis and the report scripts read
+# the design's settings folder from FLOW_SETTINGS, which has no default
+# (flow/lib/settings.tcl), and stop if it is unset or lacks a file.
 SETTINGS         := flow/$(DESIGN)
+export FLOW_SETTINGS := $(SETTINGS)
+DERIVATIVE       := $(filter smr_l1,$(DESIGN))
 SETUP            := $(SETTINGS)/setup.tcl
 THREADS          := $(shell sed -n 's/^set threads *//p' $(SETUP))
-SRC              := $(if $(filter smr,$(DESIGN)),,$(BUILD)/src/)
-LOAD             := $(SRC)flow/lib/load.tcl $(SETUP) $(FUNC_SDC) tools/tools.mk
-SYNTH_RUN        := $(if $(SRC),$(SYNTH_TOOL) $(SRC)tools/synth.tcl,$(SYNTH))
-
-$(BUILD)/src/%: % FORCE
-	@mkdir -p $(@D)
-	@sed -e 's|flow/smr/|$(SETTINGS)/|g' -e 's|flow/lib/|$(SRC)flow/lib/|g' -e 's|source scripts/|source $(SRC)scripts/|g' \
-	    -e '/^top_name = /s/"smr"/"$(DESIGN)"/' -e 's/ of smr / of $(DESIGN) /g' $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+LOAD             := flow/lib/load.tcl flow/lib/settings.tcl $(SETUP) $(FUNC_SDC) tools/tools.mk
 
 all: image check-floorplan gds layout-image clock-report
 
@@ -113,79 +107,79 @@ constraints/func_1500.sdc: constraints/func.sdc
 # Synthesis
 # ============================================================================
 
-SYNTH_INPUTS     := $(RTL) $(SETUP) $(FUNC_SDC) $(SRC)tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS     := $(RTL) flow/lib/settings.tcl $(SETUP) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 
 synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.sum: $(SYNTH_INPUTS) FORCE
-	$(call inputs,$(SYNTH_INPUTS),$(SYNTH) $(THREADS))
+	$(call inputs,$(SYNTH_INPUTS),$(SYNTH) $(THREADS) $(SETTINGS))
 
 $(BUILD)/synth.v $(BUILD)/synth_figures.txt &: $(BUILD)/synth.sum
-	$(call timed,synth,$(SYNTH_RUN) $(BUILD) $(RTL) > $(BUILD)/synth.log 2>&1)
+	$(call timed,synth,$(SYNTH) $(BUILD) $(RTL) > $(BUILD)/synth.log 2>&1)
 	@cat $(BUILD)/synth_figures.txt
 
 # ============================================================================
 # Floorplan, scan flip-flops and power grid
 # ============================================================================
 
-FLOORPLAN_INPUTS := $(BUILD)/synth.v $(LOAD) $(SRC)flow/lib/floorplan.tcl $(SETTINGS)/floorplan.tcl \
-                    $(SRC)flow/lib/scan_swap.tcl $(SETTINGS)/spares.tcl $(SETTINGS)/pdn.tcl
+FLOORPLAN_INPUTS := $(BUILD)/synth.v $(LOAD) flow/lib/floorplan.tcl $(SETTINGS)/floorplan.tcl \
+                    flow/lib/scan_swap.tcl $(SETTINGS)/spares.tcl $(SETTINGS)/pdn.tcl
 
 floorplan: $(BUILD)/1_floorplan.odb
 
 $(BUILD)/1_floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
-	$(call inputs,$(FLOORPLAN_INPUTS),$(LAYOUT))
+	$(call inputs,$(FLOORPLAN_INPUTS),$(LAYOUT) $(SETTINGS))
 
 $(BUILD)/1_floorplan.odb $(BUILD)/1_floorplan.def &: $(BUILD)/1_floorplan.sum
 	$(call timed,floorplan,FLOW_NETLIST=$(BUILD)/synth.v FLOW_OUT=$(BUILD)/1_floorplan \
-	    $(LAYOUT) $(SRC)flow/lib/floorplan.tcl > $(BUILD)/1_floorplan.log 2>&1)
+	    $(LAYOUT) flow/lib/floorplan.tcl > $(BUILD)/1_floorplan.log 2>&1)
 
 # ============================================================================
 # Placement, with scan stitching
 # ============================================================================
 
-PLACE_INPUTS     := $(BUILD)/1_floorplan.odb $(LOAD) $(SRC)flow/lib/place.tcl $(SRC)flow/lib/scan_stitch.tcl
+PLACE_INPUTS     := $(BUILD)/1_floorplan.odb $(LOAD) flow/lib/place.tcl flow/lib/scan_stitch.tcl
 
 place: $(BUILD)/2_place.odb
 
 $(BUILD)/2_place.sum: $(PLACE_INPUTS) FORCE
-	$(call inputs,$(PLACE_INPUTS),$(LAYOUT))
+	$(call inputs,$(PLACE_INPUTS),$(LAYOUT) $(SETTINGS))
 
 $(BUILD)/2_place.odb $(BUILD)/2_place.def $(BUILD)/2_place_setup.rpt &: $(BUILD)/2_place.sum
 	$(call timed,place,FLOW_DB=$(BUILD)/1_floorplan.odb FLOW_OUT=$(BUILD)/2_place \
-	    $(LAYOUT) $(SRC)flow/lib/place.tcl > $(BUILD)/2_place.log 2>&1)
+	    $(LAYOUT) flow/lib/place.tcl > $(BUILD)/2_place.log 2>&1)
 	@grep -E "^(worst slack|tns|Design area)" $(BUILD)/2_place.log
 
 # ============================================================================
 # Clock tree, with setup and hold repair
 # ============================================================================
 
-CTS_INPUTS       := $(BUILD)/2_place.odb $(LOAD) $(SRC)flow/lib/cts.tcl $(SETTINGS)/clock.tcl $(SRC)flow/lib/scan_reorder.tcl
+CTS_INPUTS       := $(BUILD)/2_place.odb $(LOAD) flow/lib/cts.tcl $(SETTINGS)/clock.tcl flow/lib/scan_reorder.tcl
 
 cts: $(BUILD)/3_cts.odb
 
 $(BUILD)/3_cts.sum: $(CTS_INPUTS) FORCE
-	$(call inputs,$(CTS_INPUTS),$(LAYOUT))
+	$(call inputs,$(CTS_INPUTS),$(LAYOUT) $(SETTINGS))
 
 $(BUILD)/3_cts.odb $(BUILD)/3_cts.def &: $(BUILD)/3_cts.sum
 	$(call timed,cts,FLOW_DB=$(BUILD)/2_place.odb FLOW_OUT=$(BUILD)/3_cts \
-	    $(LAYOUT) $(SRC)flow/lib/cts.tcl > $(BUILD)/3_cts.log 2>&1)
+	    $(LAYOUT) flow/lib/cts.tcl > $(BUILD)/3_cts.log 2>&1)
 	@grep -E "^(worst slack|tns|Design area)" $(BUILD)/3_cts.log
 
 # ============================================================================
 # Global and detailed route
 # ============================================================================
 
-ROUTE_INPUTS     := $(BUILD)/3_cts.odb $(LOAD) $(SRC)flow/lib/route.tcl $(SETTINGS)/clock.tcl
+ROUTE_INPUTS     := $(BUILD)/3_cts.odb $(LOAD) flow/lib/route.tcl $(SETTINGS)/clock.tcl
 
 route: $(BUILD)/4_route.odb
 
 $(BUILD)/4_route.sum: $(ROUTE_INPUTS) FORCE
-	$(call inputs,$(ROUTE_INPUTS),$(LAYOUT))
+	$(call inputs,$(ROUTE_INPUTS),$(LAYOUT) $(SETTINGS))
 
 $(BUILD)/4_route.odb $(BUILD)/4_route.def &: $(BUILD)/4_route.sum
 	$(call timed,route,FLOW_DB=$(BUILD)/3_cts.odb FLOW_OUT=$(BUILD)/4_route \
-	    $(LAYOUT) $(SRC)flow/lib/route.tcl > $(BUILD)/4_route.log 2>&1)
+	    $(LAYOUT) flow/lib/route.tcl > $(BUILD)/4_route.log 2>&1)
 	@grep -E "^(worst slack|tns)" $(BUILD)/4_route.log
 
 # ============================================================================
@@ -196,17 +190,17 @@ $(BUILD)/4_route.odb $(BUILD)/4_route.def &: $(BUILD)/4_route.sum
 
 ifneq ($(GRADE),smr_1500_eco1)
 
-ECO_INPUTS       := $(BUILD)/4_route.odb $(LOAD) $(SRC)flow/lib/eco.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/clock.tcl
+ECO_INPUTS       := $(BUILD)/4_route.odb $(LOAD) flow/lib/eco.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/clock.tcl
 
 eco: $(BUILD)/5_eco.odb
 
 # margins raised from the environment for a trial run count as a change
 $(BUILD)/5_eco.sum: $(ECO_INPUTS) FORCE
-	$(call inputs,$(ECO_INPUTS),$(LAYOUT) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_HOLD_MARGIN))
+	$(call inputs,$(ECO_INPUTS),$(LAYOUT) $(SETTINGS) $(FLOW_ECO_SETUP_MARGIN) $(FLOW_ECO_HOLD_MARGIN))
 
 $(BUILD)/5_eco.odb $(BUILD)/5_eco.def $(BUILD)/5_eco_changes.txt &: $(BUILD)/5_eco.sum
 	$(call timed,eco,FLOW_DB=$(BUILD)/4_route.odb FLOW_OUT=$(BUILD)/5_eco \
-	    $(LAYOUT) $(SRC)flow/lib/eco.tcl > $(BUILD)/5_eco.log 2>&1)
+	    $(LAYOUT) flow/lib/eco.tcl > $(BUILD)/5_eco.log 2>&1)
 	@grep -E "^eco " $(BUILD)/5_eco.log
 
 else
@@ -223,10 +217,10 @@ ECO_CHANGES      := eco/smr_1500_eco1.txt
 $(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_BASE)/synth.v $(ECO_BASE)/synth_figures.txt: FORCE
 	@$(MAKE) --no-print-directory GRADE=smr_1500 final
 
-METAL_ECO_INPUTS := $(ECO_BASE)/final.odb $(LOAD) flow/lib/metal_eco.tcl flow/smr/clock.tcl $(ECO_CHANGES)
+METAL_ECO_INPUTS := $(ECO_BASE)/final.odb $(LOAD) flow/lib/metal_eco.tcl $(SETTINGS)/clock.tcl $(ECO_CHANGES)
 
 $(BUILD)/5_eco.sum: $(METAL_ECO_INPUTS) FORCE
-	$(call inputs,$(METAL_ECO_INPUTS),$(LAYOUT))
+	$(call inputs,$(METAL_ECO_INPUTS),$(LAYOUT) $(SETTINGS))
 
 $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(BUILD)/5_eco.sum
 	$(call timed,metal-eco,FLOW_DB=$(ECO_BASE)/final.odb FLOW_CHANGES=$(ECO_CHANGES) FLOW_OUT=$(BUILD)/5_eco \
@@ -239,39 +233,39 @@ endif
 # Fill, final database, netlist and parasitics
 # ============================================================================
 
-FINAL_INPUTS     := $(BUILD)/5_eco.odb $(LOAD) $(SRC)flow/lib/final.tcl
+FINAL_INPUTS     := $(BUILD)/5_eco.odb $(LOAD) flow/lib/final.tcl
 
 final: $(BUILD)/final.odb
 
 $(BUILD)/final.sum: $(FINAL_INPUTS) FORCE
-	$(call inputs,$(FINAL_INPUTS),$(LAYOUT))
+	$(call inputs,$(FINAL_INPUTS),$(LAYOUT) $(SETTINGS))
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/final.sum
 	$(call timed,final,FLOW_DB=$(BUILD)/5_eco.odb FLOW_OUT=$(BUILD)/final \
-	    $(LAYOUT) $(SRC)flow/lib/final.tcl > $(BUILD)/final.log 2>&1)
+	    $(LAYOUT) flow/lib/final.tcl > $(BUILD)/final.log 2>&1)
 	@grep -E "^(worst slack|tns|Design area)" $(BUILD)/final.log
 
 # ============================================================================
 # GDS, from the DEF and the cells' layouts
 # ============================================================================
 
-GDS_INPUTS       := $(BUILD)/final.def $(SETUP) $(SRC)flow/lib/gds.py
+GDS_INPUTS       := $(BUILD)/final.def $(SETUP) flow/lib/gds.py
 
 gds: $(BUILD)/final.gds
 
 $(BUILD)/final.gds.sum: $(GDS_INPUTS) FORCE
-	$(call inputs,$(GDS_INPUTS),klayout)
+	$(call inputs,$(GDS_INPUTS),klayout $(SETTINGS))
 
 $(BUILD)/final.gds: $(BUILD)/final.gds.sum
 	$(call timed,gds,klayout -zz -rd def=$(BUILD)/final.def -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
-	    -r $(SRC)flow/lib/gds.py > $(BUILD)/final_gds.log 2>&1 || { tail -5 $(BUILD)/final_gds.log; false; })
+	    -r flow/lib/gds.py > $(BUILD)/final_gds.log 2>&1 || { tail -5 $(BUILD)/final_gds.log; false; })
 
 # ============================================================================
 # Clock report and picture of the routed layout
 # ============================================================================
 
-CLOCK_INPUTS     := $(BUILD)/final.def $(BUILD)/final.spef $(SETUP) $(SRC)scripts/clock_report.tcl \
-                    $(SRC)scripts/clock_regions.tcl $(SETTINGS)/clock.tcl
+CLOCK_INPUTS     := $(BUILD)/final.def $(BUILD)/final.spef flow/lib/settings.tcl $(SETUP) scripts/clock_report.tcl \
+                    scripts/clock_regions.tcl $(SETTINGS)/clock.tcl
 
 clock-report: $(BUILD)/clock_report.txt
 
@@ -280,16 +274,16 @@ $(BUILD)/clock_report.sum: $(CLOCK_INPUTS) FORCE
 
 $(BUILD)/clock_report.txt: $(BUILD)/clock_report.sum
 	@CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_REPORT=$@ \
-	    $(VIEWER) $(SRC)scripts/clock_report.tcl > $(BUILD)/clock_report.log 2>&1 || { tail -5 $(BUILD)/clock_report.log; false; }
+	    $(VIEWER) scripts/clock_report.tcl > $(BUILD)/clock_report.log 2>&1 || { tail -5 $(BUILD)/clock_report.log; false; }
 	@rm -f $@.regions; for corner in ss tt ff; do \
 	    CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_CORNER=$$corner CHECK_REPORT=$@.regions \
-	        CHECK_LOG=$(BUILD)/clock_regions_$$corner.log CHECK_SCRIPTS=$(SRC)scripts scripts/run_check.sh clock_regions > /dev/null \
+	        CHECK_LOG=$(BUILD)/clock_regions_$$corner.log scripts/run_check.sh clock_regions > /dev/null \
 	        || { rm -f $@ $@.regions; tail -3 $(BUILD)/clock_regions_$$corner.log; exit 1; }; \
 	done
 	@cat $@.regions >> $@ && rm $@.regions
 	@cat $@
 
-LAYOUT_IMAGE_INPUTS := $(BUILD)/final.def $(SETUP) $(SRC)flow/lib/image.tcl tools/tools.mk
+LAYOUT_IMAGE_INPUTS := $(BUILD)/final.def flow/lib/settings.tcl $(SETUP) flow/lib/image.tcl tools/tools.mk
 
 layout-image: $(LAYOUT_PNG)
 
@@ -298,13 +292,13 @@ $(BUILD)/final.png.sum: $(LAYOUT_IMAGE_INPUTS) FORCE
 
 $(LAYOUT_PNG): $(BUILD)/final.png.sum
 	$(call timed,layout-image,FLOW_DEF=$(BUILD)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_WIRES=1 FLOW_IMAGE_WIDTH=480 \
-	    $(VIEWER) $(SRC)flow/lib/image.tcl > $(BUILD)/final_image.log 2>&1)
+	    $(VIEWER) flow/lib/image.tcl > $(BUILD)/final_image.log 2>&1)
 
 # ============================================================================
 # Picture of the placed layout
 # ============================================================================
 
-IMAGE_INPUTS     := $(BUILD)/2_place.def $(SETUP) $(SRC)flow/lib/image.tcl tools/tools.mk
+IMAGE_INPUTS     := $(BUILD)/2_place.def flow/lib/settings.tcl $(SETUP) flow/lib/image.tcl tools/tools.mk
 
 image: $(BUILD)/2_place.png
 
@@ -313,7 +307,7 @@ $(BUILD)/2_place.png.sum: $(IMAGE_INPUTS) FORCE
 
 $(BUILD)/2_place.png: $(BUILD)/2_place.png.sum
 	$(call timed,image,FLOW_DEF=$(BUILD)/2_place.def FLOW_IMAGE=$@ \
-	    $(VIEWER) $(SRC)flow/lib/image.tcl > $(BUILD)/2_place_image.log 2>&1)
+	    $(VIEWER) flow/lib/image.tcl > $(BUILD)/2_place_image.log 2>&1)
 
 # ============================================================================
 # Checks
@@ -335,8 +329,8 @@ $(BUILD)/early.log: $(BUILD)/early.sum
 
 # floorplan and scan targets of the placed layout; the derivative's outline
 # has a check of its own
-FLOORPLAN_CHECK  := $(if $(filter smr_l1,$(DESIGN)),scripts/check_floorplan_l1.tcl,$(SRC)scripts/check_floorplan.tcl)
-CHECK_INPUTS     := $(BUILD)/2_place.def $(BUILD)/synth_figures.txt $(SETUP) $(FLOORPLAN_CHECK)
+FLOORPLAN_CHECK  := $(if $(DERIVATIVE),scripts/check_floorplan_l1.tcl,scripts/check_floorplan.tcl)
+CHECK_INPUTS     := $(BUILD)/2_place.def $(BUILD)/synth_figures.txt flow/lib/settings.tcl $(SETUP) $(FLOORPLAN_CHECK)
 
 check-floorplan: $(BUILD)/check_floorplan.log
 
@@ -349,7 +343,7 @@ $(BUILD)/check_floorplan.log: $(BUILD)/check_floorplan.sum
 	@mv $@.run $@; grep -E "^check" $@
 
 # the same targets, the spare islands and their reach in the final layout
-CHECK_FINAL_INPUTS := $(BUILD)/final.def $(FIGURES) $(SETUP) $(FLOORPLAN_CHECK)
+CHECK_FINAL_INPUTS := $(BUILD)/final.def $(FIGURES) flow/lib/settings.tcl $(SETUP) $(FLOORPLAN_CHECK)
 
 check-floorplan-final: $(BUILD)/check_floorplan_final.log
 
@@ -393,8 +387,8 @@ scan-capture: $(BUILD)/final.odb
 	@tools/scan_capture.sh $(BUILD)/final.v
 
 # worst slack and SLVT share of the row-sweep loops at SS
-loop-report: $(BUILD)/final.odb $(if $(SRC),$(SRC)scripts/loop_report.tcl)
-	@CHECK_SCRIPTS=$(SRC)scripts CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_REPORT=$(BUILD)/loop_report.txt \
+loop-report: $(BUILD)/final.odb
+	@CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_REPORT=$(BUILD)/loop_report.txt \
 	    scripts/run_check.sh loop_report
 
 # setup slack by unit at SS: loops, minimum trees, belief units, slices, SRAM pins, ports
@@ -403,13 +397,13 @@ unit-timing: $(BUILD)/final.odb
 	    scripts/run_check.sh unit_timing
 
 # hold buffers by endpoint kind, and the skew of the scan links at FF
-hold-report: $(BUILD)/final.odb $(if $(SRC),$(SRC)scripts/hold_report.tcl)
-	@CHECK_SCRIPTS=$(SRC)scripts CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_REPORT=$(BUILD)/hold_report.txt \
+hold-report: $(BUILD)/final.odb
+	@CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_REPORT=$(BUILD)/hold_report.txt \
 	    scripts/run_check.sh hold_report
 
 # SLVT share of all standard cells
-vt-share: $(BUILD)/final.odb $(if $(SRC),$(SRC)scripts/vt_share.tcl)
-	@CHECK_SCRIPTS=$(SRC)scripts CHECK_DB=$(BUILD)/final.def CHECK_REPORT=$(BUILD)/vt_share.txt scripts/run_check.sh vt_share
+vt-share: $(BUILD)/final.odb
+	@CHECK_DB=$(BUILD)/final.def CHECK_REPORT=$(BUILD)/vt_share.txt scripts/run_check.sh vt_share
 
 # cells, flip-flops and area of the synthesized netlist by unit
 KIT_LEFS         := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
@@ -424,9 +418,9 @@ check-cases:
 	@EQUIV_CHECK=$(EQUIV_CHECK) tests/check_cases.sh
 
 # final netlist against the RTL
-EQUIV_DESIGN     := $(if $(SRC),EQCHECK_DESIGN=$(DESIGN_JSON) EQCHECK_SETUP=$(SETUP) EQCHECK_SYNTH=$(SRC)tools/synth.tcl)
+EQUIV_DESIGN     := $(if $(DERIVATIVE),EQCHECK_DESIGN=$(DESIGN_JSON))
 
-equivalence: $(BUILD)/final.odb $(if $(SRC),$(SRC)tools/synth.tcl)
+equivalence: $(BUILD)/final.odb
 	@$(EQUIV_DESIGN) $(EQUIV_CHECK) $(BUILD)/final.v $(GRADE)
 
 # The RTL and testbench groups of sign-off, in their own folder. The grades
@@ -443,8 +437,8 @@ signoff-function:
 IR_SHARE         := 2.25
 
 # power at TT by group and cell class, from the whole sign-off run's power check
-power-budget: $(if $(SRC),$(SRC)scripts/power_budget.tcl)
-	@CHECK_SCRIPTS=$(SRC)scripts CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_POWER=build/signoff/$(GRADE)/power \
+power-budget:
+	@CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_POWER=build/signoff/$(GRADE)/power \
 	    CHECK_REPORT=$(BUILD)/power_budget.txt scripts/run_check.sh power_budget
 
 # the whole sign-off run of one grade or of the change, with the figures
@@ -489,6 +483,12 @@ RELEASED_SUMS    := signoff/released_layouts.sha256
 
 released-sums:
 	@scripts/layout_sums.py check $(RELEASED_SUMS)
+
+# the derivative's layout as run 040 built it, before the flow library took
+# the settings folder from make
+.PHONY: derivative-sums
+derivative-sums:
+	@scripts/layout_sums.py check signoff/smr_l1_run040.sha256
 
 # the layout of one grade from the RTL to GDS and its views, with its checks
 ci-layout: gds views check-final check-floorplan check-floorplan-final early clock-report loop-report vt-share \

@@ -26,11 +26,11 @@ views: $(VIEW_FILES)
 # ============================================================================
 
 # the derivative's rectangle has an abstract script of its own
-LEF_SCRIPT       := $(if $(SRC),$(SETTINGS)/views_lef.tcl,flow/lib/views_lef.tcl)
-LEF_VIEW_INPUTS  := $(BUILD)/final.odb $(SETUP) $(SETTINGS)/clock.tcl $(LEF_SCRIPT) tools/tools.mk
+LEF_SCRIPT       := $(if $(DERIVATIVE),$(SETTINGS)/views_lef.tcl,flow/lib/views_lef.tcl)
+LEF_VIEW_INPUTS  := $(BUILD)/final.odb flow/lib/settings.tcl $(SETUP) $(SETTINGS)/clock.tcl $(LEF_SCRIPT) tools/tools.mk
 
 $(VIEWS)/$(VIEW_NAME).lef.sum: $(LEF_VIEW_INPUTS) FORCE
-	$(call inputs,$(LEF_VIEW_INPUTS),$(LAYOUT))
+	$(call inputs,$(LEF_VIEW_INPUTS),$(LAYOUT) $(SETTINGS))
 
 $(VIEWS)/$(VIEW_NAME).lef: $(VIEWS)/$(VIEW_NAME).lef.sum
 	@FLOW_DB=$(BUILD)/final.odb FLOW_OUT=$@ $(LAYOUT) $(LEF_SCRIPT) > $(VIEWS)/$(VIEW_NAME)_lef.log 2>&1 \
@@ -41,17 +41,17 @@ $(VIEWS)/$(VIEW_NAME).lef: $(VIEWS)/$(VIEW_NAME).lef.sum
 # Liberty and integration constraints, one session a corner
 # ============================================================================
 
-TIMING_VIEW_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef $(SETUP) $(FUNC_SDC) \
-                      constraints/shift.sdc $(SRC)flow/lib/views.tcl tools/tools.mk
+TIMING_VIEW_INPUTS := $(BUILD)/final.odb $(BUILD)/final.spef flow/lib/settings.tcl $(SETUP) $(FUNC_SDC) \
+                      constraints/shift.sdc flow/lib/views.tcl tools/tools.mk
 TIMING_VIEW_SUMS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).lib.sum)
 
 $(TIMING_VIEW_SUMS): $(VIEWS)/$(VIEW_NAME)_%.lib.sum: $(TIMING_VIEW_INPUTS) FORCE
-	$(call inputs,$(TIMING_VIEW_INPUTS),$(LAYOUT) $*)
+	$(call inputs,$(TIMING_VIEW_INPUTS),$(LAYOUT) $(SETTINGS) $*)
 
 # The three files of a pattern rule come from one run of its recipe.
 $(VIEWS)/$(VIEW_NAME)_%.lib $(VIEWS)/$(VIEW_NAME)_func_%.sdc $(VIEWS)/$(VIEW_NAME)_shift_%.sdc: $(VIEWS)/$(VIEW_NAME)_%.lib.sum
 	@FLOW_CORNER=$* FLOW_DB=$(BUILD)/final.odb FLOW_SPEF=$(BUILD)/final.spef FLOW_OUT=$(VIEWS)/$(VIEW_NAME) \
-	    $(LAYOUT) $(SRC)flow/lib/views.tcl > $(VIEWS)/$(VIEW_NAME)_$*.log 2>&1 || { tail -5 $(VIEWS)/$(VIEW_NAME)_$*.log; false; }
+	    $(LAYOUT) flow/lib/views.tcl > $(VIEWS)/$(VIEW_NAME)_$*.log 2>&1 || { tail -5 $(VIEWS)/$(VIEW_NAME)_$*.log; false; }
 	@grep -E "^(views:|worst slack)" $(VIEWS)/$(VIEW_NAME)_$*.log
 
 # ============================================================================
@@ -98,17 +98,16 @@ INPUT_HOLD_MARGIN_smr_1500_eco1 := 10
 INPUT_HOLD_TOLERANCE_smr_1500_eco1 := 1
 INPUT_HOLD_MARGIN_smr_l1 := 10
 INPUT_HOLD_TOLERANCE_smr_l1 := 1
-ABSTRACT_DIR     := $(if $(SRC),$(VIEWS),$(VIEWS_DIR))
-ABSTRACT_STEPS   := $(if $(SRC),ss ff,layout neighbour ss ff)
-ABSTRACT_NETLIST := $(if $(SRC),CHECK_NETLIST=tests/cases/abstract_top_l1.v)
-ABSTRACT_SCRIPTS := $(if $(SRC),$(addprefix $(SRC)scripts/,abstract_check.tcl abstract_check_timing.tcl) \
-                        $(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME)_ss.lib $(VIEWS)/$(VIEW_NAME)_ff.lib)
+ABSTRACT_DIR     := $(if $(DERIVATIVE),$(VIEWS),$(VIEWS_DIR))
+ABSTRACT_STEPS   := $(if $(DERIVATIVE),ss ff,layout neighbour ss ff)
+ABSTRACT_NETLIST := $(if $(DERIVATIVE),CHECK_NETLIST=tests/cases/abstract_top_l1.v)
+ABSTRACT_SCRIPTS := $(if $(DERIVATIVE),$(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME)_ss.lib $(VIEWS)/$(VIEW_NAME)_ff.lib)
 
 abstract-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_func_$(corner).sdc) $(ABSTRACT_SCRIPTS)
 	@CHECK_INPUT_HOLD_MARGIN=$(or $(INPUT_HOLD_MARGIN_$(GRADE)),0) \
 	    CHECK_INPUT_HOLD_TOLERANCE=$(or $(INPUT_HOLD_TOLERANCE_$(GRADE)),0) CHECK_LEF=$(ABSTRACT_DIR)/$(VIEW_NAME).lef \
 	    CHECK_LIB_SS=$(ABSTRACT_DIR)/$(VIEW_NAME)_ss.lib CHECK_LIB_FF=$(ABSTRACT_DIR)/$(VIEW_NAME)_ff.lib \
-	    CHECK_NAME=$(VIEW_NAME) CHECK_STEPS="$(ABSTRACT_STEPS)" CHECK_SCRIPTS=$(SRC)scripts $(ABSTRACT_NETLIST) \
+	    CHECK_NAME=$(VIEW_NAME) CHECK_STEPS="$(ABSTRACT_STEPS)" $(ABSTRACT_NETLIST) \
 	    CHECK_SDC_DIR=$(VIEWS) CHECK_OUT=$(BUILD)/abstract_check scripts/abstract_check.sh
 
 # The bad Liberty case reads the integration SDC of SS.

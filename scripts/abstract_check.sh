@@ -4,8 +4,7 @@
 # ----------------------------------------------------------------------------
 # scripts/abstract_check.sh [LIMIT_S]
 # CHECK_LEF, CHECK_LIB_SS, CHECK_LIB_FF and CHECK_SDC_DIR name other views,
-# CHECK_NAME the views' name, CHECK_SCRIPTS another folder of the check
-# scripts and CHECK_STEPS a part of the steps.
+# CHECK_NAME the views' name and CHECK_STEPS a part of the steps.
 # Every step runs, each in a session of its own, and a failed step fails the
 # check after the last one.
 set -uo pipefail
@@ -16,7 +15,6 @@ tool="${CHECK_TOOL:-openroad}"
 lef="${CHECK_LEF:-views/smr.lef}"
 sdc_dir="${CHECK_SDC_DIR:-build/smr/views}"
 out="${CHECK_OUT:-build/abstract_check}"
-scripts="${CHECK_SCRIPTS:-scripts}"
 name="${CHECK_NAME:-smr}"
 steps="${CHECK_STEPS:-layout neighbour ss ff}"
 
@@ -40,7 +38,7 @@ for step in $steps; do
     status=0
     CHECK_STEP=$step CHECK_LEF="$lef" CHECK_LIB="$lib" CHECK_SDC="$sdc_dir/${name}_func_$step.sdc" \
         CHECK_REPORT="$report" \
-        timeout "$limit_s" "$tool" -no_init -no_splash -threads 1 -exit "$scripts/abstract_check.tcl" \
+        timeout "$limit_s" "$tool" -no_init -no_splash -threads 1 -exit "scripts/abstract_check.tcl" \
         > "$log" 2>&1 || status=$?
 
     grep '^abstract_check' "$log"

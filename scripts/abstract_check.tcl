@@ -4,7 +4,8 @@
 # CHECK_STEP (layout, neighbour, ss or ff), CHECK_LEF, CHECK_LIB, CHECK_SDC,
 # CHECK_REPORT
 
-source flow/smr/setup.tcl
+source flow/lib/settings.tcl
+source [settings_file setup.tcl]
 
 set failures 0
 

@@ -31,7 +31,8 @@ foreach variable {FLOW_DEF FLOW_FIGURES} {
     if {![info exists ::env($variable)]} { stop "$variable is not set" }
     if {![file isfile $::env($variable)]} { stop "$variable names no file: $::env($variable)" }
 }
-if {[catch {source flow/smr/setup.tcl} message]} { stop "flow/smr/setup.tcl: $message" }
+source flow/lib/settings.tcl
+if {[catch {source [settings_file setup.tcl]} message]} { stop "settings: $message" }
 
 # synthesis figures, one name and one number a line
 set figures [dict create]

@@ -29,7 +29,8 @@ foreach variable {FLOW_DEF FLOW_FIGURES} {
     if {![info exists ::env($variable)]} { stop "$variable is not set" }
     if {![file isfile $::env($variable)]} { stop "$variable names no file: $::env($variable)" }
 }
-if {[catch {source flow/smr_l1/setup.tcl} message]} { stop "flow/smr_l1/setup.tcl: $message" }
+source flow/lib/settings.tcl
+if {[catch {source [settings_file setup.tcl]} message]} { stop "settings: $message" }
 if {$design ne "smr_l1"} { stop "the settings are those of $design, not smr_l1" }
 
 # synthesis figures, one name and one number a line

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 # CHECK_DB, CHECK_SPEF, CHECK_CORNER (ss, tt or ff), CHECK_REPORT (appended)
 
-source flow/smr/setup.tcl
+source flow/lib/settings.tcl
+source [settings_file setup.tcl]
 
 proc fail {message} {
     puts "clock_regions: FAIL: $message"
@@ -70,7 +71,7 @@ if {$spef_file ne ""} {
     read_spef $spef_file
     set parasitics [file tail $spef_file]
 } else {
-    source flow/smr/clock.tcl
+    source [settings_file clock.tcl]
     source $rc_script
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement

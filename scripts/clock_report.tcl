@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 # CHECK_DB (after the clock tree), CHECK_SPEF or CHECK_SPEF_SS/_TT/_FF, CHECK_REPORT
 
-source flow/smr/setup.tcl
+source flow/lib/settings.tcl
+source [settings_file setup.tcl]
 
 proc fail {message} {
     puts "clock_report: FAIL: $message"

@@ -4,7 +4,8 @@
 # CHECK_DB (a final DEF), CHECK_ARCS (the abstract check's FF arcs),
 # CHECK_MARGIN (ps), CHECK_TOLERANCE (percent), CHECK_REPORT (the change list)
 
-source flow/smr/setup.tcl
+source flow/lib/settings.tcl
+source [settings_file setup.tcl]
 
 proc fail {message} {
     puts "eco_hold_inputs: FAIL: $message"

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 # CHECK_DB (placed .odb), CHECK_REPORT (congestion report)
 
-source flow/smr/setup.tcl
+source flow/lib/settings.tcl
+source [settings_file setup.tcl]
 
 proc fail {message} {
     puts "global_route_trial: FAIL: $message"

@@ -4,7 +4,8 @@
 # CHECK_DB (DEF after the clock tree, or .odb), CHECK_SPEF (optional),
 # CHECK_REPORT, CHECK_LINKS (optional, one line a scan link)
 
-source flow/smr/setup.tcl
+source flow/lib/settings.tcl
+source [settings_file setup.tcl]
 
 proc fail {message} {
     puts "hold_report: FAIL: $message"
@@ -148,7 +149,7 @@ if {$spef_file ne ""} {
 } else {
     # Clock wires are priced as in the clock tree stage, which routes them
     # on a layer of lower resistance than the platform's value.
-    source flow/smr/clock.tcl
+    source [settings_file clock.tcl]
     source $rc_script
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement

@@ -4,7 +4,8 @@
 # CHECK_DB (final DEF or .odb), CHECK_POWER (sign-off's power folder),
 # CHECK_SPEF, CHECK_REPORT (optional)
 
-source flow/smr/setup.tcl
+source flow/lib/settings.tcl
+source [settings_file setup.tcl]
 
 proc fail {message} {
     puts "power_budget: FAIL: $message"

@@ -4,7 +4,8 @@
 # CHECK_DB (netlist, placed or routed DEF, or .odb), CHECK_SPEF (optional),
 # CHECK_REPORT
 
-source flow/smr/setup.tcl
+source flow/lib/settings.tcl
+source [settings_file setup.tcl]
 
 proc fail {message} {
     puts "unit_timing: FAIL: $message"

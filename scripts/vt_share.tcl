@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 # CHECK_DB (placed or routed DEF, or .odb), CHECK_REPORT
 
-source flow/smr/setup.tcl
+source flow/lib/settings.tcl
+source [settings_file setup.tcl]
 
 proc fail {message} {
     puts "vt_share: FAIL: $message"

@@ -40,6 +40,12 @@ expect() {
 expect released_sums_moved_cell fail "build/smr/final.def differs from its release" \
     tests/cases/released_sums_moved_cell.sh signoff/released_layouts.sha256 scripts/layout_sums.py
 
+expect settings_unset fail "settings: FLOW_SETTINGS is not set" \
+    tests/cases/settings_missing.sh unset
+
+expect settings_lacking_file fail "settings: no clock.tcl in build/check_cases/settings_lacking" \
+    tests/cases/settings_missing.sh lacking
+
 expect xcheck_tvalid_unreset fail "m_axis_tvalid unknown" \
     tools/xcheck.sh 1 tests/cases/xcheck_tvalid_unreset.patch
 

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/lib/load.tcl
-source flow/smr/clock.tcl
+source [settings_file clock.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The platform's clock wire value is about 2.7 times that of M5, on which

@@ -4,10 +4,10 @@
 
 source flow/lib/load.tcl
 
-source flow/smr/floorplan.tcl
+source [settings_file floorplan.tcl]
 source flow/lib/scan_swap.tcl
-source flow/smr/spares.tcl
-source flow/smr/pdn.tcl
+source [settings_file spares.tcl]
+source [settings_file pdn.tcl]
 
 # ============================================================================
 # Results

@@ -3,11 +3,26 @@
 # ----------------------------------------------------------------------------
 # klayout -zz -rd def=DEF -rd gds=OUT -rd platform=DIR -r flow/lib/gds.py
 
+import os
 import re
 import sys
 import pya
 
-top_name = "smr"
+# the top cell is the design named in the settings folder that make passes
+settings = os.environ.get("FLOW_SETTINGS", "")
+if not settings:
+    print("gds: FLOW_SETTINGS is not set, make passes the design's settings folder")
+    sys.exit(1)
+setup = os.path.join(settings, "setup.tcl")
+if not os.path.isfile(setup):
+    print(f"gds: no setup.tcl in {settings}")
+    sys.exit(1)
+with open(setup) as stream:
+    match = re.search(r"^set design +(\w+)", stream.read(), re.M)
+if not match:
+    print(f"gds: no design in {setup}")
+    sys.exit(1)
+top_name = match.group(1)
 lef_dir = f"{platform}/lef"
 lef_files = [
     f"{lef_dir}/asap7_tech_1x_201209.lef",

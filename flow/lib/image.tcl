@@ -2,7 +2,8 @@
 # image.tcl : picture of a layout from its DEF
 # ----------------------------------------------------------------------------
 
-source flow/smr/setup.tcl
+source flow/lib/settings.tcl
+source [settings_file setup.tcl]
 set_thread_count $threads
 
 read_lef $tech_lef

@@ -2,7 +2,8 @@
 # load.tcl : read settings, views and constraints
 # ----------------------------------------------------------------------------
 
-source flow/smr/setup.tcl
+source flow/lib/settings.tcl
+source [settings_file setup.tcl]
 
 # a development run beside others may pin a smaller count
 if {[info exists ::env(FLOW_THREADS)]} {

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/lib/load.tcl
-source flow/smr/clock.tcl
+source [settings_file clock.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 

@@ -2,7 +2,8 @@
 # views.tcl : Liberty view and integration constraints at one corner
 # ----------------------------------------------------------------------------
 
-source flow/smr/setup.tcl
+source flow/lib/settings.tcl
+source [settings_file setup.tcl]
 
 if {[info exists ::env(FLOW_THREADS)]} {
     set threads $::env(FLOW_THREADS)
@@ -85,7 +86,7 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $raw_lib
 set name    [file tail $prefix]_$corner.lib
 set label   [string toupper $corner]
 set banner  "/* ----------------------------------------------------------------------------\n"
-append banner " * $name : timing of smr at $label, made by make views\n"
+append banner " * $name : timing of $design at $label, made by make views\n"
 append banner " * ----------------------------------------------------------------------------\n"
 append banner " */\n"
 set body [regsub {^/\*[^\n]*generated-by[^\n]*\*/\n} [read_text $raw_lib] ""]
@@ -219,5 +220,5 @@ proc port_delay {sandbox command words} {
     $sandbox eval [list emit $words]
 }
 
-plain_sdc $func_sdc ${prefix}_func_$corner.sdc "functional mode of smr at $label" $label $late $early
-plain_sdc constraints/shift.sdc ${prefix}_shift_$corner.sdc "scan shift of smr at $label" $label $late $early
+plain_sdc $func_sdc ${prefix}_func_$corner.sdc "functional mode of $design at $label" $label $late $early
+plain_sdc constraints/shift.sdc ${prefix}_shift_$corner.sdc "scan shift of $design at $label" $label $late $early

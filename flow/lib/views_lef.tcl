@@ -2,8 +2,9 @@
 # views_lef.tcl : LEF abstract of the L-shaped block
 # ----------------------------------------------------------------------------
 
-source flow/smr/setup.tcl
-source flow/smr/clock.tcl
+source flow/lib/settings.tcl
+source [settings_file setup.tcl]
+source [settings_file clock.tcl]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
