@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# eqcheck.sh : equivalence of a smr netlist with the RTL
+# eqcheck.sh : equivalence of a block netlist with the RTL
 # ----------------------------------------------------------------------------
 # tools/eqcheck.sh NETLIST.v [RUN_NAME]
-# EQCHECK_DESIGN, EQCHECK_SETUP and EQCHECK_SYNTH name another design
-# description, flow setup and synthesis script (the derivative's).
+# FLOW_SETTINGS names the design's settings folder, as make passes it, and
+# EQCHECK_DESIGN another design description (the derivative's).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -22,8 +22,9 @@ done
 [ -n "$netlist" ] || fail "usage: tools/eqcheck.sh NETLIST.v [RUN_NAME]"
 [ -f "$netlist" ] || fail "no netlist $netlist"
 design_json="${EQCHECK_DESIGN:-design.json}"
-setup="${EQCHECK_SETUP:-flow/smr/setup.tcl}"
-export EQCHECK_SYNTH="${EQCHECK_SYNTH:-tools/synth.tcl}"
+[ -n "${FLOW_SETTINGS:-}" ] || fail "FLOW_SETTINGS is not set, make passes the design's settings folder"
+setup="$FLOW_SETTINGS/setup.tcl"
+export EQCHECK_SYNTH=tools/synth.tcl
 [ -f "$design_json" ] || fail "no $design_json"
 [ -f "$setup" ] || fail "no $setup"
 [ -f "$EQCHECK_SYNTH" ] || fail "no $EQCHECK_SYNTH"

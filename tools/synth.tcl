@@ -1,11 +1,12 @@
 # ----------------------------------------------------------------------------
-# synth.tcl : gatesyn synthesis of the smr block at SS
+# synth.tcl : gatesyn synthesis of the block at SS
 # ----------------------------------------------------------------------------
 # gatesyn tools/synth.tcl OUT_DIR RTL_FILES..
 
 lassign $argv out_dir
 set rtl_files [lrange $argv 1 end]
-source flow/smr/setup.tcl
+source flow/lib/settings.tcl
+source [settings_file setup.tcl]
 set_thread_count $threads
 
 # ============================================================================
