@@ -208,12 +208,12 @@ proc cell_nets {inst} {
     return $nets
 }
 
-# endpoint pins of cells that still miss hold
-proc hold_misses {limit} {
+# endpoint pins of cells whose hold slack is under a bound, 0 by default
+proc hold_misses {limit {below 0}} {
     set pins {}
-    foreach end [find_timing_paths -path_delay min -slack_max 0 -sort_by_slack \
+    foreach end [find_timing_paths -path_delay min -slack_max $below -sort_by_slack \
                      -group_path_count $limit -endpoint_path_count 1] {
-        if {[get_property $end slack] >= 0} continue
+        if {[get_property $end slack] >= $below} continue
         set pin [get_property $end endpoint]
         if {[$pin is_top_level_port]} continue
         lappend pins [get_full_name $pin]
@@ -461,17 +461,39 @@ if {$eco_recover_power} {
 # Hold repair
 # ============================================================================
 
+# Inputs can be held to more margin than the rest. Their minimum delay is
+# lowered by eco_input_hold_extra for hold repair alone, so that only their
+# own paths get the extra delay.
+set input_hold_extra [expr {[info exists eco_input_hold_extra] ? $eco_input_hold_extra : 0}]
+if {$input_hold_extra > 0} {
+    set_input_delay -min [expr {-$input_hold_extra}] {*}[at_mean_arrival clk] [all_inputs -no_clocks]
+    set input_hold [sta::worst_slack -min]
+    puts [format "eco input hold: %s ps more at the inputs, worst hold %.1f ps" $input_hold_extra $input_hold]
+    if {$eco_repair_hold && !$repair_hold && $input_hold < $eco_hold_margin} {
+        puts "eco repair: hold ([format %.1f $input_hold] ps) at the inputs"
+        set repair_hold 1
+    }
+}
+
+# Hold repair pads ends that meet the margin narrowly until it reaches its
+# buffer cap, which is at least 100 buffers. With a cap of 0 it is left out,
+# and the patch below takes every end under the margin instead.
 if {$repair_hold} {
     start_session
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $eco_hold_margin \
-        -max_buffer_percent $eco_hold_buffer_percent -max_utilization $eco_max_utilization
-    set_dont_use $hold_cells
+    set patch_below 0
+    if {$eco_hold_buffer_percent > 0} {
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin $eco_hold_margin \
+            -max_buffer_percent $eco_hold_buffer_percent -max_utilization $eco_max_utilization
+        set_dont_use $hold_cells
+    } else {
+        set patch_below $eco_hold_margin
+    }
 
     # endpoints that hold repair gave up on, one delay buffer each round
     set patched 0
     for {set round 1} {$round <= $eco_hold_patch_rounds} {incr round} {
-        set pins [hold_misses $eco_hold_patch_limit]
+        set pins [hold_misses $eco_hold_patch_limit $patch_below]
         if {[llength $pins] == 0} break
         foreach pin $pins {
             if {$patched >= $eco_hold_patch_limit} break
@@ -481,6 +503,10 @@ if {$repair_hold} {
         }
         puts "eco hold patch: round $round, [llength $pins] endpoints, $patched buffers in all"
     }
+}
+if {$input_hold_extra > 0} {
+    read_sdc $func_sdc
+    set_propagated_clock [all_clocks]
 }
 
 # ============================================================================
@@ -677,7 +703,8 @@ foreach {key value} [list \
         route_tries         $route_tries \
         router_violations   [expr {$change_count == 0 ? "n/a" : $violations}] \
         setup_margin_ps     $eco_setup_margin \
-        hold_margin_ps      $eco_hold_margin] {
+        hold_margin_ps      $eco_hold_margin \
+        input_hold_extra_ps $input_hold_extra] {
     puts $summary [format "%-22s %s" $key $value]
 }
 if {$eco_recover_power} {

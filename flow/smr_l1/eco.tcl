@@ -9,14 +9,17 @@
 
 # Slack kept on extracted wires. Setup repair lifts every end to the lowest
 # floor of power recovery below, so that sign-off's floor of 10 ps holds.
-# Hold keeps 12 ps: the worst input's Liberty view read 1.4 ps more margin
-# than its flat hold slack (10.52 against 9.09 ps), and every input must keep
-# 10 ps and 1% of its arc in the view. The stage found 17 ends under 12 ps
-# in the first pass, and repair put 715 buffers on their paths.
-set eco_setup_margin  11
-set eco_hold_margin   12
-set eco_slew_margin   0
-set eco_cap_margin    0
+# Hold keeps 10 ps, the clock tree stage's margin in every grade. Every input
+# must keep 10 ps and 1% of its arc (about 0.7 ps) in the Liberty view at FF,
+# which read 1.4 ps more than the flat slack of the worst input, so the
+# inputs' own paths are repaired to 2 ps more. A margin of 12 ps on the whole
+# block put 715 buffers on ends that already met it, where repair pads ends
+# that meet hold narrowly.
+set eco_setup_margin     11
+set eco_hold_margin      10
+set eco_input_hold_extra 2
+set eco_slew_margin      0
+set eco_cap_margin       0
 
 # A trial run may raise the margins from the environment, to force work.
 if {[info exists ::env(FLOW_ECO_SETUP_MARGIN)]} {
@@ -35,8 +38,8 @@ set eco_repair_design 1
 set eco_repair_setup  1
 set eco_repair_hold   1
 
-# Hold repair can leave a few endpoints short. Each of these gets one delay
-# buffer in front of its pin, round by round.
+# Every end under the hold margin gets one delay buffer in front of its pin,
+# round by round, in place of hold repair (its cap is 0 below).
 set eco_hold_patch_cell   BUFx2_ASAP7_75t_L
 set eco_hold_patch_rounds 3
 set eco_hold_patch_limit  50
@@ -75,9 +78,10 @@ set eco_recover_tries     10
 # Limits
 # ============================================================================
 
-# Hold repair stops the stage (RSZ-0060) once its buffers reach this share of
-# all cells, about 1,500 here. A change of that size belongs in the route stage.
-set eco_hold_buffer_percent 2
+# Hold repair pads ends that meet the margin narrowly up to its buffer cap,
+# and its least cap is 100 buffers. At 2% it put 715 buffers on the ends of
+# the block to lift 17, so the derivative leaves it out and patches instead.
+set eco_hold_buffer_percent 0
 
 # Cell area as a share of the core. The derivative's core holds 67% after
 # the tree and routing, against about 50% in smr, so its bound is higher.
