@@ -310,6 +310,24 @@ $(BUILD)/2_place.png: $(BUILD)/2_place.png.sum
 	    $(VIEWER) flow/lib/image.tcl > $(BUILD)/2_place_image.log 2>&1)
 
 # ============================================================================
+# Picture of the placed cells by unit
+# ============================================================================
+
+.PHONY: placement-picture
+PLACEMENT_PNG    := doc/$(GRADE)_placement.png
+PLACEMENT_INPUTS := $(BUILD)/2_place.def scripts/placement_picture.py scripts/unit_size.py $(SETUP)
+
+placement-picture: $(PLACEMENT_PNG)
+
+$(BUILD)/placement.png.sum: $(PLACEMENT_INPUTS) FORCE
+	$(call inputs,$(PLACEMENT_INPUTS),placement_picture $(SETTINGS) 1000)
+
+$(PLACEMENT_PNG): $(BUILD)/placement.png.sum
+	$(call timed,placement-picture,scripts/placement_picture.py $(BUILD)/2_place.def $@ --settings $(SETTINGS) \
+	    --title "$(GRADE) placement of $(BUILD)/2_place.def" --width 1000 > $(BUILD)/placement_picture.log 2>&1 \
+	    || { tail -3 $(BUILD)/placement_picture.log; false; })
+
+# ============================================================================
 # Checks
 # ============================================================================
 

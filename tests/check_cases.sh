@@ -179,6 +179,9 @@ expect scan_shift_other_top fail "top module 'smr_other' of build/check_cases/sc
 expect scan_capture_other_top fail "top module smr_other is not one of smr, smr_l1" \
     tests/cases/scan_other_top.sh tests/cases/scan_capture_small.v tools/scan_capture.sh
 
+expect placement_picture_unknown_master pass "placement_picture: FAIL: component spare_00_nand2_0 has unknown master NAND2x1_ASAP7_75t_R, in none of the LEFs" \
+    tests/cases/placement_picture_bad_def.sh $l1_placed flow/smr_l1
+
 expect scan_capture_l1_final_swapped fail "mismatches at the two exchanged flip-flops only" \
     tests/cases/scan_capture_swap.sh build/smr_l1/final.v tools/scan_capture.sh build/smr_l1/final.v 1
 
