@@ -93,6 +93,7 @@ set macro_area 0.0
 set cell_area  0.0
 set scan_growth 0.0
 set slvt 0
+set logic_cells 0
 set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -103,7 +104,10 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
     incr cells
-    if {[string match *_SL [$master getName]]} { incr slvt }
+    if {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+        incr logic_cells
+        if {[string match *_SL [$master getName]]} { incr slvt }
+    }
     if {![string match spare_* [$inst getName]]
         && [regexp {^SDFH(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> size flavor]} {
         set plain [[ord::get_db] findMaster DFFHQN${size}_$flavor]
@@ -118,8 +122,10 @@ verdict utilization [expr {abs($start - $core_utilization) <= 0.005}] \
     [format "%.1f%% at the start (target %.0f%%), %.1f%% placed with taps and repair" \
         [expr {100 * $start}] [expr {100 * $core_utilization}] [expr {100 * ($cell_area + $macro_area) / $core_l_area}]]
 
-verdict slvt [expr {$slvt <= 0.25 * $cells}] \
-    [format "%d of %d cells SLVT (%.1f%%, at most 25%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+# fill, decap and tap cells are no logic, and the final DEF holds SLVT fill
+verdict slvt [expr {$logic_cells > 0 && $slvt <= 0.25 * $logic_cells}] \
+    [format "%d of %d logic cells SLVT (%.1f%%, at most 25%%), fill, decap and taps left out" \
+        $slvt $logic_cells [expr {100.0 * $slvt / max(1, $logic_cells)}]]
 
 # ============================================================================
 # Notch

@@ -217,7 +217,7 @@ set mixed 0
 set masters [dict create]
 set hold_names [dict create]
 foreach inst [$block getInsts] {
-    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+    if {![regexp {^(eco_)?hold[0-9]+$} [$inst getName]]} continue
     set master [$inst getMaster]
     set lib_cell [get_lib_cells -quiet */[$master getName]]
     if {[llength $lib_cell] == 0 || ![get_property [lindex $lib_cell 0] is_buffer]} {
@@ -408,7 +408,7 @@ foreach row $timed {
 set lines {}
 lappend lines "hold report: FF, functional constraints, $parasitics, propagated clock"
 lappend lines "database: $db_file"
-lappend lines "hold buffers: instances hold<N>, every one a buffer ([join [lmap {m n} $masters {string cat "$n $m"}] {, }])"
+lappend lines "hold buffers: instances hold<N> and eco_hold<N>, every one a buffer ([join [lmap {m n} $masters {string cat "$n $m"}] {, }])"
 lappend lines "kind: what the buffer reaches through buffers and inverters, other if more than one kind ($mixed)"
 lappend lines ""
 lappend lines [format "%-8s %9s %10s" kind buffers area_um2]
