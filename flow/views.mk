@@ -92,14 +92,13 @@ copy-views: $(addprefix $(VIEWS)/,$(notdir $(COMMITTED_VIEWS)))
 # change's inputs must keep 10 ps of hold margin, and 1% of the arc for the
 # tolerance within which sign-off takes a rebuilt view as equal. The
 # derivative has no committed views before its release, so its check reads
-# the built ones, with its timing steps alone and the same margin of its
-# base layers.
+# the built ones, with the same margin of its base layers.
 INPUT_HOLD_MARGIN_smr_1500_eco1 := 10
 INPUT_HOLD_TOLERANCE_smr_1500_eco1 := 1
 INPUT_HOLD_MARGIN_smr_l1 := 10
 INPUT_HOLD_TOLERANCE_smr_l1 := 1
 ABSTRACT_DIR     := $(if $(DERIVATIVE),$(VIEWS),$(VIEWS_DIR))
-ABSTRACT_STEPS   := $(if $(DERIVATIVE),ss ff,layout neighbour ss ff)
+ABSTRACT_STEPS   := layout neighbour ss ff
 ABSTRACT_NETLIST := $(if $(DERIVATIVE),CHECK_NETLIST=tests/cases/abstract_top_l1.v)
 ABSTRACT_SCRIPTS := $(if $(DERIVATIVE),$(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME)_ss.lib $(VIEWS)/$(VIEW_NAME)_ff.lib)
 

@@ -23,8 +23,8 @@ fail() { echo "abstract_check: FAIL: $*"; exit 1; }
 command -v "$tool" >/dev/null || fail "$tool not found"
 mkdir -p "$out"
 
-# the abstract alone, the abstract with a neighbour in its notch and nets
-# routed past it, then each Liberty view alone
+# the abstract alone, the abstract among its test neighbours with nets
+# routed beside them, then each Liberty view alone
 failed=""
 for step in $steps; do
     lib=""

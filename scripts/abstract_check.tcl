@@ -42,8 +42,18 @@ if {$step ni {layout neighbour ss ff}} {
     fail "CHECK_STEP is '$step', not layout, neighbour, ss or ff"
 }
 
-# The outline was frozen at RTL freeze (Noakhali-SMR Specification, section 14).
-set frozen_side 175.50
+# Frozen outlines in um: smr's L at RTL freeze (Noakhali-SMR Specification,
+# section 14), a square whose north-east quarter is the notch, and smr_l1's
+# rectangle (section 20.4).
+set outlines {
+    smr    {175.50  175.50 L}
+    smr_l1 {120.744 97.200 rectangle}
+}
+if {![dict exists $outlines $design]} {
+    fail "no frozen outline of $design"
+}
+lassign [dict get $outlines $design] frozen_width frozen_height outline
+set notched [expr {$outline eq "L"}]
 
 # ============================================================================
 # Technology and the abstract
@@ -65,9 +75,10 @@ set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
     fail "$lef_file holds no macro $design"
 }
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-set side  [expr {round($frozen_side * $dbu)}]
-set half  [expr {$side / 2}]
+set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+set width  [expr {round($frozen_width * $dbu)}]
+set height [expr {round($frozen_height * $dbu)}]
+set half   [expr {$width / 2}]
 
 proc microns {value} {
     global dbu
@@ -80,13 +91,13 @@ proc box_text {layer box} {
 
 # The notch is open above and right of the inner corner; its edges belong to the L.
 proc in_notch {box} {
-    global half
-    return [expr {[$box xMax] > $half && [$box yMax] > $half}]
+    global half notched
+    return [expr {$notched && [$box xMax] > $half && [$box yMax] > $half}]
 }
 
-proc inside_square {box} {
-    global side
-    return [expr {[$box xMin] >= 0 && [$box yMin] >= 0 && [$box xMax] <= $side && [$box yMax] <= $side}]
+proc inside_outline {box} {
+    global width height
+    return [expr {[$box xMin] >= 0 && [$box yMin] >= 0 && [$box xMax] <= $width && [$box yMax] <= $height}]
 }
 
 # ============================================================================

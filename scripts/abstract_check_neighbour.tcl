@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# abstract_check_neighbour.tcl : a block in the notch, nets routed past it
+# abstract_check_neighbour.tcl : neighbouring blocks, nets routed beside them
 # ----------------------------------------------------------------------------
 # Sourced by abstract_check.tcl, with the abstract and the test netlist loaded.
 # CHECK_REPORT names the router's violation report.
@@ -8,13 +8,21 @@
 # Settings
 # ============================================================================
 
-# The test abstract of a block that fills the notch, with margin all round
-# the two blocks for the chip's wires and ports.
-set neighbour_lef    [need_file tests/cases/notch_neighbour.lef]
-set neighbour_name   notch_neighbour
+# Test abstracts of the neighbours, as position, instance and macro, each
+# read from tests/cases/<macro>.lef. smr's block fills its notch, and the
+# blocks of smr_l1 abut its west and south edges.
+set frames {
+    smr    {notch {u_neighbour notch_neighbour}}
+    smr_l1 {west {u_west l1_west_neighbour} south {u_south l1_south_neighbour}}
+}
+if {![dict exists $frames $design]} {
+    fail "neighbour: no test neighbours of $design"
+}
+
+# margin all round the blocks for the chip's wires and ports
 set neighbour_margin 10.0
 
-# smr pins in the sample on each of its two pin edges, router threads, and
+# pins in the sample on each of the two pin edges, router threads, and
 # the detailed router's iterations: a clean route of so few nets needs one,
 # and violations left after these fail the check.
 set sample_size      6
@@ -35,33 +43,63 @@ proc list_text {shape} {
 }
 
 # ============================================================================
-# The neighbour's abstract
+# The neighbours' abstracts
 # ============================================================================
 
-read_lef $neighbour_lef
-set neighbour_master [[ord::get_db] findMaster $neighbour_name]
-if {$neighbour_master eq "NULL"} {
-    fail "neighbour: $neighbour_lef holds no macro $neighbour_name"
+# A block in the notch fills it exactly; a block on an edge runs its whole
+# length, with a depth of its own.
+set neighbours [dict create]
+foreach {position entry} [dict get $frames $design] {
+    lassign $entry instance macro
+    set lef [need_file tests/cases/$macro.lef]
+    read_lef $lef
+    set neighbour_master [[ord::get_db] findMaster $macro]
+    if {$neighbour_master eq "NULL"} {
+        fail "neighbour: $lef holds no macro $macro"
+    }
+    if {[$neighbour_master getType] ne "BLOCK"} {
+        fail "neighbour: $macro has class [$neighbour_master getType], not BLOCK"
+    }
+    set neighbour_width  [$neighbour_master getWidth]
+    set neighbour_height [$neighbour_master getHeight]
+    set size_text "[microns $neighbour_width] by [microns $neighbour_height] um"
+    if {$position eq "notch" && ($neighbour_width != $half || $neighbour_height != $half)} {
+        fail "neighbour: $macro is $size_text, not the notch's [microns $half] by [microns $half] um"
+    } elseif {$position eq "west" && $neighbour_height != $height} {
+        fail "neighbour: $macro is $size_text, not as high as the west edge of $design, [microns $height] um"
+    } elseif {$position eq "south" && $neighbour_width != $width} {
+        fail "neighbour: $macro is $size_text, not as wide as the south edge of $design, [microns $width] um"
+    }
+    dict set neighbours $instance [list $position $neighbour_master]
 }
-if {[$neighbour_master getType] ne "BLOCK"} {
-    fail "neighbour: $neighbour_name has class [$neighbour_master getType], not BLOCK"
-}
-if {[$neighbour_master getWidth] != $half || [$neighbour_master getHeight] != $half} {
-    fail "neighbour: $neighbour_name is [microns [$neighbour_master getWidth]] by\
-        [microns [$neighbour_master getHeight]] um, not the notch's [microns $half] by [microns $half] um"
-}
+set instances [dict keys $neighbours]
+set neighbour_names [join $instances " and "]
 
 # ============================================================================
-# Floorplan: smr and the neighbour in its notch
+# Floorplan: the block and its neighbours
 # ============================================================================
 
-# smr goes R0 onto the track grid of its pins, as in the layout step. The
-# neighbour's south-west corner goes exactly onto smr's inner notch corner.
-set die [expr {$frozen_side + 2 * $neighbour_margin}]
-initialize_floorplan -die_area [list 0 0 $die $die] \
-    -core_area [list 2 2 [expr {$die - 2}] [expr {$die - 2}]] -site $site_name
+# The blocks on the west and south edges stand inside the margin, beside
+# the block.
+set west_room  0.0
+set south_room 0.0
+dict for {instance entry} $neighbours {
+    lassign $entry position neighbour_master
+    if {$position eq "west"} {
+        set west_room [microns [$neighbour_master getWidth]]
+    } elseif {$position eq "south"} {
+        set south_room [microns [$neighbour_master getHeight]]
+    }
+}
+
+# The block goes R0 onto the track grid of its pins, as in the layout step.
+set die_x [expr {$frozen_width + $west_room + 2 * $neighbour_margin}]
+set die_y [expr {$frozen_height + $south_room + 2 * $neighbour_margin}]
+initialize_floorplan -die_area [list 0 0 $die_x $die_y] \
+    -core_area [list 2 2 [expr {$die_x - 2}] [expr {$die_y - 2}]] -site $site_name
 source $tracks_script
-place_macro -macro_name u_smr -location [list $neighbour_margin $neighbour_margin] -orientation R0
+place_macro -macro_name u_smr -orientation R0 \
+    -location [list [expr {$neighbour_margin + $west_room}] [expr {$neighbour_margin + $south_room}]]
 if {[$inst getOrient] ne "R0"} {
     fail "neighbour: u_smr is placed [$inst getOrient], not R0"
 }
@@ -69,31 +107,78 @@ set smr_box [$inst getBBox]
 set smr_x [$smr_box xMin]
 set smr_y [$smr_box yMin]
 
-# place_macro compares bounding boxes, and smr's bounding box covers the
-# notch, so it is told to allow that; check_placement does not compare two
-# blocks at all. The overlap is judged on the shapes of the abstract below.
-set neighbour [odb::dbInst_create $block $neighbour_master u_neighbour]
-place_macro -macro_name u_neighbour -orientation R0 -exact -allow_overlap \
-    -location [list [microns [expr {$smr_x + $half}]] [microns [expr {$smr_y + $half}]]]
-set neighbour_box [$neighbour getBBox]
-set nx0 [$neighbour_box xMin]
-set ny0 [$neighbour_box yMin]
-set nx1 [$neighbour_box xMax]
-set ny1 [$neighbour_box yMax]
-if {$nx0 != $smr_x + $half || $ny0 != $smr_y + $half || $nx1 != [$smr_box xMax] || $ny1 != [$smr_box yMax]} {
-    fail "neighbour: u_neighbour lies at ([microns $nx0], [microns $ny0]) to ([microns $nx1], [microns $ny1]),\
-        not in the notch of u_smr"
+# Each neighbour goes exactly against the block: in the notch its
+# south-west corner onto the inner notch corner, on an edge its facing edge
+# onto that edge, from corner to corner. place_macro compares bounding
+# boxes, and smr's bounding box covers the notch, so it is told to allow
+# that; check_placement does not compare two blocks at all. The overlap is
+# judged on the shapes of the abstract below.
+set neighbour_boxes [dict create]
+dict for {instance entry} $neighbours {
+    lassign $entry position neighbour_master
+    set neighbour_width  [$neighbour_master getWidth]
+    set neighbour_height [$neighbour_master getHeight]
+    switch $position {
+        notch {
+            set nx0 [expr {$smr_x + $half}]
+            set ny0 [expr {$smr_y + $half}]
+            set against "both notch edges"
+            set wrong "in the notch of u_smr"
+        }
+        west {
+            set nx0 [expr {$smr_x - $neighbour_width}]
+            set ny0 $smr_y
+            set against "the west edge"
+            set wrong "against the west edge of u_smr"
+        }
+        south {
+            set nx0 $smr_x
+            set ny0 [expr {$smr_y - $neighbour_height}]
+            set against "the south edge"
+            set wrong "against the south edge of u_smr"
+        }
+    }
+    set neighbour [odb::dbInst_create $block $neighbour_master $instance]
+    place_macro -macro_name $instance -orientation R0 -exact -allow_overlap \
+        -location [list [microns $nx0] [microns $ny0]]
+    set neighbour_box [$neighbour getBBox]
+    set box [list [$neighbour_box xMin] [$neighbour_box yMin] [$neighbour_box xMax] [$neighbour_box yMax]]
+    if {$box ne [list $nx0 $ny0 [expr {$nx0 + $neighbour_width}] [expr {$ny0 + $neighbour_height}]]} {
+        lassign $box x0 y0 x1 y1
+        fail "neighbour: $instance lies at ([microns $x0], [microns $y0]) to ([microns $x1], [microns $y1]), not $wrong"
+    }
+    lassign $box x0 y0 x1 y1
+    puts [format "abstract_check: neighbour: %s placed at (%s, %s) to (%s, %s), against %s of %s at (%s, %s)" \
+        [$neighbour_master getName] [microns $x0] [microns $y0] [microns $x1] [microns $y1] $against $design \
+        [microns $smr_x] [microns $smr_y]]
+    dict set neighbour_boxes $instance $box
 }
-puts [format "abstract_check: neighbour: %s placed at (%s, %s) to (%s, %s), against both notch edges of %s at (%s, %s)" \
-    $neighbour_name [microns $nx0] [microns $ny0] [microns $nx1] [microns $ny1] $design [microns $smr_x] [microns $smr_y]]
 
 # ============================================================================
-# Overlap of smr's abstract with the neighbour
+# Overlap of the abstract with the neighbours
 # ============================================================================
 
-# Every obstruction of smr, on the metals and OVERLAP (its polygon comes as
-# boxes), and every pin shape, in chip coordinates, must stay out of the
-# neighbour; touching its edges is allowed.
+# Area shared by two boxes of four numbers each, as width and height, both
+# positive only if they overlap.
+proc overlap_of {first second} {
+    lassign $first x0 y0 x1 y1
+    lassign $second other_x0 other_y0 other_x1 other_y1
+    return [list [expr {min($x1, $other_x1) - max($x0, $other_x0)}] [expr {min($y1, $other_y1) - max($y0, $other_y0)}]]
+}
+
+# The neighbours must not overlap each other.
+foreach first $instances {
+    foreach second [lrange $instances [lsearch $instances $first]+1 end] {
+        lassign [overlap_of [dict get $neighbour_boxes $first] [dict get $neighbour_boxes $second]] overlap_x overlap_y
+        if {$overlap_x > 0 && $overlap_y > 0} {
+            fail "neighbour: $first overlaps $second by [microns $overlap_x] by [microns $overlap_y] um"
+        }
+    }
+}
+
+# Every obstruction of the block, on the metals and OVERLAP (a polygon comes
+# as boxes), and every pin shape, in chip coordinates, must stay out of the
+# neighbours; touching their edges is allowed.
 set smr_shapes {}
 foreach obstruction [$master getObstructions] {
     lappend smr_shapes [list obstruction [[$obstruction getTechLayer] getName] \
@@ -109,6 +194,7 @@ foreach mterm [$master getMTerms] {
 }
 set compared 0
 set overlaps 0
+set overlapped {}
 foreach shape $smr_shapes {
     lassign $shape kind layer xmin ymin xmax ymax
     incr compared
@@ -116,25 +202,29 @@ foreach shape $smr_shapes {
     set xmax [expr {$xmax + $smr_x}]
     set ymin [expr {$ymin + $smr_y}]
     set ymax [expr {$ymax + $smr_y}]
-    set width  [expr {min($xmax, $nx1) - max($xmin, $nx0)}]
-    set height [expr {min($ymax, $ny1) - max($ymin, $ny0)}]
-    if {$width > 0 && $height > 0} {
-        incr overlaps
-        problem "neighbour: $kind of u_smr ([list_text [box_list $layer $xmin $ymin $xmax $ymax]])\
-            overlaps u_neighbour by [microns $width] by [microns $height] um"
+    dict for {instance box} $neighbour_boxes {
+        lassign [overlap_of [list $xmin $ymin $xmax $ymax] $box] overlap_x overlap_y
+        if {$overlap_x > 0 && $overlap_y > 0} {
+            incr overlaps
+            if {$instance ni $overlapped} {
+                lappend overlapped $instance
+            }
+            problem "neighbour: $kind of u_smr ([list_text [box_list $layer $xmin $ymin $xmax $ymax]])\
+                overlaps $instance by [microns $overlap_x] by [microns $overlap_y] um"
+        }
     }
 }
 if {$compared == 0} {
     fail "neighbour: $lef_file gives $design no shape to compare"
 }
 if {$overlaps} {
-    fail "neighbour: u_smr overlaps u_neighbour with $overlaps [expr {$overlaps == 1 ? "shape" : "shapes"}],\
-        so no net is routed"
+    fail "neighbour: u_smr overlaps [join $overlapped { and }] with $overlaps\
+        [expr {$overlaps == 1 ? "shape" : "shapes"}], so no net is routed"
 }
-puts "abstract_check: neighbour: no overlap, $compared shapes of u_smr (obstructions and pins) stay out of u_neighbour"
+puts "abstract_check: neighbour: no overlap, $compared shapes of u_smr (obstructions and pins) stay out of $neighbour_names"
 
 # ============================================================================
-# Chip nets: a sample of smr's pins on each edge
+# Nets: a sample of the block's pins on each edge
 # ============================================================================
 
 # The west pins (M4) in order of y and the south pins (M5) in order of x.
@@ -198,52 +288,94 @@ if {[llength [$block getNets]] != [llength $sample] || [llength [$block getBTerm
     fail "neighbour: [llength [$block getNets]] nets and [llength [$block getBTerms]] ports left, not [llength $sample]"
 }
 
-# Ports of the west sample go onto the chip's north edge above the
-# neighbour, those of the south sample onto its east edge beside it, so
-# that every net runs round the neighbour. The orders keep the nets from
-# crossing: the highest west pin takes the port nearest to smr's arm.
+# point $index of $count spread evenly between two coordinates, ends left out
 proc spread {from to count index} {
     return [expr {$from + ($index + 1) * ($to - $from) / ($count + 1)}]
 }
-set die_dbu [expr {round($die * $dbu)}]
-set index 0
-foreach name [lreverse $west_sample] {
-    set x [microns [expr {round([spread $nx0 $nx1 $sample_size $index])}]]
-    place_pin -pin_name $name -layer M5 -location [list $x $die] -pin_size {0.024 0.096} \
-        -force_to_die_boundary
-    incr index
+
+# smr's sample keeps its ports, placed beyond the neighbour in its notch.
+# The sample of a block whose neighbours abut its edges goes to their pins.
+set by_position [dict create]
+dict for {instance entry} $neighbours {
+    dict set by_position [lindex $entry 0] $instance
 }
-set index 0
-foreach name [lreverse $south_sample] {
-    set y [microns [expr {round([spread $ny0 $ny1 $sample_size $index])}]]
-    place_pin -pin_name $name -layer M4 -location [list $die $y] -pin_size {0.096 0.024} \
-        -force_to_die_boundary
-    incr index
-}
-foreach {names edge} [list $west_sample north $south_sample east] {
-    foreach name $names {
-        set boxes [lmap bpin [[$block findBTerm $name] getBPins] { $bpin getBBox }]
-        if {[llength $boxes] != 1} {
-            fail "neighbour: port $name has [llength $boxes] pin shapes, not one"
+set far_ends [dict create]
+if {$notched} {
+    lassign [dict get $neighbour_boxes [dict get $by_position notch]] nx0 ny0 nx1 ny1
+
+    # Ports of the west sample go onto the chip's north edge above the
+    # neighbour, those of the south sample onto its east edge beside it, so
+    # that every net runs round the neighbour. The orders keep the nets from
+    # crossing: the highest west pin takes the port nearest to smr's arm.
+    set die_x_dbu [expr {round($die_x * $dbu)}]
+    set die_y_dbu [expr {round($die_y * $dbu)}]
+    set index 0
+    foreach name [lreverse $west_sample] {
+        set x [microns [expr {round([spread $nx0 $nx1 $sample_size $index])}]]
+        place_pin -pin_name $name -layer M5 -location [list $x $die_y] -pin_size {0.024 0.096} \
+            -force_to_die_boundary
+        incr index
+    }
+    set index 0
+    foreach name [lreverse $south_sample] {
+        set y [microns [expr {round([spread $ny0 $ny1 $sample_size $index])}]]
+        place_pin -pin_name $name -layer M4 -location [list $die_x $y] -pin_size {0.096 0.024} \
+            -force_to_die_boundary
+        incr index
+    }
+    foreach {names edge} [list $west_sample north $south_sample east] {
+        foreach name $names {
+            set boxes [lmap bpin [[$block findBTerm $name] getBPins] { $bpin getBBox }]
+            if {[llength $boxes] != 1} {
+                fail "neighbour: port $name has [llength $boxes] pin shapes, not one"
+            }
+            set box [lindex $boxes 0]
+            if {$edge eq "north"} {
+                set beyond [expr {[$box yMax] == $die_y_dbu && [$box xMin] >= $nx0 && [$box xMax] <= $nx1}]
+            } else {
+                set beyond [expr {[$box xMax] == $die_x_dbu && [$box yMin] >= $ny0 && [$box yMax] <= $ny1}]
+            }
+            if {!$beyond} {
+                fail "neighbour: port $name ([microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]]\
+                    [microns [$box yMax]]) is not on the $edge edge beyond u_neighbour"
+            }
         }
-        set box [lindex $boxes 0]
-        if {$edge eq "north"} {
-            set beyond [expr {[$box yMax] == $die_dbu && [$box xMin] >= $nx0 && [$box xMax] <= $nx1}]
-        } else {
-            set beyond [expr {[$box xMax] == $die_dbu && [$box yMin] >= $ny0 && [$box yMax] <= $ny1}]
+    }
+    foreach name $sample {
+        dict set far_ends $name [list port $name]
+    }
+} else {
+    # Each sample pin takes the neighbour's pin of the same rank along the
+    # edge, so that the nets do not cross, and its port goes.
+    foreach {position names} [list west $west_sample south $south_sample] {
+        set instance [dict get $by_position $position]
+        set neighbour [$block findInst $instance]
+        set facing {}
+        foreach mterm [[$neighbour getMaster] getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set box [[lindex [$mterm getMPins] 0] getBBox]
+            lappend facing [list [expr {$position eq "west" ? [$box yMin] : [$box xMin]}] [$mterm getName]]
         }
-        if {!$beyond} {
-            fail "neighbour: port $name ([microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]]\
-                [microns [$box yMax]]) is not on the $edge edge beyond u_neighbour"
+        if {[llength $facing] != [llength $names]} {
+            fail "neighbour: $instance has [llength $facing] signal pins, not [llength $names]"
         }
+        foreach name $names item [lsort -integer -index 0 $facing] {
+            set pin [lindex $item 1]
+            odb::dbBTerm_destroy [$block findBTerm $name]
+            [$neighbour findITerm $pin] connect [$block findNet $name]
+            dict set far_ends $name [list $instance $pin]
+        }
+    }
+    if {[llength [$block getBTerms]]} {
+        fail "neighbour: [llength [$block getBTerms]] ports left, not none"
     }
 }
 
 # ============================================================================
-# Routing past the neighbour
+# Routing
 # ============================================================================
 
-# The two blocks are the only obstacles; the nets take the signal layers of
+# The blocks are the only obstacles, and the nets take the signal layers of
 # the flow. Any error of the routers fails the check.
 set_thread_count $route_threads
 set_routing_layers -signal $signal_layers
@@ -425,6 +557,22 @@ proc groups {shapes} {
     return $group
 }
 
+# the shapes of an instance's pin in chip coordinates, the instance R0
+proc pin_boxes {instance pin} {
+    global block
+    set placed [$block findInst $instance]
+    set x [[$placed getBBox] xMin]
+    set y [[$placed getBBox] yMin]
+    set boxes {}
+    foreach mpin [[[$placed getMaster] findMTerm $pin] getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend boxes [box_list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+    }
+    return $boxes
+}
+
 set routed 0
 set wire_length 0
 foreach name $sample {
@@ -438,25 +586,25 @@ foreach name $sample {
         fail "neighbour: net $name: unparsed wire: $shapes"
     }
     set wire_count [llength $shapes]
-    # the two terminals after the wire's shapes: u_smr's pin and the port
-    set terminal {}
-    foreach mpin [[$master findMTerm $name] getMPins] {
-        foreach box [$mpin getGeometry] {
-            lappend terminal [box_list [[$box getTechLayer] getName] [expr {$smr_x + [$box xMin]}] \
-                [expr {$smr_y + [$box yMin]}] [expr {$smr_x + [$box xMax]}] [expr {$smr_y + [$box yMax]}]]
+    # the two terminals after the wire's shapes: u_smr's pin and the far end
+    lappend shapes [pin_boxes u_smr $name]
+    lassign [dict get $far_ends $name] far_instance far_pin
+    if {$far_instance eq "port"} {
+        set terminal {}
+        foreach bpin [[$block findBTerm $name] getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend terminal [box_list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
         }
+        lappend shapes $terminal
+        set far_text "port $name"
+    } else {
+        lappend shapes [pin_boxes $far_instance $far_pin]
+        set far_text "$far_instance/$far_pin"
     }
-    lappend shapes $terminal
-    set terminal {}
-    foreach bpin [[$block findBTerm $name] getBPins] {
-        foreach box [$bpin getBoxes] {
-            lappend terminal [box_list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    lappend shapes $terminal
     set group [groups $shapes]
     if {[lindex $group $wire_count] != [lindex $group end]} {
-        problem "neighbour: net $name is open between u_smr/$name and port $name"
+        problem "neighbour: net $name is open between u_smr/$name and $far_text"
         continue
     }
     incr routed
@@ -467,15 +615,26 @@ foreach name $sample {
 # Result
 # ============================================================================
 
-set summary [format "routed %d of %d nets past u_neighbour" $routed [llength $sample]]
-append summary [format " (%d from the north edge to west pins, %d from the east edge to south pins)" \
-    [llength $west_sample] [llength $south_sample]]
+set macro_names [join [lmap {position entry} [dict get $frames $design] {lindex $entry 1}] " and "]
+if {$notched} {
+    set summary [format "routed %d of %d nets past %s" $routed [llength $sample] $neighbour_names]
+    append summary [format " (%d from the north edge to west pins, %d from the east edge to south pins)" \
+        [llength $west_sample] [llength $south_sample]]
+    set routing "routing past $neighbour_names"
+    set pass_text "$macro_names in the notch, [llength $sample] nets routed past it"
+} else {
+    set summary [format "routed %d of %d nets to %s" $routed [llength $sample] $neighbour_names]
+    append summary [format " (%d from west pins to %s, %d from south pins to %s)" [llength $west_sample] \
+        [dict get $by_position west] [llength $south_sample] [dict get $by_position south]]
+    set routing "routing to $neighbour_names"
+    set pass_text "$macro_names on the west and south edges, [llength $sample] nets routed to them"
+}
 append summary [format ", %.0f um of wire, %d violations" [expr {double($wire_length) / $dbu}] $violations]
 puts "abstract_check: neighbour: $summary"
 if {$violations} {
     problem "neighbour: $violations router violations, see $report_file"
 }
 if {$failures} {
-    fail "neighbour: problems in routing past u_neighbour: $failures"
+    fail "neighbour: problems in $routing: $failures"
 }
-puts "abstract_check: PASS neighbour ($neighbour_name in the notch, [llength $sample] nets routed past it, $lef_file)"
+puts "abstract_check: PASS neighbour ($pass_text, $lef_file)"

@@ -99,6 +99,16 @@ expect abstract_into_notch fail "neighbour: obstruction of u_smr (OVERLAP 10.032
     env CHECK_OUT=$log_dir/abstract_into_notch \
     tests/cases/abstract_into_notch.sh views/smr.lef scripts/abstract_check.sh
 
+expect abstract_l1_pin_north fail "pin scan_out[3] (M5 60.384 97.116 60.408 97.200) lies on the north edge, where smr_l1 has no pins" \
+    env FLOW_SETTINGS=flow/smr_l1 FLOW_GRADE=smr_l1 CHECK_NAME=smr_l1 CHECK_STEPS=layout \
+    CHECK_NETLIST=tests/cases/abstract_top_l1.v CHECK_OUT=$log_dir/abstract_l1_pin_north \
+    tests/cases/abstract_l1_pin_north.sh build/smr_l1/views/smr_l1.lef scripts/abstract_check.sh
+
+expect abstract_l1_into_west fail "overlaps u_west by 1.000 by 97.200 um" \
+    env FLOW_SETTINGS=flow/smr_l1 FLOW_GRADE=smr_l1 CHECK_NAME=smr_l1 CHECK_STEPS=neighbour \
+    CHECK_NETLIST=tests/cases/abstract_top_l1.v CHECK_OUT=$log_dir/abstract_l1_into_west \
+    tests/cases/abstract_l1_into_west.sh build/smr_l1/views/smr_l1.lef scripts/abstract_check.sh
+
 expect ir_share_over fail "ir_share: FAIL: 1 rail(s) over 2.25%" \
     scripts/ir_share.sh tests/cases/ir_share/over_share.json 2.25
 
