@@ -15,11 +15,14 @@ VIEWS_DIR_smr_1500 := views/smr_1500
 VIEWS_DIR_smr_1500_eco1 := views/smr_1500_eco1
 VIEWS_DIR_smr_l1 := views/smr_l1
 VIEWS_DIR        := $(VIEWS_DIR_$(GRADE))
-COMMITTED_VIEWS  := $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEWS_DIR)/$(VIEW_NAME)_ss.lib $(VIEWS_DIR)/$(VIEW_NAME)_ff.lib
+# the derivative hands off every view, and the loop report of its two loops
+LOOPS_VIEW       := $(VIEWS)/$(VIEW_NAME)_loops_ss.txt
+COMMITTED_VIEWS  := $(if $(DERIVATIVE),$(patsubst $(VIEWS)/%,$(VIEWS_DIR)/%,$(VIEW_FILES) $(LOOPS_VIEW)), \
+                        $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEWS_DIR)/$(VIEW_NAME)_ss.lib $(VIEWS_DIR)/$(VIEW_NAME)_ff.lib)
 
 .PHONY: views copy-views abstract-check
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(if $(DERIVATIVE),$(LOOPS_VIEW))
 
 # ============================================================================
 # LEF abstract
@@ -63,8 +66,8 @@ define copied
 	$(call inputs,$(1),cp)
 endef
 
-$(VIEWS)/$(VIEW_NAME).gds.sum: $(BUILD)/final.gds FORCE
-	$(call copied,$<)
+$(VIEWS)/$(VIEW_NAME).gds.sum: $(BUILD)/final.gds scripts/layout_sums.py FORCE
+	$(call inputs,$(BUILD)/final.gds scripts/layout_sums.py,zero-stamps)
 
 $(VIEWS)/$(VIEW_NAME).v.sum: $(BUILD)/final.v FORCE
 	$(call copied,$<)
@@ -72,12 +75,26 @@ $(VIEWS)/$(VIEW_NAME).v.sum: $(BUILD)/final.v FORCE
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).spef.sum): $(BUILD)/final.spef FORCE
 	$(call copied,$<)
 
-$(VIEWS)/$(VIEW_NAME).gds $(VIEWS)/$(VIEW_NAME).v: $(VIEWS)/%: $(VIEWS)/%.sum
-	@cp $(BUILD)/final$(suffix $@) $@
+# The GDS view has its time stamps zeroed, so that a rebuild equals it.
+$(VIEWS)/$(VIEW_NAME).gds: $(VIEWS)/$(VIEW_NAME).gds.sum
+	@scripts/layout_sums.py zero-stamps $(BUILD)/final.gds $@
+
+$(VIEWS)/$(VIEW_NAME).v: $(VIEWS)/$(VIEW_NAME).v.sum
+	@cp $(BUILD)/final.v $@
 
 # The kit has one extraction rule set, so both corners get the same file.
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).spef): $(VIEWS)/%: $(VIEWS)/%.sum
 	@cp $(BUILD)/final.spef $@
+
+# worst slack and SLVT share of the two row-sweep loops at SS
+LOOPS_INPUTS     := $(BUILD)/final.def $(BUILD)/final.spef flow/lib/settings.tcl $(SETUP) scripts/loop_report.tcl
+
+$(LOOPS_VIEW).sum: $(LOOPS_INPUTS) FORCE
+	$(call inputs,$(LOOPS_INPUTS),loop_report)
+
+$(LOOPS_VIEW): $(LOOPS_VIEW).sum
+	@$(MAKE) --no-print-directory loop-report
+	@cp $(BUILD)/loop_report.txt $@
 
 # ============================================================================
 # Committed views and the load check
@@ -91,18 +108,16 @@ copy-views: $(addprefix $(VIEWS)/,$(notdir $(COMMITTED_VIEWS)))
 # the committed abstract and Liberty views in a chip of their own; the
 # change's inputs must keep 10 ps of hold margin, and 1% of the arc for the
 # tolerance within which sign-off takes a rebuilt view as equal. The
-# derivative has no committed views before its release, so its check reads
-# the built ones, with the same margin of its base layers.
+# derivative's inputs keep the same margin.
 INPUT_HOLD_MARGIN_smr_1500_eco1 := 10
 INPUT_HOLD_TOLERANCE_smr_1500_eco1 := 1
 INPUT_HOLD_MARGIN_smr_l1 := 10
 INPUT_HOLD_TOLERANCE_smr_l1 := 1
-ABSTRACT_DIR     := $(if $(DERIVATIVE),$(VIEWS),$(VIEWS_DIR))
+ABSTRACT_DIR     := $(VIEWS_DIR)
 ABSTRACT_STEPS   := layout neighbour ss ff
 ABSTRACT_NETLIST := $(if $(DERIVATIVE),CHECK_NETLIST=tests/cases/abstract_top_l1.v)
-ABSTRACT_SCRIPTS := $(if $(DERIVATIVE),$(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME)_ss.lib $(VIEWS)/$(VIEW_NAME)_ff.lib)
 
-abstract-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_func_$(corner).sdc) $(ABSTRACT_SCRIPTS)
+abstract-check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_func_$(corner).sdc)
 	@CHECK_INPUT_HOLD_MARGIN=$(or $(INPUT_HOLD_MARGIN_$(GRADE)),0) \
 	    CHECK_INPUT_HOLD_TOLERANCE=$(or $(INPUT_HOLD_TOLERANCE_$(GRADE)),0) CHECK_LEF=$(ABSTRACT_DIR)/$(VIEW_NAME).lef \
 	    CHECK_LIB_SS=$(ABSTRACT_DIR)/$(VIEW_NAME)_ss.lib CHECK_LIB_FF=$(ABSTRACT_DIR)/$(VIEW_NAME)_ff.lib \

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 # scripts/layout_sums.py write FILE..        sums to standard output
 # scripts/layout_sums.py check LIST [ROOT]   each listed file under ROOT (.)
+# scripts/layout_sums.py zero-stamps GDS OUT  a copy with its time stamps zeroed
 
 import hashlib
 import os
@@ -18,11 +19,11 @@ class SumError(Exception):
     pass
 
 
-def gds_sum(path):
-    """Sum of a GDS stream with the time stamps of its library and cells zeroed."""
-    digest = hashlib.sha256()
+def gds_zeroed(path):
+    """A GDS stream with the time stamps of its library and cells zeroed."""
     with open(path, "rb") as stream:
         data = stream.read()
+    out = bytearray()
     position = 0
     stamps = 0
     ended = False
@@ -38,7 +39,7 @@ def gds_sum(path):
                 raise SumError(f"{path}: {STAMPED_RECORDS[kind]} of length {length} at byte {position}")
             record = record[:4] + bytes(24)
             stamps += 1
-        digest.update(record)
+        out += record
         position += length
         if kind == 0x0400:
             ended = True
@@ -47,7 +48,11 @@ def gds_sum(path):
         raise SumError(f"{path}: no ENDLIB record")
     if stamps == 0:
         raise SumError(f"{path}: no BGNLIB or BGNSTR record")
-    return digest.hexdigest()
+    return bytes(out)
+
+
+def gds_sum(path):
+    return hashlib.sha256(gds_zeroed(path)).hexdigest()
 
 
 def plain_sum(path):
@@ -109,7 +114,11 @@ def main(argv):
         return 0
     if len(argv) in (2, 3) and argv[0] == "check":
         return check(argv[1], argv[2] if len(argv) == 3 else ".")
-    print("usage: layout_sums.py write FILE.. | check LIST [ROOT]", file=sys.stderr)
+    if len(argv) == 3 and argv[0] == "zero-stamps":
+        with open(argv[2], "wb") as stream:
+            stream.write(gds_zeroed(argv[1]))
+        return 0
+    print("usage: layout_sums.py write FILE.. | check LIST [ROOT] | zero-stamps GDS OUT", file=sys.stderr)
     return 2
 
 

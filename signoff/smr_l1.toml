@@ -52,3 +52,32 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are added by the layout flow, after synthesis"
+
+# the hand-off views of release 1.4, each as make builds it again
+[[rebuilt]]
+committed = "views/smr_l1/smr_l1.gds"
+built     = "build/smr_l1/views/smr_l1.gds"
+
+[[rebuilt]]
+committed = "views/smr_l1/smr_l1.lef"
+built     = "build/smr_l1/views/smr_l1.lef"
+
+[[rebuilt]]
+committed = "views/smr_l1/smr_l1_*.lib"
+built     = "build/smr_l1/views/smr_l1_*.lib"
+
+[[rebuilt]]
+committed = "views/smr_l1/smr_l1.v"
+built     = "build/smr_l1/views/smr_l1.v"
+
+[[rebuilt]]
+committed = "views/smr_l1/smr_l1_*.spef"
+built     = "build/smr_l1/views/smr_l1_*.spef"
+
+[[rebuilt]]
+committed = "views/smr_l1/smr_l1_*.sdc"
+built     = "build/smr_l1/views/smr_l1_*.sdc"
+
+[[rebuilt]]
+committed = "views/smr_l1/smr_l1_loops_ss.txt"
+built     = "build/smr_l1/views/smr_l1_loops_ss.txt"
