@@ -250,7 +250,7 @@ foreach inst [$block getInsts] {
         set class($name) register
         continue
     }
-    if {[regexp {^hold[0-9]+$} $name]} {
+    if {[regexp {^(eco_)?hold[0-9]+$} $name]} {
         if {![get_property [lib_cell $master] is_buffer]} {
             fail "$name is a [$master getName], not a buffer"
         }

@@ -109,6 +109,9 @@ expect abstract_l1_into_west fail "overlaps u_west by 1.000 by 97.200 um" \
     CHECK_NETLIST=tests/cases/abstract_top_l1.v CHECK_OUT=$log_dir/abstract_l1_into_west \
     tests/cases/abstract_l1_into_west.sh build/smr_l1/views/smr_l1.lef scripts/abstract_check.sh
 
+expect drc_windows_missing fail "drc_windows: FAIL: tests/cases/drc_windows_missing: 0 window files for 2 windows in the report" \
+    scripts/drc_windows.py tests/cases/drc_windows_missing
+
 expect ir_share_over fail "ir_share: FAIL: 1 rail(s) over 2.25%" \
     scripts/ir_share.sh tests/cases/ir_share/over_share.json 2.25
 

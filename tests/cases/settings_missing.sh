@@ -18,7 +18,7 @@ case $mode in
     lacking)
         rm -rf "$folder" && mkdir -p "$folder" && cp flow/smr_l1/setup.tcl "$folder/" \
             || { echo "case: FAIL: no copy of the settings"; exit 2; }
-        FLOW_SETTINGS=$folder openroad -no_init -no_splash -exit flow/lib/views_lef.tcl ;;
+        FLOW_SETTINGS=$folder FLOW_GRADE=smr_l1 openroad -no_init -no_splash -exit flow/lib/views_lef.tcl ;;
     *)
         echo "case: FAIL: mode '$mode' is neither unset nor lacking"; exit 2 ;;
 esac

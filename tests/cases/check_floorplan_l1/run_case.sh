@@ -14,7 +14,7 @@ figures="${3:-}"
 case_dir=tests/cases/check_floorplan_l1/$name
 out=build/tests/check_floorplan_l1
 tool=(openroad -no_init -no_splash -threads 4 -exit)
-export FLOW_SETTINGS=flow/smr_l1
+export FLOW_SETTINGS=flow/smr_l1 FLOW_GRADE=smr_l1
 
 fail() { echo "case: FAIL: $*"; exit 2; }
 
