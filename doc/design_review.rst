@@ -11,8 +11,9 @@ grade once more before its build. Each finding below is a fault that a case show
 R1 to R11 come from the first review, S1 to S3 from the second, G1 to G3 from the
 review of the grade, P1 to P5 from the review of the power and area recovery of
 release 1.2, E1 to E5 from the review of the spare cells and the metal-only
-change of releases 1.3 and 1.3.1, and L1 to L4 from the review of the one-lane
-derivative ``smr_l1``. Every fix is part of Noakhali-SMR Specification. A finding
+change of releases 1.3 and 1.3.1, L1 to L4 from the review of the one-lane
+derivative ``smr_l1``, and L5 to L9 from a reading of its first pass as a
+hand-off before release 1.4. Every fix is part of Noakhali-SMR Specification. A finding
 is closed when the run named beside it passes. The findings are these.
 
 .. list-table::
@@ -305,3 +306,56 @@ is closed when the run named beside it passes. The findings are these.
        count of 4 threads, and a clean CI run is timed against the 30-minute aim
      - the timed clean CI run in the README and the run record of the
        derivative's first pass
+   * - L5
+     - high
+     - The derivative ran ``flow/lib``'s stage scripts, the synthesis script and
+       the report scripts as copies rewritten by text substitution. A settings
+       path written without its slash, built with ``file join`` or added later
+       would have read ``smr``'s settings in the derivative's build without a
+       word, and ``flow/`` did not show what the derivative runs.
+     - every stage, report and check script takes the design's settings folder
+       from make as ``FLOW_SETTINGS``, with no default, through
+       ``flow/lib/settings.tcl``, which stops when the variable is unset or the
+       folder lacks a file; the copies are gone
+     - the cases ``settings_unset`` and ``settings_lacking_file``, ``make
+       released-sums`` (the released layouts rebuilt equal) and ``make
+       derivative-sums`` (the derivative rebuilt equal to run 040)
+   * - L6
+     - medium
+     - Run 040 raised the derivative's ECO hold margin from 10 to 12 ps to lift
+       17 ends and got 715 buffers. The stage's hold repair pads ends that meet
+       the margin narrowly until it reaches its buffer cap (2% of the
+       instances, at least 100), so the margin set the count, not the ends.
+     - the margin stays at 10 ps; the inputs' minimum delay is lowered by 2 ps
+       for the repair alone, so that only their own paths get more; the
+       derivative's ECO stage leaves hold repair out and puts one delay buffer
+       in front of each end under the margin
+     - the abstract check at FF with 10 ps and 1% of each arc, the hold report's
+       count against the bound of 1,800, and sign-off's hold slack
+   * - L7
+     - medium
+     - The abstract check's layout and neighbour steps were written for the L
+       and its notch, so the derivative's views were loaded only for timing and
+       a pin on the north edge would have passed.
+     - the steps take the outline and the neighbours by design: the rectangle
+       with pins on the west and south edges only, and test blocks abutting
+       those edges with nets routed to them
+     - ``make GRADE=smr_l1 abstract-check`` and the cases ``abstract_l1_pin_north``
+       and ``abstract_l1_into_west``
+   * - L8
+     - low
+     - The floorplan check's SLVT line counted every instance of the final DEF,
+       SLVT filler cells included, in both designs.
+     - the line counts logic cells only, fill, decap and tap cells left out, and
+       says so
+     - the floorplan checks of all grades on the final DEF
+   * - L9
+     - medium
+     - Sign-off's DRC runs on 36 of the derivative's 130 windows of 10 um and on
+       a fifth of the grades' dies, and its mutants on one draw, so a fault in
+       the rest could pass every release run.
+     - before a release, the drc group runs with seeds 1 to 4 on every release
+       layout and the derivative's mutants with seeds 1 and 2, each in its own
+       folder; a marker on a released layout becomes a pending row of its grade
+     - the release 1.4 record, with the share of each die that the draws
+       covered together

@@ -938,3 +938,293 @@ follows (views of the release 1.3 and 1.3.1 builds, in ps).
      - 11.44
      - 194.7, unchanged
 
+
+15 One-lane derivative smr_l1 (release 1.4)
+===========================================
+
+``smr_l1`` is ``smr`` at one lane behind a 128-bit cost stream and a 16-bit
+label stream (Noakhali-SMR Specification, section 20, and Noakhali-SMR
+Interface, section 11). It is a macro of its own, with its own module name,
+views and layout, and a chip holds it in place of ``smr``. The figures of this
+section come from run 041, the whole sign-off run of the release layout
+(SIGNOFF PASS, 28 checks), unless a figure names another run.
+
+15.1 Views
+----------
+
+``make GRADE=smr_l1 views`` builds every view into ``build/smr_l1/views/``
+from the routed layout, and ``make GRADE=smr_l1 copy-views`` copies all of
+them into ``views/smr_l1/``, where they are committed. Sign-off checks that
+each committed file equals a fresh build (12 files, Liberty figures within
+1%). The views are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - view
+     - file in ``views/smr_l1/``
+     - content
+   * - GDS
+     - ``smr_l1.gds``
+     - the signed-off GDS with its time stamps set to zero, so that a rebuild
+       equals it. The 8 SRAM macros are empty cells.
+   * - LEF
+     - ``smr_l1.lef``
+     - outline, pins, supply pins and obstructions
+   * - Liberty
+     - ``smr_l1_ss.lib``, ``smr_l1_ff.lib``
+     - timing at SS and FF, each written in a session of its own, as in
+       section 2
+   * - netlist
+     - ``smr_l1.v``
+     - the routed netlist with its 16 scan chains, without filler cells
+   * - SPEF
+     - ``smr_l1_ss.spef``, ``smr_l1_ff.spef``
+     - one extraction under two names, as in section 2
+   * - SDC
+     - ``smr_l1_func_ss.sdc``, ``smr_l1_func_ff.sdc``,
+       ``smr_l1_shift_ss.sdc``, ``smr_l1_shift_ff.sdc``
+     - the integration constraints of each mode and corner
+   * - loop report
+     - ``smr_l1_loops_ss.txt``
+     - worst setup slack and SLVT share of the two row-sweep loops at SS
+
+15.2 Outline and pins
+---------------------
+
+The die is a rectangle of 120.744 um by 97.200 um (11,736.3 um²), a locked
+limit of the derivative's sign-off. The LEF obstructs M1 to M7 over the whole
+die, and M8 and M9 hold only the supply straps, ``VDD`` and ``VSS`` in the
+pattern of section 4. Signal pins lie on the west edge (M4) and the south
+edge (M5), with the positions of run 041 below. The focus-measure stage
+abuts the west edge, and the blend path lies along the south edge. The north
+and east edges carry no pin and need no neighbour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 64 16
+
+   * - edge
+     - layer
+     - pins, in order along the edge
+     - count
+   * - west
+     - M4
+     - ``s_axis_tdata[63:0]`` from y = 1.45 to 46.3 um; ``s_axis_tvalid``,
+       ``s_axis_tuser``, ``s_axis_tlast`` and ``s_axis_tready`` from 47.10 to
+       50.12 um; ``s_axis_tdata[127:64]`` from 50.94 to 95.77 um
+     - 132
+   * - south
+     - M5
+     - ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` from x = 40.62 to
+       56.8 um; ``rst_n`` at 57.37 um; ``clk`` at 60.40 um, below the centre of
+       the die; ``m_axis_tdata[15:0]``, ``m_axis_tlast``, ``m_axis_tvalid``,
+       ``m_axis_tready``, ``sts_busy``, ``err_cfg`` and ``err_row`` from 62.65
+       to 74.08 um
+     - 57
+   * - north, east
+     -
+     - none
+     - 0
+
+``make GRADE=smr_l1 abstract-check`` loads the committed views in the frame of
+the chip. Its layout step checks the outline, that every signal pin lies on
+the west or south edge, and that no two pins touch. Its neighbour step abuts a
+test block on the west edge and one on the south edge, each with M1 to M7
+closed over it except a band of 2.16 um along the shared edge, and routes six
+nets from each block to pins of its edge. On the views of run 041 the 12 nets
+routed with 165 um of wire and no violation. A LEF with ``scan_out[3]`` moved
+to the north edge, and one whose obstructions reach 1 um into the west block,
+fail the check.
+
+15.3 Clock
+----------
+
+The tree has 300 buffers and inverters and 40 clock gates over the four
+quarters of the die (clock report, run 041). The insertion delays from the
+``clk`` pin are these (views of run 041, 20 ps at the pin for the Liberty
+figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - figure
+     - SS
+     - FF
+   * - earliest sink (an SRAM clock pin), ``min_clock_tree_path``
+     - 98.0 ps
+     - 69.2 ps
+   * - latest sink (a register), ``max_clock_tree_path``
+     - 181.4 ps
+     - 122.1 ps
+   * - mean arrival at the registers, the insertion delay to balance to
+     - 160.7 ps
+     - 106.6 ps
+   * - reference register of the budgets, early and late arrival
+     - 147.3 / 174.2 ps
+     - 99.0 / 114.1 ps
+
+The chip's tree treats the ``clk`` pin as a sink with the mean insertion delay,
+160.7 ps at SS and 106.6 ps at FF, as in section 5. Sign-off, which drives
+``clk`` from a ``BUFx2_ASAP7_75t_L``, puts the mean arrival at 182.4 ps at SS,
+140.6 ps at TT and 117.6 ps at FF. Register skew at SS is 16.5 ps over all
+registers. The ``clk`` pin has 5.27 fF at SS and 6.19 fF at FF.
+
+15.4 Port budgets
+-----------------
+
+The port delays are those of section 6: 296 ps for ``s_axis_*``, ``rst_n``
+and scan, 370 ps for ``m_axis_*`` and 333 ps for status and errors, each from
+the mean clock arrival, with minimum delays of 0 and 2.0 ns in shift. The
+limits of the Liberty arcs follow from the formulas of section 6 with the
+reference register above. The worst arc of each group in the views of run 041
+is this (ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 12 12 12 12
+
+   * - arc
+     - ports
+     - limit SS
+     - worst SS
+     - limit FF
+     - worst FF
+   * - input setup
+     - ``s_axis_*``, ``rst_n``, ``scan_in``
+     - 248.6
+     - 210.2
+     - 308.6
+     - 100.5
+   * - input setup
+     - ``m_axis_tready``
+     - 174.6
+     - 146.7
+     - 234.6
+     - 60.8
+   * - input hold
+     - every input
+     - 139.3
+     - 100.0
+     - 91.0
+     - 76.6
+   * - clock to output, late
+     - ``s_axis_tready``, ``scan_out``
+     - 570.0
+     - 434.5
+     - 521.7
+     - 245.2
+   * - clock to output, late
+     - ``m_axis_*``
+     - 496.0
+     - 340.5
+     - 447.7
+     - 201.1
+   * - clock to output, late
+     - ``sts_busy``, ``err_*``
+     - 533.0
+     - 283.8
+     - 484.7
+     - 170.6
+   * - clock to output, early
+     - every output
+     - 182.2 (least)
+     - 259.1
+     - 122.1 (least)
+     - 158.7
+
+Every input keeps at least 10 ps and 1% of its arc of hold margin at FF. The
+least is 14.33 ps (``s_axis_tdata[47]``, an arc of 76.64 ps), and the least
+setup margin is 27.8 ps (``m_axis_tready`` at SS). Bits 15 to 12 of
+``m_axis_tdata`` are zero and have no arc.
+
+15.5 Power and drop
+-------------------
+
+Sign-off's power at TT on the workload is 97.8 mW, split by the project's
+power budget (``make GRADE=smr_l1 power-budget``) as follows (run 041).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - group
+     - mW
+   * - 8 SRAM macros, an estimate (56.3 from the typical-only view, 8.0 added
+       by sign-off, 1.0 leakage)
+     - 65.4
+   * - registers, clock pins and data
+     - 16.8
+   * - clock buffers and gates
+     - 6.7
+   * - other logic, hold buffers and spares
+     - 8.9
+   * - whole macro
+     - 97.8
+
+The static drop inside the macro, with every M9 strap held at the supply, is
+1.05% (7.3 mV) on VDD and 0.91% (6.4 mV) on VSS, within the 2.25% of section 7.
+The chip grid must bring the supply to the straps within the remaining 0.75%
+on each rail.
+
+15.6 Scan and spares
+--------------------
+
+The 16 chains hold 6,841 scan flip-flops, 427 or 428 each. Chains 0, 2, 4, 6,
+9, 11 and 13 (427 flip-flops) invert from ``scan_in[i]`` to ``scan_out[i]``, and
+the other nine (428) do not (shift simulation of the run 041 netlist). Reset
+and scan are otherwise as in section 8.
+
+Thirty spare islands of 17 cells stand on a lattice of 6 columns by 5 rows,
+510 cells in all: two scan flip-flops, a clock gate, two buffers, a delay
+cell, two inverters, two NAND2 and two NOR2 cells, an AOI22, an OAI22, an XOR2
+and tie-high and tie-low cells in each. Every register lies within 13.6 um of
+an island. The islands are named ``spare_NN_*`` and are fixed and marked
+don't-touch, ready for a metal-only change as in section 14.
+
+15.7 Changes for a chip that held smr
+-------------------------------------
+
+A chip that held the two-lane macro changes the following when it takes
+``smr_l1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - ``smr``
+     - ``smr_l1``
+   * - module, views
+     - ``smr``, ``views/smr.lef``
+     - ``smr_l1``, ``views/smr_l1/``
+   * - outline
+     - L of 175.50 um, notch for the statistics block
+     - rectangle 120.744 by 97.200 um, no notch
+   * - cost stream ``s_axis_tdata``
+     - 256 bits, 260 west pins
+     - 128 bits, 132 west pins
+   * - label stream ``m_axis_tdata``
+     - 32 bits
+     - 16 bits
+   * - lanes in the configuration word
+     - 01, 10 or 11
+     - 01 only, others refused with ``err_cfg``
+   * - SRAM macros
+     - 16
+     - 8
+   * - mean insertion delay, SS / FF
+     - section 13
+     - 160.7 / 106.6 ps
+   * - power at TT
+     - section 13
+     - 97.8 mW
+   * - spare islands
+     - 64
+     - 30
+
+The statistics block no longer has a notch to stand in, and the chip's
+floorplan places it elsewhere. The port budgets, the reset and the scan ports
+are unchanged, and so are the modes and their constraints.

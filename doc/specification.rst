@@ -1165,8 +1165,8 @@ overflowed 22 and 480 gcell edges after its iterations, against 2 at 1.25:1 and 
 at 1:1. The two row-sweep loops had 46 to 55 ps of slack at SS in every trial, a
 spread within 2% of the period. At 1:1 the three columns of cost and forward
 buffers push the downward buffers into the west quarter, away from the middle, so
-1.25:1 was taken. The die area is a goal of the derivative's sign-off
-configuration from then on.
+1.25:1 was taken. The die area is a locked limit of the derivative's sign-off
+from then on.
 
 Macros stand upright in R0, pins to the west. The cost and forward buffers fill
 columns of two against the east edge, the downward buffers two columns whose
@@ -1181,6 +1181,10 @@ block, the router reaches the SRAM pins beside the macro's M4 supply shapes with
 via on the pin and shorts them, while ``smr``'s notch obstructions hold every
 layer.
 
+In the chip the focus-measure stage abuts the west edge and the blend path
+lies along the south edge. Nothing abuts the north or east edge, and no pin
+may stand there.
+
 20.5 Grid, clock, scan and spares
 ---------------------------------
 
@@ -1191,6 +1195,14 @@ over the whole core whose cells are at most 21 um a side (6 columns by 5 rows, 3
 islands and 510 cells), so that every register lies within 15 um of an island. Each island stands at the nearest free spot within
 12 um of its lattice point, because the SRAM columns fill most of the core's
 height.
+
+Hold is repaired to 10 ps, the clock tree stage's margin. After routing, the
+ECO stage holds the inputs' own paths to 2 ps more, with their minimum delay
+lowered by that much for the repair alone, so that each input keeps 10 ps and
+1% of its arc in the Liberty view at FF. There each end under the margin gets
+one delay buffer in front of its pin. The stage's hold repair is left out,
+because it pads ends that meet the margin narrowly until it reaches its
+buffer cap.
 
 20.6 Targets
 ------------
@@ -1212,13 +1224,15 @@ The targets are those of ``smr`` where the derivative does not change them.
    * - port budgets (cost stream, label stream, status)
      - 296, 370 and 333 ps
    * - SLVT cells
-     - at most 25% of the cells
+     - at most 25% of the logic cells, and at most 1,846
    * - static drop, each rail
      - within 2.25% (limit 3%)
    * - power at TT under the workload
      - at most 102 mW (SRAM group 65.3 mW, logic about 33.9 mW, 3% margin)
-   * - hold margin of every input at FF, in the base layers
-     - at least 10 ps
+   * - hold margin of every input at FF, in the Liberty view
+     - at least 10 ps plus 1% of its arc
+   * - hold buffers
+     - at most 1,800
    * - register skew at SS over all registers
      - at most 22 ps
    * - both row-sweep loops at SS
@@ -1227,3 +1241,5 @@ The targets are those of ``smr`` where the derivative does not change them.
      - clean
    * - throughput
      - one tile row every 136 cycles
+   * - die area
+     - 11,736.0 to 11,736.5 um², the fixed outline

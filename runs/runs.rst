@@ -54,6 +54,7 @@ Run    Name                    Stage        WNS     TNS     Hold   Overflow   DR
 038    smr_l1 first route      route        +13.9   0       +8.9   30 / 1     2458 7560
 039    smr_l1 first pass       sign-off     +19.2   0       +9.2   30 / 1     0    7481
 040    smr_l1 input hold       sign-off     +19.0   0       +13.5  30 / 1     0    7522
+041    smr_l1 hand-off         sign-off     +19.1   0       +10.2  30 / 1     0    7481
 =====  ======================  ===========  ======  ======  =====  =========  ===  ==========
 
 Runs 007 to 013 were made on the frozen RTL. Run 007 is a sign-off run of
@@ -137,6 +138,12 @@ ECO stage's hold margin of the derivative to 12 ps, so that every input keeps
 its hold margin in the Liberty view (summary ``signoff_015_smr_l1.txt``,
 clock report ``clock_report_040.txt``).
 
+Run 041 belongs to release 1.4 of the derivative (record
+``041_release_1_4.rst``). It is a whole ``make signoff-derivative`` in the
+work tree after the flow library took the settings folder from make and the
+ECO stage fixed the inputs' hold on their own paths with 10 ps of hold
+(summary ``signoff_016_smr_l1.txt``, clock report ``clock_report_041.txt``).
+
 The ECO stage runs between detailed routing and the final stage from run
 010 on (``eco_stage.rst``). The table gives its figures: the slack that it
 reads on its own extraction, and its changes.
@@ -166,6 +173,7 @@ Run    Setup ps   Hold ps   Cells    Resized   Nets
 036    n/a        n/a       0        0         3
 039    +11.5      +9.0      0        0         3288
 040    +11.5      +9.0      715      30        4772
+041    +11.5      +9.0      7        0         3302
 =====  =========  ========  =======  ========  =======
 
 From release 1.2 the stage also sizes early clock gates (three in each
@@ -182,7 +190,10 @@ counts 4 rerouted nets against the start. In run 039 it returned 1,556 SLVT
 cells of ``smr_l1`` to LVT in place (SLVT 3,402 to 1,846) and resized one
 clock gate and three leaf buffers. In run 040 it also put 715 hold
 buffers on the paths of 17 ends under its 12 ps hold margin and resized 30
-cells.
+cells; the repair had padded ends that met the margin up to its buffer cap.
+In run 041 the derivative's stage kept 10 ps, held the inputs' own paths to
+2 ps more, and put one delay buffer in front of each of the 7 ends under
+that, in place of hold repair.
 
 Its two trials on run 006's routed database, one with margins raised to
 force work (1,222 buffers, 160 resized cells, 2,991 nets routed again, 0

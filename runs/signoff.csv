@@ -42,16 +42,16 @@ smr_1500_eco1,synth_cells,57995
 smr_1500_eco1,timed_endpoints,56444
 smr_1500_eco1,wire_length_um,451353
 smr_l1,bench_row_cycles,136
-smr_l1,cell_area_um2,5275.28
+smr_l1,cell_area_um2,5234.32
 smr_l1,core_area_um2,11270.2
 smr_l1,die_area_um2,11736.3
 smr_l1,excepted_endpoints,0
 smr_l1,exceptions,2
-smr_l1,hold_slack_ns,0.013474
-smr_l1,logic_power_mw,32.5557
+smr_l1,hold_slack_ns,0.010216
+smr_l1,logic_power_mw,32.457
 smr_l1,period_ns,0.7407
-smr_l1,power_mw,97.9141
-smr_l1,setup_slack_ns,0.019025
+smr_l1,power_mw,97.8158
+smr_l1,setup_slack_ns,0.019064
 smr_l1,synth_cells,29087
 smr_l1,timed_endpoints,28668
-smr_l1,wire_length_um,227901
+smr_l1,wire_length_um,227194

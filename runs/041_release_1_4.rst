@@ -1,0 +1,135 @@
+Runs 041 and 042: hand-off of smr_l1, release 1.4
+=================================================
+
+Release 1.4 hands off the one-lane derivative ``smr_l1``. Run 040 had
+passed sign-off, and these runs close what its hand-off lacked: a flow
+library that takes the design's settings without rewriting, the input hold
+margin fixed on the inputs' own paths, the abstract check in the chip's frame,
+committed views and integration notes, pictures, and a wider draw of DRC
+windows and mutants. The outline is a locked limit from this release on
+(die area 11,736.0 to 11,736.5 um², cells at most 60,000), and the
+derivative's own outline goal was taken out since the included limits hold
+it. Every derivative run used its pinned 4 threads.
+
+Settings folder
+---------------
+
+The derivative had run copies of ``flow/lib``'s stage scripts, the synthesis
+script and the report scripts, rewritten by sed so that ``flow/smr/`` read
+``flow/smr_l1/``. Every script now sources ``flow/lib/settings.tcl`` and
+reads its settings through ``settings_file NAME``, which takes the folder
+from ``FLOW_SETTINGS``. make exports that variable from the grade, there is
+no default, and the procedure stops when the variable is unset, the folder
+is missing or it lacks the file. The GDS script takes the top cell's name
+from the folder's ``setup.tcl``. Each stage's input sums name the folder.
+The two new cases see a stage script stop::
+
+    Error: views_lef.tcl, 6 settings: FLOW_SETTINGS is not set, make passes the design's settings folder
+    Error: views_lef.tcl, 7 settings: no clock.tcl in build/check_cases/settings_lacking
+
+The sums of run 040's final DEF, netlist and GDS were committed first
+(``signoff/smr_l1_run040.sha256``, commit ca665e5). After the change every
+stage of all four layouts ran again, since their scripts' content changed,
+and ``make released-sums`` and ``make derivative-sums`` found all 12 files
+equal: the released layouts equal to release 1.3's sums and the derivative
+equal to run 040, each within two or three minutes of layout time.
+
+Input hold at its cause (run 041)
+---------------------------------
+
+Run 040 raised the ECO stage's hold margin from 10 to 12 ps and got 715
+buffers. They were traced from the final DEF to the first pin that is no
+hold buffer, and the hold slack of those pins was read at FF before any
+hold repair, on a copy of the stage run with hold repair off (same
+extraction and the same SLVT return). The 715 buffers stand in front of
+719 pins.
+
+==========================  =====
+Pin behind the buffers      Count
+==========================  =====
+register D                  438
+SRAM input                  146
+register SI                 84
+logic input                 35
+input port buffer           16
+==========================  =====
+
+By unit, the belief unit had 147, the forward SRAM buffers 165, the cost
+buffers 98 and the input slice 27. Of the 668 pins that are timing ends, 10
+were under 12 ps before repair; the others had 12 to 25.1 ps, a median of
+19.2 ps. The stage's hold repair pads ends that meet the margin narrowly
+until it reaches its buffer cap, which was 2% of the instances, exactly
+715, so the cap set the count, not the ends. A cap of 0.25% and one of
+0.1% each gave 100 buffers, the repair's least cap, with the same worst
+hold (11.73 ps).
+
+The derivative now keeps 10 ps of hold. For hold repair alone, the inputs'
+minimum delay is lowered by 2 ps (``eco_input_hold_extra``), so that their
+own paths are held to 12 ps: the worst input's Liberty view at FF read 1.4 ps
+more than its flat slack in run 039, and every input must keep 10 ps and 1%
+of its arc. Hold repair is left out of the derivative's ECO stage (a buffer
+cap of 0), and every end under the margin gets one delay buffer in front of
+its pin instead. The ECO stage of run 041::
+
+    eco input hold: 2 ps more at the inputs, worst hold 6.3 ps
+    eco hold patch: round 1, 7 endpoints, 7 buffers in all
+    eco after: setup 11.2 ps (tns 0.0), hold 10.6 ps (tns 0.0), slew 0, cap 0, fanout 0, area 7560 um2
+
+The seven ends were the data inputs of six input-slice registers and the
+scan input of one belief register. The released grades' ECO stages take the same script with
+no input extra and their own cap, and rebuilt equal to their sums. The
+figures of the three runs follow.
+
+=====================================  ============  =============  ============
+Figure                                 Run 039       Run 040        Run 041
+=====================================  ============  =============  ============
+least input hold margin at FF (view)   10.52 ps      20.73 ps       14.33 ps
+input of least margin                  [124]         [116]          [47]
+setup at SS                            +19.2 ps      +19.0 ps       +19.1 ps
+hold at SS, TT and FF                  +29.8, +17.7, +38.3, +21.8,  +29.8, +17.7,
+                                       +9.2 ps       +13.5 ps       +10.2 ps
+loops at SS                            +19.7, +12.5  +19.7, +12.6   +19.7, +12.5
+hold buffers (on SRAM pins)            1,706 (507)   2,421 (653)    1,713 (507)
+placed standard cells                  33,070        33,785         33,077
+cell area                              5,233.8 um²   5,275.3 um²    5,234.3 um²
+SLVT cells                             1,846         1,846          1,846
+power at TT, logic                     97.8, 32.5    97.9, 32.6     97.8, 32.5 mW
+register skew at SS, mean arrival      16.5, 200.2   16.4, 200.1    16.5, 200.2 ps
+static drop, VDD and VSS               1.05, 0.91%   1.05, 0.91%    1.05, 0.91%
+router and DRC                         0 and 0       0 and 0        0 and 0
+=====================================  ============  =============  ============
+
+The inputs named are bits of ``s_axis_tdata``. Run 041 was a whole
+``make signoff-derivative`` in the work tree at commit fe61cba, with
+``--record``: SIGNOFF PASS, 28 checks, and every project check passing.
+
+Abstract check in the chip's frame
+----------------------------------
+
+The layout and neighbour steps take the outline and neighbours from a table
+by design. For ``smr_l1`` the layout step checks the rectangle, that every
+signal pin lies on the west or south edge, and that no two pins touch. The
+neighbour step abuts a test block on the west edge (the focus-measure stage)
+and one on the south edge (the blend path), each closed on M1 to M7 except a
+band of 2.16 um along the shared edge, and routes six nets from each to pins
+of its edge::
+
+    abstract_check: neighbour: routed 12 of 12 nets to u_west and u_south (6 from west pins to u_west, 6 from south pins to u_south), 165 um of wire, 0 violations
+    abstract_check: PASS (layout neighbour ss ff)
+
+``smr``'s lines did not change. A LEF with ``scan_out[3]`` on the north edge
+and one whose obstructions reach 1 um into the west block are refused. The
+test blocks' band means the step proves that the pins can be reached from
+the abutting side and that nothing crosses the outline, not that the pins
+line up with a real neighbour's.
+
+Views, pictures and the SLVT line
+---------------------------------
+
+``views/smr_l1/`` holds the GDS (time stamps zeroed), LEF, both Liberty
+views, the netlist, both SPEF files, the four SDC files and the loop report,
+each a ``[[rebuilt]]`` entry (12 of 12 equal). ``doc/smr_l1_placement.png``
+(``make GRADE=smr_l1 placement-picture``) colours the placed cells by the
+unit whose registers they feed, the SRAMs by group, the 30 islands and the
+pins. The floorplan checks count SLVT among logic cells only: 1,846 of 33,077
+for the derivative's final DEF, 3,304 of 65,243 for ``smr``'s.
