@@ -469,19 +469,19 @@ signoff-grade: gds views check-final check-floorplan-final clock-report loop-rep
 	@scripts/ir_share.sh build/signoff/$(GRADE)/report.json $(IR_SHARE)
 	@$(MAKE) --no-print-directory power-budget
 
-# both grades' releases, then the metal-only change on the 1.5 GHz grade,
-# one whole sign-off run at a time, the rebuilt layouts against their
-# releases, and then the derivative
+# both grades' releases, then the metal-only change on the 1.5 GHz grade
+# and the derivative, one whole sign-off run at a time, and the rebuilt
+# layouts against their releases
 .PHONY: signoff-grade released-sums
 signoff:
 	$(MAKE) GRADE=smr signoff-grade
 	$(MAKE) GRADE=smr_1500 signoff-grade
 	$(MAKE) GRADE=smr_1500_eco1 signoff-grade
-	$(MAKE) released-sums
 	$(MAKE) signoff-derivative
+	$(MAKE) released-sums
 
-# The derivative is not signed off yet. Its checks and its whole sign-off
-# run all go ahead, and the target fails after them if any of them failed.
+# The derivative's checks and its whole sign-off run all go ahead, and the
+# target fails after them if any of them failed.
 DERIVATIVE_CHECKS := gds views check-final check-floorplan-final clock-report loop-report vt-share hold-report \
                      scan-shift scan-capture equivalence abstract-check unit-size
 
