@@ -100,7 +100,7 @@ router and DRC                         0 and 0       0 and 0        0 and 0
 =====================================  ============  =============  ============
 
 The inputs named are bits of ``s_axis_tdata``. Run 041 was a whole
-``make signoff-derivative`` in the work tree at commit fe61cba, with
+``make signoff-derivative`` in the work tree at commit 429e7e5, with
 ``--record``: SIGNOFF PASS, 28 checks, and every project check passing.
 
 Abstract check in the chip's frame
@@ -133,3 +133,54 @@ each a ``[[rebuilt]]`` entry (12 of 12 equal). ``doc/smr_l1_placement.png``
 unit whose registers they feed, the SRAMs by group, the 30 islands and the
 pins. The floorplan checks count SLVT among logic cells only: 1,846 of 33,077
 for the derivative's final DEF, 3,304 of 65,243 for ``smr``'s.
+
+Wider look before release
+-------------------------
+
+Sign-off's DRC runs the deck on a sample of windows of about 10 um, and
+``--seed`` draws others. The drc group ran with seeds 1 to 4 on each release
+layout, every run in its own folder, outside CI, at 4 cores and low
+priority: the three released layouts from the files that equal their sums,
+and the derivative's run 041 layout. Every one of the 16 runs passed with no
+judged marker (the stock markers of 13 or 14 rules that stock blocks break
+too are not judged). Each log names the count of its windows, not their
+places, so ``scripts/drc_windows.py`` located each window from its clipped
+vias (cells crossing a window's edge are kept whole, so a window without
+vias in ``smr``'s notch is placed from its cells) and counted the windows
+that the draws covered together.
+
+===============  ===============  ==================  ==================
+Layout           One draw         Seeds 1 to 4        With the default
+===============  ===============  ==================  ==================
+smr              65 of 324        155 (47.8%)         167 (51.5%)
+smr_1500         65 of 324        152 (46.9%)         166 (51.2%)
+smr_1500_eco1    65 of 324        152 (46.9%)         166 (51.2%)
+smr_l1           36 of 130        82 (63.1%)          88 (67.7%)
+===============  ===============  ==================  ==================
+
+The grade and its change share the die, so the same seeds drew the same
+windows. No marker was found, so no row joins ``signoff/pending`` for a
+released layout and nothing on the derivative had to be fixed.
+
+The derivative's mutants ran with seeds 1 and 2. Seed 1 caught 30 of 30 and
+18 of 20 control mutants, seed 2 29 of 30 (one proved equivalent) and 17 of
+20. The six survivors were read against the RTL, and none can change a port:
+
+- seed 1, mutant 92 (``smr_input.sv`` line 121) acts only when a column pop
+  leaves the column counter at 127, where the sequencer's step index is 128
+  and it no longer waits for a column, and ``column_ready_next`` feeds
+  nothing else;
+- seed 1, mutant 98 holds ``return_lanes`` at its reset value 01, which is
+  the only lanes value that the derivative accepts;
+- seed 2, mutant 6 writes one stray word into a downward buffer at the first
+  return period after reset, a strip's first row, whose message is dropped,
+  and the period writes every address before the next row reads it;
+- seed 2, mutants 92 and 104 add SRAM reads at steps 128 to 135 of a return
+  period, whose data no belief step takes and which hit no address being
+  written;
+- seed 2, mutant 95 gives the forward clocks one edge after reset, at which
+  the write request and the first column are still 0.
+
+No test at the ports can catch them, so the bench was not changed, and the
+reasons stand in the pending row ``project:control_mutants``. The default
+draw still leaves 91, 97 and 107, as in run 039.
