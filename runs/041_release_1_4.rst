@@ -163,7 +163,7 @@ windows. No marker was found, so no row joins ``signoff/pending`` for a
 released layout and nothing on the derivative had to be fixed.
 
 The derivative's mutants ran with seeds 1 and 2. Seed 1 caught 30 of 30 and
-18 of 20 control mutants, seed 2 29 of 30 (one proved equivalent) and 17 of
+18 of 20 control mutants, seed 2 29 of 30 (and one more proved equivalent) and 17 of
 20. The six survivors were read against the RTL, and none can change a port:
 
 - seed 1, mutant 92 (``smr_input.sv`` line 121) acts only when a column pop
