@@ -1,4 +1,4 @@
-Runs 041 and 042: hand-off of smr_l1, release 1.4
+Runs 041 to 045: hand-off of smr_l1, release 1.4
 =================================================
 
 Release 1.4 hands off the one-lane derivative ``smr_l1``. Run 040 had
@@ -184,3 +184,56 @@ The derivative's mutants ran with seeds 1 and 2. Seed 1 caught 30 of 30 and
 No test at the ports can catch them, so the bench was not changed, and the
 reasons stand in the pending row ``project:control_mutants``. The default
 draw still leaves 91, 97 and 107, as in run 039.
+
+Release 1.4 (runs 042 to 045)
+-----------------------------
+
+One ``make signoff`` on a clean checkout of commit b9fc83e, beside the locked
+files, built all four layouts from the RTL and ran each one's project checks
+and whole sign-off run in turn, and then the released layouts' sums. It
+ended with exit 0 in 5,716 s::
+
+    SIGNOFF PASS smr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS smr_1500: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS smr_1500_eco1: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS smr_l1: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    released-sums: PASS, 9 files equal their releases
+
+The derivative's run passed ``rebuilt`` (12 of 12, the committed views equal
+to the rebuild) and the locked outline. Its final DEF, netlist and GDS
+equalled run 041's byte for byte (GDS time stamps aside), and its figures
+were run 041's. These three files then joined
+``signoff/released_layouts.sha256``, so that CI and ``make signoff`` hold all
+four released layouts to their sums. The released grades' figures equalled
+those of release 1.3 and 1.3.1 (runs 034 to 036). The summaries are
+``signoff_017_release_smr.txt`` to ``signoff_020_release_smr_l1.txt``.
+
+The derivative's figures against its targets follow, from run 045, which
+equals run 041.
+
+=======================================  ==========================  ======================
+Target                                   Specification               Run 045
+=======================================  ==========================  ======================
+setup at SS                              at least +10 ps             +19.1 ps
+hold at SS, TT and FF                    met                         +29.8, +17.7, +10.2 ps
+scan shift at 200 MHz                    met                         +2,581 ps, +10.2 ps
+port budgets 296, 370 and 333 ps         every arc within its limit  met at SS and FF
+input hold margin at FF, Liberty view    10 ps and 1% of the arc     14.33 ps
+hold buffers                             at most 1,800               1,713
+SLVT cells                               at most 25% and 1,846       1,846, 5.6%
+static drop, VDD and VSS                 within 2.25%                1.05%, 0.91%
+power at TT                              at most 102 mW              97.8 mW
+register skew at SS                      at most 22 ps               16.5 ps
+row-sweep loops at SS                    met                         +19.7, +12.5 ps
+router and DRC                           clean                       0 and 0
+throughput                               136 cycles a row            136
+die area                                 11,736.0 to 11,736.5 um²    11,736.3 um²
+=======================================  ==========================  ======================
+
+Every target is met, so no row of the derivative's targets joins
+``signoff/pending``.
+
+A clean CI run of commit 3faecc5 during the work, with other runs beside
+it, failed once in ``smr``'s mutant group on a fault of the sign-off
+tool's own runner (``prlimit: failed to execute ... test=stalls,seed=3.sh:
+Text file busy``), while every other check passed; it took 1,563 s.

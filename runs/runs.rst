@@ -55,6 +55,10 @@ Run    Name                    Stage        WNS     TNS     Hold   Overflow   DR
 039    smr_l1 first pass       sign-off     +19.2   0       +9.2   30 / 1     0    7481
 040    smr_l1 input hold       sign-off     +19.0   0       +13.5  30 / 1     0    7522
 041    smr_l1 hand-off         sign-off     +19.1   0       +10.2  30 / 1     0    7481
+042    smr 1.4, clean          sign-off     +19.1   0       +8.0   64 / 30    0    15060
+043    grade 1.4, clean        sign-off     +12.9   0       +5.7   39 / 4     0    15144
+044    change 1.4, clean       sign-off     +12.9   0       +5.7   n/a        0    15144
+045    smr_l1 1.4, clean       sign-off     +19.1   0       +10.2  30 / 1     0    7481
 =====  ======================  ===========  ======  ======  =====  =========  ===  ==========
 
 Runs 007 to 013 were made on the frozen RTL. Run 007 is a sign-off run of
@@ -143,6 +147,12 @@ Run 041 belongs to release 1.4 of the derivative (record
 work tree after the flow library took the settings folder from make and the
 ECO stage fixed the inputs' hold on their own paths with 10 ps of hold
 (summary ``signoff_016_smr_l1.txt``, clock report ``clock_report_041.txt``).
+Runs 042 to 045 are the whole sign-off runs of ``smr``, the grade, the
+change and the derivative from one ``make signoff`` on a clean checkout of
+commit b9fc83e, the commit of release 1.4, in the same record, with their
+summaries in ``signoff_017_release_smr.txt`` to
+``signoff_020_release_smr_l1.txt``. The released layouts equalled their
+sums, and the derivative equalled run 041.
 
 The ECO stage runs between detailed routing and the final stage from run
 010 on (``eco_stage.rst``). The table gives its figures: the slack that it

@@ -9,7 +9,7 @@ ASAP7 hard macro with two lanes, 16 two-port SRAM macros and an L-shaped
 outline that leaves the north-east quarter to the ISP statistics block. It
 comes in two speed grades from the same RTL and outline: `smr` at 1.35 GHz
 and `smr_1500` at 1.5 GHz. A one-lane derivative, `smr_l1`, for a second
-SoC at half the pixel rate, is in work toward release 1.4.
+SoC at half the pixel rate, is release 1.4.
 
 <img src="doc/smr_layout.png" width="320" alt="routed smr layout">
 
@@ -126,60 +126,62 @@ Power and every figure that involves the SRAM macros rest on their
 typical-only timing view and on the specification's power estimate (1.0 mW
 a macro at 1.35 GHz, 1.11 mW at 1.5 GHz), so they are estimates.
 
-## One-lane derivative `smr_l1` (toward release 1.4)
+## Release 1.4: one-lane derivative `smr_l1`
 
 `smr_l1` is `smr` at `LANES` = 1 behind a top of its own with a 128-bit
 cost stream and a 16-bit label stream, 8 SRAM macros and a rectangular
-outline, for a SoC that needs one 128-pixel tile row every 136 cycles
-(`doc/specification.rst`, section 20; `doc/interface.rst`, section 11).
-`make GRADE=smr_l1` builds it from its own settings in `flow/smr_l1`; the
-shared stage and report scripts run as copies in its build folder that
-read those settings, so the released builds keep every input byte for
-byte. `make released-sums` compares the rebuilt final DEF, netlist and GDS
-of `smr`, `smr_1500` and `smr_1500_eco1` with their sums from release
-1.3's clean checkout (`signoff/released_layouts.sha256`, GDS time stamps
-zeroed); CI and `make signoff` run it.
+outline of 120.744 x 97.200 um, for a SoC that needs one 128-pixel tile
+row every 136 cycles (`doc/specification.rst`, section 20;
+`doc/interface.rst`, section 11). Release 1.4 hands it off: the views in
+`views/smr_l1/` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and
+the loop report, each compared with a rebuild by sign-off), the
+integration notes in `doc/integration.rst`, section 15, and the layout
+pictures below. The outline is a locked limit. `make GRADE=smr_l1` builds
+it with the shared flow library, which takes the design's settings folder
+(`flow/smr_l1`) from make and stops without it.
 
-The outline is fixed at 120.744 x 97.200 um (11,736.3 um2, aspect 1.25)
-from placements of the first netlist at 1:1 to 2:1, and stands as a goal
-in `signoff/smr_l1.toml`; it joins the derivative's locked limits before
-closure and the release. The first full pass (run 039,
-`runs/037_derivative_first_pass.rst`, layout inputs of commit 7858f90)
-went to GDS and a whole sign-off run: **SIGNOFF PASS**, 28 checks, with one
-miss of the project's own input hold margin. Run 040 (layout inputs of
-commit b34a030) closed that with a hold margin of 12 ps in the ECO stage and
-gave **SIGNOFF PASS** again, 28 checks, with every project check passing.
-It is not a release: there are no committed views, integration notes or
-locked outline yet. CI (`.ci/run`) with the derivative's chain beside the
-released ones passed on a clean checkout of commit c5b7c71 in 1,486 s (25
-minutes), within the 30-minute aim; an earlier run that held the check
-cases until all three chains ended took 1,923 s. One `make signoff` on a
-clean checkout of commit 9f3ca39 beside the locked files rebuilt all four
-layouts in 100 minutes: SIGNOFF PASS for `smr`, `smr_1500`,
-`smr_1500_eco1` and `smr_l1`, the released layouts equal to their sums, and
-the derivative's figures equal to run 040's.
+<img src="doc/smr_l1_placement.png" width="420" alt="placed smr_l1 by unit">
+<img src="doc/smr_l1_layout.png" width="320" alt="routed smr_l1 layout">
 
-| Target | Specification | Measured, run 040 (run 039) |
+One `make signoff` on a clean checkout of commit b9fc83e beside the
+locked files built all four layouts and signed them off in 95 minutes:
+**SIGNOFF PASS** for `smr` (29 checks), `smr_1500` (29), `smr_1500_eco1`
+(30) and `smr_l1` (29, the locked outline and the rebuilt views included),
+every project check passing and the released layouts equal to their sums.
+The derivative's layout there equalled run 041's, and its final DEF,
+netlist and GDS then joined `signoff/released_layouts.sha256`. The figures
+below come from run 041, which the release run (run 045) repeated exactly.
+Later commits change only documents, run records, pictures, the sums and
+`signoff/pending`. CI_PARAGRAPH
+
+| Target | Specification | Measured, run 041 (run 040) |
 |---|---|---|
-| Setup at SS | at least +10 ps | +19.0 ps (+19.2) |
-| Hold at SS and FF | met | +38.3 ps, +13.5 ps (+29.8, +9.2) |
-| Row-sweep loops at SS | met, SLVT share reported | +19.7 and +12.6 ps, 4.5 and 5.1% SLVT |
-| Throughput | 136 cycles a row | 136 |
-| Placed cells | estimate 40,000 (ceiling 80,000) | 33,785 (29,087 synthesized), 510 spare, 2,421 hold buffers |
-| SLVT cells | at most 25% | 1,846, 5.5% |
-| Power at TT | at most 102 mW | 97.9 mW (97.8), SRAM group 65.4, logic 32.6 |
+| Setup at SS | at least +10 ps | +19.1 ps (+19.0) |
+| Hold at SS, TT and FF | met | +29.8, +17.7, +10.2 ps (+38.3, +21.8, +13.5) |
+| Scan shift | 200 MHz | +2,581 ps setup, +10.2 ps hold |
+| Port budgets | 296, 370 and 333 ps | met, every arc within its limit at SS and FF (`make abstract-check`) |
+| Input hold margin at FF, Liberty view | at least 10 ps plus 1% of the arc | 14.33 ps, `s_axis_tdata[47]` (20.73) |
+| Hold buffers | at most 1,800 | 1,713, 507 on SRAM pins (2,421) |
+| SLVT cells | at most 25% of logic cells, at most 1,846 | 1,846, 5.6% |
+| Row-sweep loops at SS | met, SLVT share reported | +19.7 and +12.5 ps, 4.5 and 5.1% SLVT |
+| Register skew at SS | at most 22 ps over all registers | 16.5 ps, mean arrival 200.2 ps |
+| Power at TT | at most 102 mW | 97.8 mW (97.9), SRAM group 65.4, logic 32.5 |
 | Static IR drop | within 2.25% per rail | 1.05% VDD, 0.91% VSS |
-| Register skew at SS | at most 22 ps over all registers | 16.4 ps, mean arrival 200.1 ps |
-| Input hold margin at FF | at least 10 ps (`make abstract-check`, with 1% of the arc on top) | 20.73 ps, `s_axis_tdata[116]` (10.52 ps) |
-| Router and DRC | no violation | 0 and 0 |
+| Router and DRC | no violation | 0 and 0; seeds 1 to 4 clean as well |
+| Throughput | one row every 136 cycles | 136 |
+| Die area | 11,736.0 to 11,736.5 um2 | 11,736.3 um2 |
+| Placed cells | ceiling 60,000 | 33,077 (29,087 synthesized), 510 spare |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 30 of 30 and 17 of 20 |
 
-Closed: the released layouts' sums and their check, the derivative's own
-settings, RTL top, bench, specification, outline, first synthesis, first
-full pass and the input hold margin, with the project's checks. Open: the
-locked outline, and the hand-off of release 1.4 (committed views,
-integration notes, the abstract check's layout and neighbour steps for the
-rectangle with its neighbours on the west and south edges).
+The hold margin of every input is now held on the inputs' own paths: the
+ECO stage keeps 10 ps, lowers the inputs' minimum delay by 2 ps for hold
+repair alone, and puts one delay buffer in front of each end under the
+margin (7 buffers), in place of the stage's hold repair, which had padded
+ends that met the margin until its buffer cap (715 buffers in run 040).
+The abstract check loads the views with test blocks abutting the west and
+south edges, and refuses a pin on the north edge. Records:
+`runs/041_release_1_4.rst`, summary `runs/signoff_016_smr_l1.txt`, clock
+report `runs/clock_report_041.txt`.
 
 ## Status
 
@@ -214,15 +216,25 @@ folded back after a structural check; the scan capture takes the SRAM read
 data from the simulation; the load check uses a test abstract in the
 notch, not the statistics block's.
 
-For the derivative `smr_l1`, weak: sign-off 1.6d counted the continuous
-assignments of `smr.sv` and `smr_l1.sv` as lines, so the review's case for
-toggle coverage at one lane (design review L2) was not seen and the
-configuration lists no exclusion, since one that matches nothing fails;
-the router's fault at the SRAM pins is cured by a V4 obstruction in the die's
-corner, found by trials, and its cause inside the router was inferred, not
-read; the floorplan check's SLVT line on the final DEF counts the SLVT
-fillers, as `smr`'s does, while `make vt-share` leaves them out; three
-control mutants survive (17 of 20, the bar is 14).
+For the derivative `smr_l1`, closed in release 1.4: the locked outline, the
+flow library's settings folder from make, the input hold margin on the
+inputs' own paths with 1,713 hold buffers, the abstract check with its
+neighbours on the west and south edges, the committed views with the loop
+report, the integration notes, the placement picture, the SLVT line of the
+floorplan checks over logic cells only, and the wider DRC and mutant draws.
+Open for it, in `signoff/pending`: three control mutants of the default
+draw survive (17 of 20, the bar is 14), and six of the draws with seeds 1
+and 2, none of which can change a port by reading of the RTL. Weak: sign-off
+1.6d counted the continuous assignments of `smr.sv` and `smr_l1.sv` as
+lines, so the review's case for toggle coverage at one lane (design review
+L2) was not seen; the router's fault at the SRAM pins is cured by a V4
+obstruction in the die's corner, found by trials, and its cause inside the
+router was inferred, not read; the abstract check's test blocks leave a
+band of 2.16 um along the shared edges, so it shows that the pins can be
+reached from the neighbours' side, not that they line up with a real
+neighbour's pins; the DRC draws located by `scripts/drc_windows.py` cover
+about half of each grade's die and two thirds of the derivative's, not all
+of it.
 
 The RTL is frozen at commit 784381d, and with it the outline: the die is
 the 175.50 um square less its north-east quarter of 87.75 um, 23,100.2 um2.
@@ -235,14 +247,17 @@ Liberty at SS and at FF (each from a session with that corner alone), the
 routed netlist with its scan chains, SPEF and the functional and scan shift
 SDC for integration. `make copy-views` refreshes the committed LEF and
 Liberty (`views/` for `smr`, `views/smr_1500/` for the grade and
-`views/smr_1500_eco1/` for the change), which sign-off compares with the
+`views/smr_1500_eco1/` for the change) and every view of the derivative
+with its loop report (`views/smr_l1/`), which sign-off compares with the
 rebuilt ones. `make abstract-check` loads the LEF and each Liberty view as a
 chip floorplan would, places a neighbour that fills the notch, routes chip
 nets past it, and checks the pins, the size and every port's arc against its
 budget. `doc/integration.rst` describes the views, the notch, the pins, the
 clock, the budgets, power and scan for the chip team, with the grade in its
-section 10, release 1.3 and the spare islands in section 13 and release 1.3.1
-in section 14.
+section 10, release 1.3 and the spare islands in section 13, release 1.3.1
+in section 14 and the derivative in section 15. For the derivative the
+abstract check places test blocks against its west and south edges instead
+of the notch's neighbour.
 
 ## Using the repository
 
@@ -271,9 +286,10 @@ the grade with the same checks of its layout, compares its LEF with the
 grade's and sees its hold margin check refuse a thinner input. For `smr` it
 also runs sign-off's coverage and mutant groups, the four-state reset run
 and the SRAM wrapper test. The derivative's chain builds its layout to GDS
-with its views and runs the same checks of its layout, the abstract
-check's timing steps among them, and sign-off's lock, design, bench,
-coverage and mutant groups on its own bench.
+with its views and runs the same checks of its layout, the whole abstract
+check among them, and sign-off's lock, design, bench, coverage and mutant
+groups on its own bench. The released layouts' sums include the
+derivative's from release 1.4 on.
 
 | Command | Result |
 |---|---|
@@ -284,10 +300,12 @@ coverage and mutant groups on its own bench.
 | `make scan-shift`, `scan-capture` | shift, and load, capture and unload, through every chain of the final netlist |
 | `make power-budget` | power by group and cell class from the last whole sign-off run |
 | `make eco-list` | the change list of release 1.3.1 from the grade's committed views |
-| `make layout-image` | `doc/smr_layout.png`, `doc/smr_1500_layout.png` or `doc/smr_1500_eco1_layout.png` |
+| `make layout-image` | `doc/smr_layout.png`, `doc/smr_1500_layout.png`, `doc/smr_1500_eco1_layout.png` or `doc/smr_l1_layout.png` |
+| `make GRADE=smr_l1 placement-picture` | `doc/smr_l1_placement.png`, placed cells by unit |
 | `make signoff-grade` | the whole sign-off run of one grade or of the change, with the project's own checks, the drop share and the power budget |
-| `make signoff` | `signoff-grade` for `smr`, `smr_1500` and `smr_1500_eco1` in turn, `released-sums`, then the derivative's checks and whole run |
+| `make signoff` | `signoff-grade` for `smr`, `smr_1500` and `smr_1500_eco1` in turn, the derivative's checks and whole run, then `released-sums` |
 | `make released-sums` | the rebuilt released layouts against their sums |
+| `make derivative-sums` | the derivative's layout against run 040's sums; equal when the settings folder came from make, and different since run 041's hold fix changed the layout |
 | `make GRADE=smr_l1 unit-size` | cells, flip-flops and area of the synthesized netlist by unit |
 | `make ci` | the CI checks above, both grades, the change and the derivative |
 
