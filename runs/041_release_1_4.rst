@@ -237,3 +237,8 @@ A clean CI run of commit 3faecc5 during the work, with other runs beside
 it, failed once in ``smr``'s mutant group on a fault of the sign-off
 tool's own runner (``prlimit: failed to execute ... test=stalls,seed=3.sh:
 Text file busy``), while every other check passed; it took 1,563 s.
+
+CI (``.ci/run``) then passed on a clean checkout of commit c36a8e8, whose
+released sums hold the derivative's layout, on a quiet machine in 1,508 s:
+the four layouts with their checks, the check cases and the 12 released
+files equal to their sums.

@@ -152,7 +152,10 @@ The derivative's layout there equalled run 041's, and its final DEF,
 netlist and GDS then joined `signoff/released_layouts.sha256`. The figures
 below come from run 041, which the release run (run 045) repeated exactly.
 Later commits change only documents, run records, pictures, the sums and
-`signoff/pending`. CI_PARAGRAPH
+`signoff/pending`. CI (`.ci/run`) passed on a clean checkout
+of commit c36a8e8, which holds the derivative's sums, in 1,508 s (25
+minutes): all four layouts with their checks, the check cases and the 12
+released files equal to their sums.
 
 | Target | Specification | Measured, run 041 (run 040) |
 |---|---|---|
