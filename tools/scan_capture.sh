@@ -13,7 +13,7 @@ patterns=64
 # A second netlist with the same flip-flops can be simulated against the
 # response computed from the first, which is how a changed copy is refused.
 simulated="${3:-$netlist}"
-out="build/scan_capture/${FLOW_GRADE:-smr}/$(basename "${simulated:-none}" .v)"
+out="build/scan_capture/${FLOW_BUILD:-${FLOW_GRADE:-smr}}/$(basename "${simulated:-none}" .v)"
 limit_s=600
 flow_home="${FLOW_HOME:-/opt/orfs/flow}"
 models="$flow_home/platforms/asap7/verilog/stdcell"

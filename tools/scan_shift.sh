@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 
 netlist="${1:-}"
 seed="${2:-1}"
-out="build/scan_shift/${FLOW_GRADE:-smr}/$(basename "${netlist:-none}" .v)"
+out="build/scan_shift/${FLOW_BUILD:-${FLOW_GRADE:-smr}}/$(basename "${netlist:-none}" .v)"
 limit_s=1800
 models="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
 
