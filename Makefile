@@ -21,37 +21,45 @@ SHELL            := /bin/bash
 
 # smr is the 1.35 GHz grade and the default. GRADE=smr_1500 builds the
 # 1.5 GHz grade into its own folder, with its own sign-off configuration.
-# GRADE=smr_1500_eco1 is the metal-only change on that grade's final
-# database: it has no stages of its own before the change. GRADE=smr_l1
-# builds the one-lane derivative, a design of its own.
+# GRADE=smr_eco1 and GRADE=smr_1500_eco1 are the metal-only changes on the
+# final databases of smr and smr_1500: they have no stages of their own
+# before the change. GRADE=smr_l1 builds the one-lane derivative, a design
+# of its own.
 GRADE            ?= smr
-GRADES           := smr smr_1500 smr_1500_eco1 smr_l1
+GRADES           := smr smr_eco1 smr_1500 smr_1500_eco1 smr_l1
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE is '$(GRADE)', not one of $(GRADES))
 endif
-export FLOW_GRADE := $(GRADE)
 
 DESIGN           := $(if $(filter smr_l1,$(GRADE)),smr_l1,smr)
 BUILD            := build/$(GRADE)
 CONFIG           := signoff/$(GRADE).toml
-LIMITS           := signoff/$(GRADE:_eco1=).limits.toml
+LIMITS           := signoff/$(BASE).limits.toml
 FUNC_SDC_smr     := constraints/func.sdc
+FUNC_SDC_smr_eco1 := constraints/func.sdc
 FUNC_SDC_smr_1500 := constraints/func_1500.sdc
 FUNC_SDC_smr_1500_eco1 := constraints/func_1500.sdc
 FUNC_SDC_smr_l1  := constraints/func.sdc
 FUNC_SDC         := $(FUNC_SDC_$(GRADE))
 DESIGN_JSON_smr  := design.json
+DESIGN_JSON_smr_eco1 := design.json
 DESIGN_JSON_smr_1500 := design_1500.json
 DESIGN_JSON_smr_1500_eco1 := design_1500.json
 DESIGN_JSON_smr_l1 := design_l1.json
 DESIGN_JSON      := $(DESIGN_JSON_$(GRADE))
 LAYOUT_PNG_smr   := doc/smr_layout.png
+LAYOUT_PNG_smr_eco1 := doc/smr_eco1_layout.png
 LAYOUT_PNG_smr_1500 := doc/smr_1500_layout.png
 LAYOUT_PNG_smr_1500_eco1 := doc/smr_1500_eco1_layout.png
 LAYOUT_PNG_smr_l1 := doc/smr_l1_layout.png
 LAYOUT_PNG       := $(LAYOUT_PNG_$(GRADE))
-# the change has the synthesis of its base
-FIGURES          := build/$(GRADE:_eco1=)/synth_figures.txt
+# A change has the synthesis and the settings of its base, so the flow
+# settings see the base's grade. Checks write under the build's own name.
+BASE             := $(GRADE:_eco1=)
+CHANGE           := $(filter %_eco1,$(GRADE))
+FIGURES          := build/$(BASE)/synth_figures.txt
+export FLOW_GRADE := $(BASE)
+export FLOW_BUILD := $(GRADE)
 
 RTL              := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
@@ -188,7 +196,7 @@ $(BUILD)/4_route.odb $(BUILD)/4_route.def &: $(BUILD)/4_route.sum
 
 .PHONY: eco
 
-ifneq ($(GRADE),smr_1500_eco1)
+ifeq ($(CHANGE),)
 
 ECO_INPUTS       := $(BUILD)/4_route.odb $(LOAD) flow/lib/eco.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/clock.tcl
 
@@ -209,13 +217,22 @@ else
 # Metal-only change on the grade's final database
 # ============================================================================
 
-# The grade's release database is built by its own rules and never edited:
+# The base's release database is built by its own rules and never edited:
 # the change is a list of connections on its spare cells, applied to a copy.
-ECO_BASE         := build/smr_1500
-ECO_CHANGES      := eco/smr_1500_eco1.txt
+# With BASE_BUILT=1 the base's files must stand already, and no make runs
+# in the base's folder, so that the base's own chain can go on beside the
+# change.
+ECO_BASE         := build/$(BASE)
+ECO_CHANGES      := eco/$(GRADE).txt
+BASE_BUILT       ?= 0
 
+ifeq ($(BASE_BUILT),1)
+$(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_BASE)/synth.v $(ECO_BASE)/synth_figures.txt:
+	@test -f $@ || { echo "$@ is missing, and BASE_BUILT=1 builds no base"; false; }
+else
 $(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_BASE)/synth.v $(ECO_BASE)/synth_figures.txt: FORCE
-	@$(MAKE) --no-print-directory GRADE=smr_1500 final
+	@$(MAKE) --no-print-directory GRADE=$(BASE) final
+endif
 
 METAL_ECO_INPUTS := $(ECO_BASE)/final.odb $(LOAD) flow/lib/metal_eco.tcl $(SETTINGS)/clock.tcl $(ECO_CHANGES)
 
@@ -459,22 +476,23 @@ power-budget:
 	@CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_POWER=build/signoff/$(GRADE)/power \
 	    CHECK_REPORT=$(BUILD)/power_budget.txt scripts/run_check.sh power_budget
 
-# the whole sign-off run of one grade or of the change, with the figures
+# the whole sign-off run of one grade or of a change, with the figures
 # recorded
-CHANGE_CHECKS_smr_1500_eco1 := change-lef change-margin-case
+CHANGE_CHECKS    := $(if $(CHANGE),change-lef change-margin-case)
 
 signoff-grade: gds views check-final check-floorplan-final clock-report loop-report vt-share hold-report \
-               scan-shift scan-capture xcheck buffer-test equivalence abstract-check $(CHANGE_CHECKS_$(GRADE))
+               scan-shift scan-capture xcheck buffer-test equivalence abstract-check $(CHANGE_CHECKS)
 	signoff run $(CONFIG) --record
 	@scripts/ir_share.sh build/signoff/$(GRADE)/report.json $(IR_SHARE)
 	@$(MAKE) --no-print-directory power-budget
 
-# both grades' releases, then the metal-only change on the 1.5 GHz grade
-# and the derivative, one whole sign-off run at a time, and the rebuilt
-# layouts against their releases
+# each grade's release followed by its metal-only change, then the
+# derivative, one whole sign-off run at a time, and the rebuilt layouts and
+# views against their releases
 .PHONY: signoff-grade released-sums
 signoff:
 	$(MAKE) GRADE=smr signoff-grade
+	$(MAKE) GRADE=smr_eco1 signoff-grade
 	$(MAKE) GRADE=smr_1500 signoff-grade
 	$(MAKE) GRADE=smr_1500_eco1 signoff-grade
 	$(MAKE) signoff-derivative
@@ -494,19 +512,14 @@ signoff-derivative:
 	$(MAKE) --no-print-directory GRADE=smr_l1 power-budget || status=1; \
 	exit $$status
 
-# The final DEF, netlist and GDS of every released layout, as rebuilt, must
-# equal the release's, since neither the change's frozen check nor the
-# views' comparison would see a moved cell.
+# The final DEF of every released layout and its built GDS, netlist and
+# SPEF views, as rebuilt, must equal the release's: these views are not
+# committed, and neither a change's frozen check nor the comparison of the
+# committed views would see a moved cell.
 RELEASED_SUMS    := signoff/released_layouts.sha256
 
 released-sums:
 	@scripts/layout_sums.py check $(RELEASED_SUMS)
-
-# the derivative's layout as run 040 built it, before the flow library took
-# the settings folder from make
-.PHONY: derivative-sums
-derivative-sums:
-	@scripts/layout_sums.py check signoff/smr_l1_run040.sha256
 
 # the layout of one grade from the RTL to GDS and its views, with its checks
 ci-layout: gds views check-final check-floorplan check-floorplan-final early clock-report loop-report vt-share \
@@ -516,55 +529,62 @@ ci-layout: gds views check-final check-floorplan check-floorplan-final early clo
 ci-derivative: gds views check-final check-floorplan check-floorplan-final early clock-report loop-report vt-share \
                hold-report scan-shift scan-capture equivalence abstract-check unit-size signoff-function
 
-# the change on the grade's final database, with the checks of its layout
+# a change on its base's final database, with the checks of its layout
 ci-change: gds views check-final check-floorplan-final clock-report loop-report vt-share hold-report \
            scan-shift scan-capture equivalence abstract-check change-lef change-margin-case
 
 # A metal-only change keeps the abstract of its base byte for byte.
 .PHONY: change-lef change-margin-case
 change-lef: $(BUILD)/views/smr.lef
-	@cmp $< views/smr_1500/smr.lef && echo "change-lef: PASS, $< equals views/smr_1500/smr.lef"
+	@cmp $< views/$(BASE)/smr.lef && echo "change-lef: PASS, $< equals views/$(BASE)/smr.lef"
 
-# The change's input hold margin must refuse the base's committed views with
-# the change's input made 5 ps thinner, checked with the base's own
-# integration constraints.
-CHANGE_CASE_PORT := s_axis_tdata[64]
+# The change's input hold margin must refuse a set of committed views, with
+# their own integration constraints, once one input is made 5 ps thinner.
+# The grade's change takes its base's views and the input that it changed.
+# smr's base views already hold an input under the margin, so smr's change
+# takes its own views and its input of least margin after the change.
+CHANGE_CASE_VIEWS_smr_1500_eco1 := views/smr_1500
+CHANGE_CASE_PORT_smr_1500_eco1 := s_axis_tdata[64]
+CHANGE_CASE_VIEWS_smr_eco1 := views/smr_eco1
+CHANGE_CASE_PORT_smr_eco1 := scan_in[10]
+CHANGE_CASE_VIEWS := $(CHANGE_CASE_VIEWS_$(GRADE))
+CHANGE_CASE_PORT := $(CHANGE_CASE_PORT_$(GRADE))
 
 change-margin-case:
-	@$(MAKE) --no-print-directory GRADE=smr_1500 views
-	@if CHECK_OUT=$(BUILD)/margin_case CHECK_INPUT_HOLD_MARGIN=$(INPUT_HOLD_MARGIN_smr_1500_eco1) \
-	    CHECK_INPUT_HOLD_TOLERANCE=$(INPUT_HOLD_TOLERANCE_smr_1500_eco1) CHECK_LEF=views/smr_1500/smr.lef \
-	    CHECK_LIB_SS=views/smr_1500/smr_ss.lib CHECK_SDC_DIR=build/smr_1500/views \
-	    tests/cases/abstract_thin_input.sh views/smr_1500/smr_ff.lib '$(CHANGE_CASE_PORT)' scripts/abstract_check.sh \
+	@if CHECK_OUT=$(BUILD)/margin_case CHECK_INPUT_HOLD_MARGIN=$(INPUT_HOLD_MARGIN_$(GRADE)) \
+	    CHECK_INPUT_HOLD_TOLERANCE=$(INPUT_HOLD_TOLERANCE_$(GRADE)) CHECK_LEF=$(CHANGE_CASE_VIEWS)/smr.lef \
+	    CHECK_LIB_SS=$(CHANGE_CASE_VIEWS)/smr_ss.lib CHECK_SDC_DIR=$(CHANGE_CASE_VIEWS) \
+	    tests/cases/abstract_thin_input.sh $(CHANGE_CASE_VIEWS)/smr_ff.lib '$(CHANGE_CASE_PORT)' scripts/abstract_check.sh \
 	    > $(BUILD)/margin_case.log 2>&1; then \
 	    echo "change-margin-case: FAIL, the thinner input keeps the hold margin"; false; fi
 	@grep -m1 -F "input $(CHANGE_CASE_PORT) hold is" $(BUILD)/margin_case.log \
 	    || { echo "change-margin-case: FAIL, no hold line of $(CHANGE_CASE_PORT)"; false; }
 	@echo "change-margin-case: PASS, the thinner input is refused"
 
-# The change list of the metal-only change: every input of the grade whose
-# hold margin at FF, in the grade's committed views, is under 10 ps once 1%
-# of the arc is taken off, the share within which sign-off takes a rebuilt
-# Liberty view as equal, or else the input of the least margin, so that the
-# change is never empty. It is committed, and written again only by hand,
-# from the release database.
+# The change list of a metal-only change (make GRADE=smr_eco1 eco-list):
+# every input of the base whose hold margin at FF, in the base's committed
+# views, is under 10 ps once 1% of the arc is taken off, the share within
+# which sign-off takes a rebuilt Liberty view as equal, or else the input of
+# the least margin, so that the change is never empty. It is committed, and
+# written again only by hand, from the release database.
 ECO_HOLD_MARGIN  := 10
 ECO_HOLD_TOLERANCE := 1
 
 eco-list:
-	$(MAKE) --no-print-directory GRADE=smr_1500 abstract-check
-	@CHECK_DB=build/smr_1500/final.def CHECK_ARCS=build/smr_1500/abstract_check/arcs_ff.txt CHECK_LEAST=1 \
-	    CHECK_MARGIN=$(ECO_HOLD_MARGIN) CHECK_TOLERANCE=$(ECO_HOLD_TOLERANCE) CHECK_REPORT=eco/smr_1500_eco1.txt \
+	@test -n "$(CHANGE)" || { echo "eco-list: GRADE=$(GRADE) is no metal-only change"; false; }
+	$(MAKE) --no-print-directory GRADE=$(BASE) abstract-check
+	@CHECK_DB=build/$(BASE)/final.def CHECK_ARCS=build/$(BASE)/abstract_check/arcs_ff.txt CHECK_LEAST=1 \
+	    CHECK_MARGIN=$(ECO_HOLD_MARGIN) CHECK_TOLERANCE=$(ECO_HOLD_TOLERANCE) CHECK_REPORT=eco/$(GRADE).txt \
 	    scripts/run_check.sh eco_hold_inputs
 
 # Both grades and the derivative side by side, each in its own build folder
-# and in turn within it, every check against its bad inputs once the builds
-# of smr and the derivative stand, and the rebuilt layouts against their
-# releases.
+# and in turn within it, smr's change once smr's final database stands,
+# every check against its bad inputs once the builds of smr and the
+# derivative stand, and the rebuilt layouts against their releases.
 # Each layout stage keeps its thread count, so the layouts do not depend on
 # what runs beside them.
 ci:
-	$(MAKE) -j3 --output-sync=target ci-smr_1500 ci-cases
+	$(MAKE) -j4 --output-sync=target ci-smr_1500 ci-cases ci-smr_eco1
 	$(MAKE) released-sums
 
 # the check cases read the builds of smr and the derivative, not the grade's,
@@ -573,9 +593,17 @@ ci:
 ci-cases: ci-smr ci-smr_l1
 	$(MAKE) check-cases
 
-.PHONY: ci-smr ci-smr_1500 ci-smr_l1 ci-derivative
-ci-smr:
+.PHONY: ci-smr-final ci-smr ci-smr_eco1 ci-smr_1500 ci-smr_l1 ci-derivative
+ci-smr-final:
+	$(MAKE) -j1 GRADE=smr final
+
+ci-smr: ci-smr-final
 	$(MAKE) -j1 GRADE=smr ci-layout test xcheck buffer-test
+
+# The change reads smr's final database and synthesis beside smr's own
+# chain, which no longer writes them, and runs no make in smr's folder.
+ci-smr_eco1: ci-smr-final
+	$(MAKE) -j1 GRADE=smr_eco1 BASE_BUILT=1 ci-change
 
 ci-smr_1500:
 	$(MAKE) -j1 GRADE=smr_1500 ci-layout

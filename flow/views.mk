@@ -9,20 +9,19 @@ VIEW_CORNERS     := ss ff
 VIEW_FILES       := $(VIEWS)/$(VIEW_NAME).gds $(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME).v \
                     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).lib $(VIEWS)/$(VIEW_NAME)_$(corner).spef \
                         $(VIEWS)/$(VIEW_NAME)_func_$(corner).sdc $(VIEWS)/$(VIEW_NAME)_shift_$(corner).sdc)
-# each grade's committed LEF and Liberty, as the chip team receives them
-VIEWS_DIR_smr    := views
-VIEWS_DIR_smr_1500 := views/smr_1500
-VIEWS_DIR_smr_1500_eco1 := views/smr_1500_eco1
-VIEWS_DIR_smr_l1 := views/smr_l1
-VIEWS_DIR        := $(VIEWS_DIR_$(GRADE))
-# the derivative hands off every view, and the loop report of its two loops
+# The text views of each configuration are committed as the chip team
+# receives them: LEF, Liberty and SDC of both corners and the loop report.
+# The GDS, netlist and SPEF are built from the release commit and held by
+# their sums in signoff/released_layouts.sha256.
+VIEWS_DIR        := views/$(GRADE)
 LOOPS_VIEW       := $(VIEWS)/$(VIEW_NAME)_loops_ss.txt
-COMMITTED_VIEWS  := $(if $(DERIVATIVE),$(patsubst $(VIEWS)/%,$(VIEWS_DIR)/%,$(VIEW_FILES) $(LOOPS_VIEW)), \
-                        $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEWS_DIR)/$(VIEW_NAME)_ss.lib $(VIEWS_DIR)/$(VIEW_NAME)_ff.lib)
+COMMITTED_VIEWS  := $(addprefix $(VIEWS_DIR)/,$(VIEW_NAME).lef $(VIEW_NAME)_loops_ss.txt \
+                        $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).lib $(VIEW_NAME)_func_$(corner).sdc \
+                            $(VIEW_NAME)_shift_$(corner).sdc))
 
 .PHONY: views copy-views abstract-check
 
-views: $(VIEW_FILES) $(if $(DERIVATIVE),$(LOOPS_VIEW))
+views: $(VIEW_FILES) $(LOOPS_VIEW)
 
 # ============================================================================
 # LEF abstract
@@ -86,7 +85,7 @@ $(VIEWS)/$(VIEW_NAME).v: $(VIEWS)/$(VIEW_NAME).v.sum
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).spef): $(VIEWS)/%: $(VIEWS)/%.sum
 	@cp $(BUILD)/final.spef $@
 
-# worst slack and SLVT share of the two row-sweep loops at SS
+# worst slack and SLVT share of the row-sweep loops at SS
 LOOPS_INPUTS     := $(BUILD)/final.def $(BUILD)/final.spef flow/lib/settings.tcl $(SETUP) scripts/loop_report.tcl
 
 $(LOOPS_VIEW).sum: $(LOOPS_INPUTS) FORCE
@@ -100,15 +99,17 @@ $(LOOPS_VIEW): $(LOOPS_VIEW).sum
 # Committed views and the load check
 # ============================================================================
 
-# the LEF and Liberty views of the grade, as the chip team receives them
+# the committed text views, refreshed from the built ones
 copy-views: $(addprefix $(VIEWS)/,$(notdir $(COMMITTED_VIEWS)))
 	@mkdir -p $(VIEWS_DIR)
 	cp $^ $(VIEWS_DIR)/
 
 # the committed abstract and Liberty views in a chip of their own; the
-# change's inputs must keep 10 ps of hold margin, and 1% of the arc for the
+# changes' inputs must keep 10 ps of hold margin, and 1% of the arc for the
 # tolerance within which sign-off takes a rebuilt view as equal. The
 # derivative's inputs keep the same margin.
+INPUT_HOLD_MARGIN_smr_eco1 := 10
+INPUT_HOLD_TOLERANCE_smr_eco1 := 1
 INPUT_HOLD_MARGIN_smr_1500_eco1 := 10
 INPUT_HOLD_TOLERANCE_smr_1500_eco1 := 1
 INPUT_HOLD_MARGIN_smr_l1 := 10

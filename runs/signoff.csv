@@ -41,6 +41,20 @@ smr_1500_eco1,setup_slack_ns,0.012913
 smr_1500_eco1,synth_cells,57995
 smr_1500_eco1,timed_endpoints,56444
 smr_1500_eco1,wire_length_um,451353
+smr_eco1,bench_row_cycles,136
+smr_eco1,cell_area_um2,10407.7
+smr_eco1,core_area_um2,30046.8
+smr_eco1,die_area_um2,30800.2
+smr_eco1,excepted_endpoints,0
+smr_eco1,exceptions,2
+smr_eco1,hold_slack_ns,0.007954
+smr_eco1,logic_power_mw,65.115
+smr_eco1,period_ns,0.7407
+smr_eco1,power_mw,195.599
+smr_eco1,setup_slack_ns,0.019106
+smr_eco1,synth_cells,57257
+smr_eco1,timed_endpoints,56444
+smr_eco1,wire_length_um,447172
 smr_l1,bench_row_cycles,136
 smr_l1,cell_area_um2,5234.32
 smr_l1,core_area_um2,11270.2

@@ -12,7 +12,7 @@ cd "$(dirname "$0")/.."
 
 limit_s="${1:-600}"
 tool="${CHECK_TOOL:-openroad}"
-lef="${CHECK_LEF:-views/smr.lef}"
+lef="${CHECK_LEF:-views/smr/smr.lef}"
 sdc_dir="${CHECK_SDC_DIR:-build/smr/views}"
 out="${CHECK_OUT:-build/abstract_check}"
 name="${CHECK_NAME:-smr}"
@@ -30,8 +30,8 @@ for step in $steps; do
     lib=""
     report="$out/arcs_$step.txt"
     case $step in
-        ss) lib="${CHECK_LIB_SS:-views/smr_ss.lib}" ;;
-        ff) lib="${CHECK_LIB_FF:-views/smr_ff.lib}" ;;
+        ss) lib="${CHECK_LIB_SS:-views/smr/smr_ss.lib}" ;;
+        ff) lib="${CHECK_LIB_FF:-views/smr/smr_ff.lib}" ;;
         neighbour) report="$out/neighbour_drc.rpt" ;;
     esac
     log="$out/$step.log"

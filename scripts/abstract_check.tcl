@@ -35,7 +35,7 @@ proc need_file {name} {
 }
 
 set step        [env_or CHECK_STEP ""]
-set lef_file    [need_file [env_or CHECK_LEF views/smr.lef]]
+set lef_file    [need_file [env_or CHECK_LEF views/smr/smr.lef]]
 set netlist     [need_file [env_or CHECK_NETLIST tests/cases/abstract_top.v]]
 set report_file [env_or CHECK_REPORT ""]
 if {$step ni {layout neighbour ss ff}} {

@@ -10,7 +10,7 @@ cd "$(dirname "$0")/.."
 name="${1:-}"
 limit_s="${2:-1800}"
 tool="${CHECK_TOOL:-openroad}"
-log="${CHECK_LOG:-build/checks/${FLOW_GRADE:-smr}/$name.log}"
+log="${CHECK_LOG:-build/checks/${FLOW_BUILD:-${FLOW_GRADE:-smr}}/$name.log}"
 
 fail() { echo "$name: FAIL: $*" >&2; exit 1; }
 

@@ -47,11 +47,20 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are added by the layout flow, after synthesis"
 
-# hand-off views: make views builds them, make copy-views refreshes the committed copies
+# hand-off text views: make GRADE=smr views builds them, make GRADE=smr copy-views
+# refreshes the committed copies; the GDS, netlist and SPEF are held by their sums
 [[rebuilt]]
-committed = "views/smr.lef"
+committed = "views/smr/smr.lef"
 built     = "build/smr/views/smr.lef"
 
 [[rebuilt]]
-committed = "views/smr_*.lib"
+committed = "views/smr/smr_*.lib"
 built     = "build/smr/views/smr_*.lib"
+
+[[rebuilt]]
+committed = "views/smr/smr_*.sdc"
+built     = "build/smr/views/smr_*.sdc"
+
+[[rebuilt]]
+committed = "views/smr/smr_loops_ss.txt"
+built     = "build/smr/views/smr_loops_ss.txt"

@@ -56,7 +56,8 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are added by the layout flow, after synthesis"
 
-# hand-off views: make GRADE=smr_1500_eco1 views builds them, copy-views refreshes the committed copies
+# hand-off text views: make GRADE=smr_1500_eco1 views builds them, make GRADE=smr_1500_eco1 copy-views
+# refreshes the committed copies; the GDS, netlist and SPEF are held by their sums
 [[rebuilt]]
 committed = "views/smr_1500_eco1/smr.lef"
 built     = "build/smr_1500_eco1/views/smr.lef"
@@ -64,3 +65,11 @@ built     = "build/smr_1500_eco1/views/smr.lef"
 [[rebuilt]]
 committed = "views/smr_1500_eco1/smr_*.lib"
 built     = "build/smr_1500_eco1/views/smr_*.lib"
+
+[[rebuilt]]
+committed = "views/smr_1500_eco1/smr_*.sdc"
+built     = "build/smr_1500_eco1/views/smr_*.sdc"
+
+[[rebuilt]]
+committed = "views/smr_1500_eco1/smr_loops_ss.txt"
+built     = "build/smr_1500_eco1/views/smr_loops_ss.txt"

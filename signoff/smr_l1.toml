@@ -53,11 +53,8 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are added by the layout flow, after synthesis"
 
-# the hand-off views of release 1.4, each as make builds it again
-[[rebuilt]]
-committed = "views/smr_l1/smr_l1.gds"
-built     = "build/smr_l1/views/smr_l1.gds"
-
+# hand-off text views: make GRADE=smr_l1 views builds them, make GRADE=smr_l1 copy-views
+# refreshes the committed copies; the GDS, netlist and SPEF are held by their sums
 [[rebuilt]]
 committed = "views/smr_l1/smr_l1.lef"
 built     = "build/smr_l1/views/smr_l1.lef"
@@ -65,14 +62,6 @@ built     = "build/smr_l1/views/smr_l1.lef"
 [[rebuilt]]
 committed = "views/smr_l1/smr_l1_*.lib"
 built     = "build/smr_l1/views/smr_l1_*.lib"
-
-[[rebuilt]]
-committed = "views/smr_l1/smr_l1.v"
-built     = "build/smr_l1/views/smr_l1.v"
-
-[[rebuilt]]
-committed = "views/smr_l1/smr_l1_*.spef"
-built     = "build/smr_l1/views/smr_l1_*.spef"
 
 [[rebuilt]]
 committed = "views/smr_l1/smr_l1_*.sdc"

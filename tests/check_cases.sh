@@ -40,6 +40,9 @@ expect() {
 expect released_sums_moved_cell fail "build/smr/final.def differs from its release" \
     tests/cases/released_sums_moved_cell.sh signoff/released_layouts.sha256 scripts/layout_sums.py
 
+expect released_sums_view_byte fail "build/smr/views/smr_ss.spef differs from its release" \
+    tests/cases/released_sums_view_byte.sh signoff/released_layouts.sha256 scripts/layout_sums.py
+
 expect settings_unset fail "settings: FLOW_SETTINGS is not set" \
     tests/cases/settings_missing.sh unset
 
@@ -89,15 +92,15 @@ expect clock_regions_no_sram fail "no SRAM clock pin" \
 
 expect abstract_pin_in_notch fail "pin scan_out[3] (M5 131.616 131.580 131.640 131.664) lies in the notch" \
     env CHECK_OUT=$log_dir/abstract_pin_in_notch \
-    tests/cases/abstract_pin_in_notch.sh views/smr.lef scripts/abstract_check.sh
+    tests/cases/abstract_pin_in_notch.sh views/smr/smr.lef scripts/abstract_check.sh
 
 expect abstract_late_output fail "output m_axis_tvalid clock to output is" \
     env CHECK_OUT=$log_dir/abstract_late_output \
-    tests/cases/abstract_late_output.sh views/smr_ss.lib scripts/abstract_check.sh
+    tests/cases/abstract_late_output.sh views/smr/smr_ss.lib scripts/abstract_check.sh
 
 expect abstract_into_notch fail "neighbour: obstruction of u_smr (OVERLAP 10.032 97.782 98.782 185.532) overlaps u_neighbour by 1.000 by 87.750 um" \
     env CHECK_OUT=$log_dir/abstract_into_notch \
-    tests/cases/abstract_into_notch.sh views/smr.lef scripts/abstract_check.sh
+    tests/cases/abstract_into_notch.sh views/smr/smr.lef scripts/abstract_check.sh
 
 expect abstract_l1_pin_north fail "pin scan_out[3] (M5 60.384 97.116 60.408 97.200) lies on the north edge, where smr_l1 has no pins" \
     env FLOW_SETTINGS=flow/smr_l1 FLOW_GRADE=smr_l1 CHECK_NAME=smr_l1 CHECK_STEPS=layout \
