@@ -12,8 +12,9 @@ R1 to R11 come from the first review, S1 to S3 from the second, G1 to G3 from th
 review of the grade, P1 to P5 from the review of the power and area recovery of
 release 1.2, E1 to E5 from the review of the spare cells and the metal-only
 change of releases 1.3 and 1.3.1, L1 to L4 from the review of the one-lane
-derivative ``smr_l1``, and L5 to L9 from a reading of its first pass as a
-hand-off before release 1.4. Every fix is part of Noakhali-SMR Specification. A finding
+derivative ``smr_l1``, L5 to L9 from a reading of its first pass as a
+hand-off before release 1.4, and M1 to M3 from the review of the metal-only
+change on ``smr`` and the released views of release 1.3.2. Every fix is part of Noakhali-SMR Specification. A finding
 is closed when the run named beside it passes. The findings are these.
 
 .. list-table::
@@ -318,8 +319,9 @@ is closed when the run named beside it passes. The findings are these.
        ``flow/lib/settings.tcl``, which stops when the variable is unset or the
        folder lacks a file; the copies are gone
      - the cases ``settings_unset`` and ``settings_lacking_file``, ``make
-       released-sums`` (the released layouts rebuilt equal) and ``make
-       derivative-sums`` (the derivative rebuilt equal to run 040)
+       released-sums`` (the released layouts rebuilt equal) and the derivative
+       rebuilt equal to run 040's sums (the release 1.4 record; that comparison
+       was taken out in release 1.3.2, since release 1.4 replaced the layout)
    * - L6
      - medium
      - Run 040 raised the derivative's ECO hold margin from 10 to 12 ps to lift
@@ -359,3 +361,36 @@ is closed when the run named beside it passes. The findings are these.
        folder; a marker on a released layout becomes a pending row of its grade
      - the release 1.4 record, with the share of each die that the draws
        covered together
+   * - M1
+     - high
+     - Release 1.4 committed the derivative's GDS, netlist and both SPEF files
+       as views (about 110 MB), a first draft of release 1.3.2 would have
+       committed those of every released configuration (about 1 GB more), and
+       the SPEF header names the router.
+     - the committed views are the text views that name no tool (LEF, Liberty,
+       SDC, loop report), each rebuilt and compared by sign-off; the GDS,
+       netlist and SPEF are built by ``make views`` and held by their SHA-256
+       sums in ``signoff/released_layouts.sha256``; the derivative's committed
+       GDS, netlist and SPEF are removed
+     - ``git ls-files views`` (no GDS, netlist or SPEF), sign-off's ``rebuilt``
+       check in the release 1.3.2 run of all five configurations, ``make
+       released-sums`` there, and the case ``released_sums_view_byte``
+   * - M2
+     - high
+     - A committed SPEF carries the router's version line, and a compressed view
+       depends on the compressor's build, so after a tool update ``rebuilt``
+       would fail on releases whose layouts still equal their sums.
+     - no compressed view and no view that names a tool is committed; the
+       layouts stay held by their sums
+     - sign-off's ``rebuilt`` check in the release 1.3.2 run of all five
+       configurations
+   * - M3
+     - medium
+     - CI took 1,508 s quietly and 1,563 s under load, with the check cases
+       waiting about 415 s for ``smr``'s chain; the change's stages and checks
+       at the end of that chain would spend most of what is left of the 30
+       minutes.
+     - ``smr_eco1`` runs in a target of its own that starts once ``smr``'s
+       final database stands, beside the rest of ``smr``'s chain and the check
+       cases, with nothing compressed
+     - the timed clean CI run in the release 1.3.2 record

@@ -25,9 +25,11 @@ chip must load the new views and balance ``clk`` again.
 =======
 
 ``make views`` builds every view into ``build/smr/views/`` from the routed final
-layout. ``make copy-views`` copies the LEF and the two Liberty views into
-``views/``, where they are committed, and sign-off checks that the committed copies
-equal a fresh build. The views are these.
+layout. ``make copy-views`` copies the text views (LEF, Liberty, SDC and the loop
+report) into ``views/smr/``, where they are committed, and sign-off checks that the
+committed copies equal a fresh build. The GDS, the netlist and the SPEF are not
+committed. They are built from the release commit, and their SHA-256 sums stand
+in ``signoff/released_layouts.sha256`` (section 16). The views are these.
 
 .. list-table::
    :header-rows: 1
@@ -37,32 +39,35 @@ equal a fresh build. The views are these.
      - file
      - content
    * - GDS
-     - ``smr.gds``
-     - the signed-off GDS of the routed layout, unchanged. The 16 SRAM macros
-       (``fakeregfile_128x64``) are empty cells, because the kit has no layout
-       for that macro.
+     - ``smr.gds``, built
+     - the signed-off GDS of the routed layout with its time stamps set to zero.
+       The 16 SRAM macros (``fakeregfile_128x64``) are empty cells, because the
+       kit has no layout for that macro.
    * - LEF
-     - ``smr.lef``, committed as ``views/smr.lef``
+     - ``smr.lef``, committed
      - the abstract: outline, pins, supply pins and obstructions (sections 3
        and 4)
    * - Liberty SS
-     - ``smr_ss.lib``, committed as ``views/smr_ss.lib``
+     - ``smr_ss.lib``, committed
      - timing at 0.63 V and 100 C
    * - Liberty FF
-     - ``smr_ff.lib``, committed as ``views/smr_ff.lib``
+     - ``smr_ff.lib``, committed
      - timing at 0.77 V and 0 C
    * - netlist
-     - ``smr.v``
+     - ``smr.v``, built
      - the routed Verilog netlist with the 16 scan chains stitched, without
        filler cells
    * - SPEF
-     - ``smr_ss.spef``, ``smr_ff.spef``
+     - ``smr_ss.spef``, ``smr_ff.spef``, built
      - parasitics of the routed layout, for flat timing of the chip
    * - SDC
      - ``smr_func_ss.sdc``, ``smr_func_ff.sdc``, ``smr_shift_ss.sdc``,
-       ``smr_shift_ff.sdc``
+       ``smr_shift_ff.sdc``, committed
      - the block's constraints in the functional and scan shift modes, one file
        for each corner, with no file of the project needed
+   * - loop report
+     - ``smr_loops_ss.txt``, committed
+     - worst setup slack and SLVT share of the four row-sweep loops at SS
 
 Each Liberty view is written by ``write_timing_model`` in a layout session of its
 own, with only that corner's cell libraries loaded and the extracted parasitics of
@@ -335,7 +340,7 @@ carry no shift arcs, so shift is timed with the netlist, the SPEF and the shift 
 and sign-off gave +2,622 ps of setup and +9.4 ps of hold slack in shift (run 020).
 
 ``make abstract-check`` loads the committed LEF and Liberty views as a chip would. A
-fresh OpenROAD session reads the kit's technology and cell LEFs, ``views/smr.lef``
+fresh OpenROAD session reads the kit's technology and cell LEFs, ``views/smr/smr.lef``
 and a test netlist that wires every port of ``smr`` to a port of its own, places
 the macro and checks the placement. Each Liberty view is then loaded alone with the
 integration SDC of its corner, and every arc is read at a 20 ps input transition,
@@ -588,7 +593,7 @@ scan-shift``).
 
 The chip team must do the following.
 
-1. Create the ``OVERLAP`` layer before reading ``views/smr.lef`` (section 3), place
+1. Create the ``OVERLAP`` layer before reading ``views/smr/smr.lef`` (section 3), place
    the macro in R0 with its notch to the north-east, and put the statistics block in
    the notch.
 2. Join the chip grid to the M8 and M9 straps, within 0.75% of drop to them on each
@@ -596,8 +601,9 @@ The chip team must do the following.
 3. Drive ``rst_n`` from a register on ``clk``, low for at least 2 cycles, with the
    clock running.
 4. Balance the ``clk`` pin to the mean insertion delay of release 1.3, 191.6 ps at
-   SS and 127.2 ps at FF, or 197.2 ps and 130.6 ps for the grade ``smr_1500`` and
-   its release 1.3.1 (sections 13 and 14), not to release 1.2's.
+   SS and 127.2 ps at FF, which release 1.3.2 keeps, or 197.2 ps and 130.6 ps for
+   the grade ``smr_1500`` and its release 1.3.1 (sections 13, 14 and 16), not to
+   release 1.2's.
 5. Keep each port path within its budget, drive every input with at least the
    strength of a ``BUFx2_ASAP7_75t_L`` and buffer every output next to its pin to
    keep its load within 3 fF.
@@ -899,7 +905,8 @@ The grade's three thin inputs of release 1.2 (``s_axis_tdata[37]``, ``[126]`` an
 the grade is under 10 ps. Its least, 11.32 ps at ``s_axis_tdata[64]``, is taken up
 by release 1.3.1. ``smr``'s least input hold margin, 8.8 ps at FF at
 ``s_axis_tdata[13]``, is within budget but thin, so the
-chip's input paths to ``smr`` need their hold checked with care.
+chip's input paths to release 1.3 of ``smr`` need their hold checked with care.
+Release 1.3.2 (section 16) lifts it to 51.23 ps on metal.
 
 14 Release 1.3.1
 ================
@@ -953,41 +960,43 @@ section come from run 041, the whole sign-off run of the release layout
 ----------
 
 ``make GRADE=smr_l1 views`` builds every view into ``build/smr_l1/views/``
-from the routed layout, and ``make GRADE=smr_l1 copy-views`` copies all of
-them into ``views/smr_l1/``, where they are committed. Sign-off checks that
-each committed file equals a fresh build (12 files, Liberty figures within
-1%). The views are these.
+from the routed layout, and ``make GRADE=smr_l1 copy-views`` copies the text
+views into ``views/smr_l1/``, where they are committed. Sign-off checks that
+each committed file equals a fresh build (8 files, Liberty figures within
+1%). Release 1.4 committed the GDS, the netlist and the SPEF as well. From
+release 1.3.2 on they are built only, and their sums hold them (section 16).
+The views are these.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 42 40
 
    * - view
-     - file in ``views/smr_l1/``
+     - file
      - content
    * - GDS
-     - ``smr_l1.gds``
+     - ``smr_l1.gds``, built
      - the signed-off GDS with its time stamps set to zero, so that a rebuild
        equals it. The 8 SRAM macros are empty cells.
    * - LEF
-     - ``smr_l1.lef``
+     - ``smr_l1.lef``, committed
      - outline, pins, supply pins and obstructions
    * - Liberty
-     - ``smr_l1_ss.lib``, ``smr_l1_ff.lib``
+     - ``smr_l1_ss.lib``, ``smr_l1_ff.lib``, committed
      - timing at SS and FF, each written in a session of its own, as in
        section 2
    * - netlist
-     - ``smr_l1.v``
+     - ``smr_l1.v``, built
      - the routed netlist with its 16 scan chains, without filler cells
    * - SPEF
-     - ``smr_l1_ss.spef``, ``smr_l1_ff.spef``
+     - ``smr_l1_ss.spef``, ``smr_l1_ff.spef``, built
      - one extraction under two names, as in section 2
    * - SDC
      - ``smr_l1_func_ss.sdc``, ``smr_l1_func_ff.sdc``,
-       ``smr_l1_shift_ss.sdc``, ``smr_l1_shift_ff.sdc``
+       ``smr_l1_shift_ss.sdc``, ``smr_l1_shift_ff.sdc``, committed
      - the integration constraints of each mode and corner
    * - loop report
-     - ``smr_l1_loops_ss.txt``
+     - ``smr_l1_loops_ss.txt``, committed
      - worst setup slack and SLVT share of the two row-sweep loops at SS
 
 15.2 Outline and pins
@@ -1198,7 +1207,7 @@ A chip that held the two-lane macro changes the following when it takes
      - ``smr``
      - ``smr_l1``
    * - module, views
-     - ``smr``, ``views/smr.lef``
+     - ``smr``, ``views/smr/``
      - ``smr_l1``, ``views/smr_l1/``
    * - outline
      - L of 175.50 um, notch for the statistics block
@@ -1228,3 +1237,108 @@ A chip that held the two-lane macro changes the following when it takes
 The statistics block no longer has a notch to stand in, and the chip's
 floorplan places it elsewhere. The port budgets, the reset and the scan ports
 are unchanged, and so are the modes and their constraints.
+
+16 Release 1.3.2
+================
+
+Release 1.3.2 is a metal-only change on ``smr``'s release 1.3, ``smr_eco1``. It
+keeps the base layers, the placement, the pins, the LEF, which is byte for byte
+release 1.3's, and the insertion delay of section 13 (mean arrival at the
+registers 191.6 ps at SS and 127.2 ps at FF). The input of least hold margin at
+FF, ``s_axis_tdata[13]`` with 8.81 ps, was the only input under 10 ps plus 1% of
+its arc, and it now passes through the spare delay cell ``spare_03_delay_0`` of an
+island beside the west port channel, 11.2 um from its port buffer. Three nets were
+routed again: the port buffer's output, the delay cell's output and the island's
+tie-low net.
+
+The chip reloads the netlist, both SPEF files, both Liberty views and the GDS
+(``views/smr_eco1/`` and the build's views folder). It keeps the LEF and the
+balance of ``clk``. The integration SDC files of the change differ from release
+1.3's by 0.01 ps in each port delay, because another register now stands nearest
+the unchanged mean arrival. The chip can therefore keep release 1.3's SDC. A
+release 1.3 SPEF with the release 1.3.2 netlist would misannotate the changed
+input path. The input margins change as follows (views of the release 1.3 and
+1.3.2 builds, in ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - input
+     - hold at FF, 1.3
+     - hold at FF, 1.3.2
+     - setup at SS, 1.3
+     - setup at SS, 1.3.2
+   * - ``s_axis_tdata[13]``
+     - 8.81
+     - 51.23
+     - 249.69
+     - 143.15
+   * - ``scan_in[10]``, the least of release 1.3.2
+     - 13.33
+     - 13.34
+     - 276.27
+     - 276.28
+
+16.1 Views of the released configurations
+-----------------------------------------
+
+Each released configuration commits its text views in ``views/GRADE/``: the LEF,
+Liberty at SS and FF, the functional and scan shift SDC of both corners and the
+loop report at SS. ``make GRADE=GRADE views`` builds these and the GDS (with its
+time stamps set to zero), the netlist and the SPEF of both corners into
+``build/GRADE/views/`` from the release commit, and ``make released-sums``
+compares the built GDS, netlist and SPEF and the final DEF with the SHA-256 sums
+in ``signoff/released_layouts.sha256``. The configurations are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 20 48
+
+   * - configuration
+     - release
+     - committed views
+     - built views
+   * - ``smr``
+     - 1.3
+     - ``views/smr/``
+     - ``smr.gds``, ``smr.v``, ``smr_ss.spef``, ``smr_ff.spef``
+   * - ``smr_eco1``
+     - 1.3.2
+     - ``views/smr_eco1/``
+     - as ``smr``
+   * - ``smr_1500``
+     - 1.3
+     - ``views/smr_1500/``
+     - as ``smr``
+   * - ``smr_1500_eco1``
+     - 1.3.1
+     - ``views/smr_1500_eco1/``
+     - as ``smr``
+   * - ``smr_l1``
+     - 1.4
+     - ``views/smr_l1/``
+     - ``smr_l1.gds``, ``smr_l1.v``, ``smr_l1_ss.spef``, ``smr_l1_ff.spef``
+
+The sums of the built views follow, as the sums file holds them. The two SPEF
+files of a configuration are one extraction under two names (section 2), so they
+share a sum.
+
+.. code-block:: text
+
+   9c787715a15ee1adc157d454a88dfe5b95632571f73ddff197e4c9cf9eda4507  build/smr/views/smr.gds
+   8d6285db3ff2bcb5b53f90932c129a10d6f8dc5c333bd33f93648ba5e501d473  build/smr/views/smr.v
+   119dab55731677df34a55d9e3ddbb34c1f79b7ed046debce32a6c3810dcb6b55  build/smr/views/smr_ss.spef
+   119dab55731677df34a55d9e3ddbb34c1f79b7ed046debce32a6c3810dcb6b55  build/smr/views/smr_ff.spef
+   41b14a19c648bbc674ead53c27cf6deda6b1cf8fbf194bb1068ef7c472d40757  build/smr_1500/views/smr.gds
+   317a12153c8ce6b23066add9b1560abb9959dbc8bf367a50d1efe7d22f1750fd  build/smr_1500/views/smr.v
+   28f2eecceadcacc70e01892eac4efb97003a47bf3605338b89db3a3da02a8969  build/smr_1500/views/smr_ss.spef
+   28f2eecceadcacc70e01892eac4efb97003a47bf3605338b89db3a3da02a8969  build/smr_1500/views/smr_ff.spef
+   dcbd35d8f60b8655f1c670b26442796e11a9bd1c417144b5be9f4970af37f129  build/smr_1500_eco1/views/smr.gds
+   c119fe22d8b4d82c31d5f1449129ba8653674186d3478be58a748e4d0afac85d  build/smr_1500_eco1/views/smr.v
+   fbf6ffe35ecc874ee8059757d57c31b05d49dc2552a800435a880598ce8b6a19  build/smr_1500_eco1/views/smr_ss.spef
+   fbf6ffe35ecc874ee8059757d57c31b05d49dc2552a800435a880598ce8b6a19  build/smr_1500_eco1/views/smr_ff.spef
+   57c268c4a2aa4293cb4aa2db50d5729d9174a54be8699b69ae467b567db4002a  build/smr_l1/views/smr_l1.gds
+   06bd9ecb40c6f85f00155566b6cad40de114f95f9fd4a088b7f3efb3955fe885  build/smr_l1/views/smr_l1.v
+   9f5e00650c3ba44624c611a3bc17ee53e65550ea58e9717ae83656b03001a540  build/smr_l1/views/smr_l1_ss.spef
+   9f5e00650c3ba44624c611a3bc17ee53e65550ea58e9717ae83656b03001a540  build/smr_l1/views/smr_l1_ff.spef

@@ -992,6 +992,21 @@ takes a rebuilt Liberty view as equal. Where no input falls under the limit, the
 input of least margin takes the cell, so that the change is never empty. The
 change's load check holds every input to the same limit.
 
+The second change, release 1.3.2 (``smr_eco1``), is on ``smr`` by the same rule
+and machinery. By a reading of release 1.3's FF view of ``smr``, only
+``s_axis_tdata[13]`` is under the limit (8.8 ps), and it takes the spare delay
+cell of an island beside the west port channel, behind its port buffer. The change
+keeps ``smr``'s limits, LEF, integration SDC and insertion delay, and its load check
+holds every input to 10 ps plus 1% of its arc. ``smr``'s own RTL, scripts,
+settings and database stay as released: the change reads ``smr``'s settings under
+its base's grade name and builds in a folder of its own.
+
+Every released configuration commits its text views that name no tool (LEF,
+Liberty at SS and FF, the functional and shift SDC of both corners and the loop
+report at SS), each compared with a rebuild by sign-off. The GDS, netlist and SPEF
+are built from the release commit and held by their SHA-256 sums, with the final
+DEF, so that a rebuilt layout that differs in one byte is refused.
+
 
 20 One-lane derivative smr_l1
 =============================

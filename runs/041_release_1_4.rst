@@ -86,8 +86,9 @@ Figure                                 Run 039       Run 040        Run 041
 least input hold margin at FF (view)   10.52 ps      20.73 ps       14.33 ps
 input of least margin                  [124]         [116]          [47]
 setup at SS                            +19.2 ps      +19.0 ps       +19.1 ps
-hold at SS, TT and FF                  +29.8, +17.7, +38.3, +21.8,  +29.8, +17.7,
-                                       +9.2 ps       +13.5 ps       +10.2 ps
+hold at SS                             +29.8 ps      +38.3 ps       +29.8 ps
+hold at TT                             +17.7 ps      +21.8 ps       +17.7 ps
+hold at FF                             +9.2 ps       +13.5 ps       +10.2 ps
 loops at SS                            +19.7, +12.5  +19.7, +12.6   +19.7, +12.5
 hold buffers (on SRAM pins)            1,706 (507)   2,421 (653)    1,713 (507)
 placed standard cells                  33,070        33,785         33,077
@@ -242,3 +243,111 @@ CI (``.ci/run``) then passed on a clean checkout of commit c36a8e8, whose
 released sums hold the derivative's layout, on a quiet machine in 1,508 s:
 the four layouts with their checks, the check cases and the 12 released
 files equal to their sums.
+
+Input slice placement
+---------------------
+
+The derivative's placement picture shows the input slice as a column near
+the middle of the die, while Noakhali-SMR Specification, section 20.4, puts
+the slice's pins, the costs and the handshake, on the west edge. Run 041's
+placed and final DEFs were read as they stand, the final one equal to its
+released sum, and nothing was rebuilt. A scratch script took the slice's
+cells by the classes of ``scripts/placement_picture.py``, which gives 305
+registers named ``u_core.u_input`` and 658 cells in all (657 in the final
+DEF). Positions are cell centres in um, and the core's west edge lies at
+x = 1.08 um. The slice's spread in both databases follows.
+
+=========================================  ===================  ===================
+Figure                                     Placed DEF           Final DEF
+=========================================  ===================  ===================
+registers, x least, median, largest        54.19, 65.58, 76.44  54.19, 65.47, 76.44
+registers, y least, median, largest        1.22, 49.27, 95.98   1.22, 49.27, 95.98
+registers within 20 um of the west edge    0 of 305             0 of 305
+centroid of the registers                  65.61, 45.19         65.62, 45.19
+all cells, x least, median, largest        1.46, 65.74, 76.44   1.35, 65.69, 76.44
+cells within 20 um of the west edge        2 of 658             2 of 657
+centroid of all cells                      65.39, 42.77         65.45, 42.79
+=========================================  ===================  ===================
+
+The 256 data registers (``entry_data``) fill the core's height between
+x = 54.2 and 72.6 um, as the pins fill the west edge. The other 49 registers
+stand at y = 10.7 um or lower among the sequencer's, except
+``write_pointer`` at y = 43.6 um. The two cells near the west edge are the
+push gate and an inverter beside the handshake pins.
+
+The picture suggested that the cost SRAMs' write pins, in the east column at
+x = 111.0 um, pull the slice east. The data does not confirm this. No load
+of the 305 registers is an SRAM pin, directly or through logic. In the
+placed DEF their 352 data loads are 309 pins of logic that also feeds other
+units (299 cells, 291 of them inverters on the registers' inverted outputs,
+leading to the lane's input register and back into the slice), 27 of the
+slice's own logic, 10 of the sequencer's, 3 cells added by the flow, 2 of
+port logic and one of the lane's. Within the cycle their data paths end at
+the slice's own registers, at 44 registers of the sequencer, at the lane's
+128 input registers (``input_cost``, median x 71.9 um), at one output
+register and at ``err_cfg``, ``err_row`` and ``s_axis_tready``. The cost
+SRAMs' data pins lie four register stages further on, behind ``input_cost``,
+the forward engine's cost registers (median x 83.7 um), its cost delay
+(104.1 um) and the cost buffers' write registers (108.0 um). The slice
+therefore stands at the head of the forward engine's cost path, beside the
+logic and the input register that it feeds.
+
+The nets that touch the slice show the same. In the placed DEF they hold
+15,960 um of half perimeter, and 57.4% of it (9,165 um) lies in the 131 nets
+that join a pin or its port buffer at the west edge. On all its other nets,
+grouped by what they join, the median x of the pins outside the slice lies
+between 57.6 and 65.7 um. Each cost bit reaches the west edge only through
+its pin and port buffer, and the placement put the length on that net and
+kept the slice beside its fan-out. In the final DEF the same 131 nets hold
+63.0% of 14,558.5 um.
+
+Port timing was read on the final DEF with ``final.spef`` in OpenROAD, one
+corner per session, with the kit's SS or FF Liberty files and the SRAM's,
+the LEFs, ``constraints/func.sdc`` and propagated clocks. The margins of the
+stream's ports follow in ps, with the routed wire from each pin to its first
+registers. For ``s_axis_tdata`` the margins are the largest, the median and
+the least over its 128 bits, and the wire is the median and the largest. The
+wire of ``s_axis_tvalid`` is its whole tree, through 620 cells to 264 first
+registers, and that of ``s_axis_tready`` runs from its register.
+
+======================  =========================  ======================  ==============
+Port                    Setup at SS                Hold at FF              Routed wire
+======================  =========================  ======================  ==============
+s_axis_tdata            +254.71, +217.15, +161.28  +47.45, +26.20, +12.93  76.1, 101.6 um
+s_axis_tvalid           +26.08                     +39.38                  1,287.0 um
+s_axis_tuser            +240.55                    +24.93                  105.5 um
+s_axis_tlast            +231.04                    +22.18                  105.3 um
+s_axis_tready (output)  +227.38                    +83.77                  107.2 um
+======================  =========================  ======================  ==============
+
+Every port of the stream meets its budget at both corners. The plan gives
+the inputs 296 ps of the 740.7 ps period, which leaves 422.7 ps inside the
+block after the 22 ps of uncertainty. The data inputs keep at least
+161.28 ps of it, at ``s_axis_tdata[69]``, whose port buffer (a delay cell in
+the final layout) drives 12.77 fF from the west edge with a 239 ps slew.
+``s_axis_tvalid`` keeps 26.08 ps. Its push gate stands beside the pin, and
+the path runs 60 um east and then 37 um south to the count logic and the
+``s_axis_tready`` register near the south edge. It takes 336.1 ps after the
+input delay to reach that register, which also sees the clock 34.1 ps before
+the mean arrival that the input delay is counted from. The push gate drives
+8.95 fF into the run east and a repair buffer 7.57 fF into the run south.
+
+The hold target of 10 ps and 1% of the arc comes to 10.42 to 10.77 ps for
+these inputs, by their arcs in the FF Liberty view. The least flat hold
+margin is 12.93 ps at ``s_axis_tdata[47]``, 2.16 ps above its target
+(14.33 ps in the view).
+
+A floorplan change that holds the slice near the west edge, such as a
+placement region for ``u_core.u_input`` or a keep-out that leaves a strip of
+the edge to it, waits for a later release of the derivative. Release 1.4's
+layout is released and stays as it is. Since the slice's fan-out stands
+beside it, a region for the slice alone may move the long run from the pins'
+nets onto the path to the lane's input register, which has the whole period
+against the 422.7 ps of an input path.
+
+No placement with a region or a keep-out was run, so what such a change
+gains or costs at the ports, in the row-sweep loops or in congestion is not
+known. Only run 041's layout, placed with seed 1, was read. The TT corner
+and the shift mode were not read, and the port margins are flat, on the
+block with its SPEF, so that only the hold targets come from the Liberty
+view. The scratch scripts are not part of the repository and are not checks.
