@@ -32,6 +32,8 @@ $(error GRADE is '$(GRADE)', not one of $(GRADES))
 endif
 
 DESIGN           := $(if $(filter smr_l1,$(GRADE)),smr_l1,smr)
+BASE             := $(GRADE:_eco1=)
+CHANGE           := $(filter %_eco1,$(GRADE))
 BUILD            := build/$(GRADE)
 CONFIG           := signoff/$(GRADE).toml
 LIMITS           := signoff/$(BASE).limits.toml
@@ -55,8 +57,6 @@ LAYOUT_PNG_smr_l1 := doc/smr_l1_layout.png
 LAYOUT_PNG       := $(LAYOUT_PNG_$(GRADE))
 # A change has the synthesis and the settings of its base, so the flow
 # settings see the base's grade. Checks write under the build's own name.
-BASE             := $(GRADE:_eco1=)
-CHANGE           := $(filter %_eco1,$(GRADE))
 FIGURES          := build/$(BASE)/synth_figures.txt
 export FLOW_GRADE := $(BASE)
 export FLOW_BUILD := $(GRADE)
