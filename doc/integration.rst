@@ -1320,7 +1320,8 @@ in ``signoff/released_layouts.sha256``. The configurations are these.
      - ``views/smr_l1/``
      - ``smr_l1.gds``, ``smr_l1.v``, ``smr_l1_ss.spef``, ``smr_l1_ff.spef``
 
-The sums of the built views follow, as the sums file holds them. The two SPEF
+The sums of the built views follow, as the sums file holds them. Release
+1.3.2's run (runs 047 to 051) built every one of them equal. The two SPEF
 files of a configuration are one extraction under two names (section 2), so they
 share a sum.
 
@@ -1330,6 +1331,10 @@ share a sum.
    8d6285db3ff2bcb5b53f90932c129a10d6f8dc5c333bd33f93648ba5e501d473  build/smr/views/smr.v
    119dab55731677df34a55d9e3ddbb34c1f79b7ed046debce32a6c3810dcb6b55  build/smr/views/smr_ss.spef
    119dab55731677df34a55d9e3ddbb34c1f79b7ed046debce32a6c3810dcb6b55  build/smr/views/smr_ff.spef
+   f1b736049df1808e0de0066cb0bd1818e816db01543c2cd0902e41b7c1f8f312  build/smr_eco1/views/smr.gds
+   0757d8df349a5f373d6f1c81e700b2ab52abd227133c61c56c19c5be6fccf851  build/smr_eco1/views/smr.v
+   36b16fecc1d6dc2e67986fa28076c2221b1870fc680a16a36754296f5bf9a10f  build/smr_eco1/views/smr_ss.spef
+   36b16fecc1d6dc2e67986fa28076c2221b1870fc680a16a36754296f5bf9a10f  build/smr_eco1/views/smr_ff.spef
    41b14a19c648bbc674ead53c27cf6deda6b1cf8fbf194bb1068ef7c472d40757  build/smr_1500/views/smr.gds
    317a12153c8ce6b23066add9b1560abb9959dbc8bf367a50d1efe7d22f1750fd  build/smr_1500/views/smr.v
    28f2eecceadcacc70e01892eac4efb97003a47bf3605338b89db3a3da02a8969  build/smr_1500/views/smr_ss.spef

@@ -361,3 +361,77 @@ checks over logic cells only, and the wider DRC and mutant draws. Three control
 mutants of the default draw survive (17 of 20, the bar is 14), and six survive the
 draws with seeds 1 and 2. By reading of the RTL none of them can change a port, and
 they stand in ``signoff/pending``.
+
+4 Release 1.3.2
+===============
+
+Release 1.3.2 is the metal-only change ``smr_eco1`` on ``smr``'s release 1.3. It
+puts the spare delay cell ``spare_03_delay_0``, of an island beside the west port
+channel, into the path of ``s_axis_tdata[13]``, the only input of ``smr`` whose
+hold margin at FF was under 10 ps plus 1% of its arc, and routes the 3 nets that
+it touched. The release also commits the text views of every released
+configuration (LEF, Liberty, SDC and the loop report) and holds their GDS,
+netlist and SPEF by sums, since none of these may be committed.
+
+4.1 Sign-off
+------------
+
+One ``make signoff`` on a clean checkout of commit 039b33e beside the locked files
+built all five layouts and signed them off in 7,183 s, each with its views, the
+project's own checks, the drop share and the power budget:
+
+- ``smr``: **SIGNOFF PASS**, 29 checks (run 047).
+- ``smr_eco1``: **SIGNOFF PASS**, 30 checks, ``[frozen]`` with release 1.3's final
+  DEF as start included (run 048).
+- ``smr_1500``: **SIGNOFF PASS**, 29 checks (run 049).
+- ``smr_1500_eco1``: **SIGNOFF PASS**, 30 checks (run 050).
+- ``smr_l1``: **SIGNOFF PASS**, 29 checks (run 051).
+
+Every configuration's ``rebuilt`` check passed on its eight text views, and the
+final DEF with the built GDS, netlist and SPEF of the four earlier releases
+equalled their sums (20 files). ``smr_eco1``'s five files from this run then
+joined the sums. The figures of ``smr``, the grade, its change and the derivative
+equal those of their releases above.
+
+4.2 smr_eco1
+------------
+
+The figures come from run 048 and the load check of its views, against release 1.3
+of ``smr`` (run 034).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - target
+     - specification
+     - measured
+   * - sign-off
+     - SIGNOFF PASS with ``[frozen]``: base layers, placement, pins, pin order,
+       outline, logic, clock tree, and M8 to M9
+     - SIGNOFF PASS, 30 checks, frozen 10 of 10 items
+   * - metal only
+     - no cell added, removed, moved or resized
+     - 0, 0, 0, 0; 1 spare delay cell used, 3 nets rerouted
+   * - LEF
+     - byte for byte release 1.3's (``make change-lef``)
+     - equal
+   * - input hold margin at FF
+     - at least 10 ps plus 1% of the arc at every input (``make abstract-check``)
+     - 13.34 ps least (``scan_in[10]``); ``s_axis_tdata[13]`` from 8.81 to 51.23 ps
+   * - every arc within its budget at SS and FF
+     - load check on the change's views
+     - pass; ``s_axis_tdata[13]`` keeps 143.15 ps of setup at SS (249.69)
+   * - setup at SS
+     - at least +10 ps
+     - +19.1 ps (+19.1)
+   * - hold at SS and FF
+     - met
+     - +25.4 and +8.0 ps (the same)
+   * - closure rules of release 1.3
+     - SLVT count, drop, arrival, skew
+     - 3,304 SLVT, 1.07% VDD and 1.15% VSS, 234.0 ps, 20.3 ps
+
+The record is Runs 046 to 051: metal-only change on smr and the released views,
+release 1.3.2, with the summaries ``signoff_021_smr_eco1.txt`` to
+``signoff_026_release_smr_l1.txt``.

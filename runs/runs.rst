@@ -10,56 +10,62 @@ that the layout tool reports. From run 008 on, the overflow column gives
 the edges after the first global route and those left at the start of
 detailed routing.
 
-=====  ======================  ===========  ======  ======  =====  =========  ===  ==========
-Run    Name                    Stage        WNS     TNS     Hold   Overflow   DRC  Area (um2)
-=====  ======================  ===========  ======  ======  =====  =========  ===  ==========
-000    placement as found      place        -17.6   -30.5   n/a    n/a        n/a  14497
-001    setup repair at place   place        +42.2   0       n/a    n/a        n/a  14567
-002    SRAM clocks on leaves   cts          +29.7   0       +9.8   n/a        n/a  15526
-003    SRAM clock buffers      cts          +30.9   0       +9.9   n/a        n/a  15320
-004    first route             sign-off     +21.6   0       +3.7   25         0    15388
-005    port buffers            sign-off     +19.4   0       +5.2   24         0    15399
-006    RTL freeze, whole run   sign-off     +37.5   0       +6.7   77         0    15343
-007    mutants, bench          sign-off     n/a     n/a     n/a    n/a        n/a  n/a
-008    SRAM channels           route        +24.4   0       +7.4   40 / 22    0    15345
-009    scan order by leaf      cts          +25.0   0       +10.0  n/a        n/a  15076
-010    clock trunk             final        +20.3   0       +9.8   78 / 41    0    15060
-011    SRAM clock by gate      final        +20.3   0       +9.7   69 / 44    0    15084
-012    SRAM grid M6 pitch      final        +23.4   0       +9.3   33 / 9     0    15090
-013    clean checkout, whole   sign-off     +33.6   0       +8.3   33 / 9     0    15090
-014    same, committed again   sign-off     +33.6   0       +8.3   33 / 9     0    15090
-015    trunk roots merged      final        +14.1   0       +9.8   41 / 15    0    15045
-016    lane 0 down SRAMs MY    route        +18.4   0       +9.5   622 / 537  n/r  n/r
-017    down rows 8.64 apart    route        +14.2   0       +9.1   28 / 20    0    n/r
-018    clean checkout, whole   sign-off     +16.9   0       +9.3   41 / 15    0    15045
-019    SRAM clock buffers      sign-off     +28.0   0       +9.4   14 / 7     0    15052
-020    clean checkout, whole   sign-off     +28.0   0       +9.4   14 / 7     0    15052
-021    release at 666.6 ps     timing       -51.6   -20852  n/a    n/a        n/a  15052
-022    grade, first build      sign-off     +20.2   0       +8.5   24 / 6     0    15174
-023    clocks off row ends     final        +16.6   0       +9.9   n/r        n/r  15156
-024    clock cells on straps   final        +12.4   0       +8.8   26 / 18    0    15168
-025    grade, whole run        sign-off     +21.8   0       +7.6   26 / 18    0    15168
-026    grade, clean checkout   sign-off     +21.8   0       +7.6   26 / 18    0    15168
-027    smr, clean checkout     sign-off     +28.0   0       +9.4   14 / 7     0    15052
-028    grade, beside the lock  sign-off     +21.8   0       +7.6   26 / 18    0    15168
-029    power budget, 1.1       power        n/a     n/a     n/a    n/a        n/a  n/a
-030    clock tree of 1.2       final        +15.7   0       +9.9   14 / 3     0    14928
-031    smr, clean checkout     sign-off     +22.3   0       +9.6   14 / 3     0    14928
-032    grade, clean checkout   sign-off     +14.1   0       +8.4   64 / 16    0    15046
-033    spare islands, grade    final        +9.3    0       +5.3   39 / 4     0    15144
-034    smr 1.3, clean          sign-off     +19.1   0       +8.0   64 / 30    0    15060
-035    grade 1.3, clean        sign-off     +12.9   0       +5.7   39 / 4     0    15144
-036    change 1.3.1, clean     sign-off     +12.9   0       +5.7   n/a        0    15144
-037    smr_l1 aspect 1.25      place        +53.1   0       n/a    2 / n/a    n/a  7400
-038    smr_l1 first route      route        +13.9   0       +8.9   30 / 1     2458 7560
-039    smr_l1 first pass       sign-off     +19.2   0       +9.2   30 / 1     0    7481
-040    smr_l1 input hold       sign-off     +19.0   0       +13.5  30 / 1     0    7522
-041    smr_l1 hand-off         sign-off     +19.1   0       +10.2  30 / 1     0    7481
-042    smr 1.4, clean          sign-off     +19.1   0       +8.0   64 / 30    0    15060
-043    grade 1.4, clean        sign-off     +12.9   0       +5.7   39 / 4     0    15144
-044    change 1.4, clean       sign-off     +12.9   0       +5.7   n/a        0    15144
-045    smr_l1 1.4, clean       sign-off     +19.1   0       +10.2  30 / 1     0    7481
-=====  ======================  ===========  ======  ======  =====  =========  ===  ==========
+=====  ======================  ===========  ======  ======  =====  =========  ====  ==========
+Run    Name                    Stage        WNS     TNS     Hold   Overflow   DRC   Area (um2)
+=====  ======================  ===========  ======  ======  =====  =========  ====  ==========
+000    placement as found      place        -17.6   -30.5   n/a    n/a        n/a   14497
+001    setup repair at place   place        +42.2   0       n/a    n/a        n/a   14567
+002    SRAM clocks on leaves   cts          +29.7   0       +9.8   n/a        n/a   15526
+003    SRAM clock buffers      cts          +30.9   0       +9.9   n/a        n/a   15320
+004    first route             sign-off     +21.6   0       +3.7   25         0     15388
+005    port buffers            sign-off     +19.4   0       +5.2   24         0     15399
+006    RTL freeze, whole run   sign-off     +37.5   0       +6.7   77         0     15343
+007    mutants, bench          sign-off     n/a     n/a     n/a    n/a        n/a   n/a
+008    SRAM channels           route        +24.4   0       +7.4   40 / 22    0     15345
+009    scan order by leaf      cts          +25.0   0       +10.0  n/a        n/a   15076
+010    clock trunk             final        +20.3   0       +9.8   78 / 41    0     15060
+011    SRAM clock by gate      final        +20.3   0       +9.7   69 / 44    0     15084
+012    SRAM grid M6 pitch      final        +23.4   0       +9.3   33 / 9     0     15090
+013    clean checkout, whole   sign-off     +33.6   0       +8.3   33 / 9     0     15090
+014    same, committed again   sign-off     +33.6   0       +8.3   33 / 9     0     15090
+015    trunk roots merged      final        +14.1   0       +9.8   41 / 15    0     15045
+016    lane 0 down SRAMs MY    route        +18.4   0       +9.5   622 / 537  n/r   n/r
+017    down rows 8.64 apart    route        +14.2   0       +9.1   28 / 20    0     n/r
+018    clean checkout, whole   sign-off     +16.9   0       +9.3   41 / 15    0     15045
+019    SRAM clock buffers      sign-off     +28.0   0       +9.4   14 / 7     0     15052
+020    clean checkout, whole   sign-off     +28.0   0       +9.4   14 / 7     0     15052
+021    release at 666.6 ps     timing       -51.6   -20852  n/a    n/a        n/a   15052
+022    grade, first build      sign-off     +20.2   0       +8.5   24 / 6     0     15174
+023    clocks off row ends     final        +16.6   0       +9.9   n/r        n/r   15156
+024    clock cells on straps   final        +12.4   0       +8.8   26 / 18    0     15168
+025    grade, whole run        sign-off     +21.8   0       +7.6   26 / 18    0     15168
+026    grade, clean checkout   sign-off     +21.8   0       +7.6   26 / 18    0     15168
+027    smr, clean checkout     sign-off     +28.0   0       +9.4   14 / 7     0     15052
+028    grade, beside the lock  sign-off     +21.8   0       +7.6   26 / 18    0     15168
+029    power budget, 1.1       power        n/a     n/a     n/a    n/a        n/a   n/a
+030    clock tree of 1.2       final        +15.7   0       +9.9   14 / 3     0     14928
+031    smr, clean checkout     sign-off     +22.3   0       +9.6   14 / 3     0     14928
+032    grade, clean checkout   sign-off     +14.1   0       +8.4   64 / 16    0     15046
+033    spare islands, grade    final        +9.3    0       +5.3   39 / 4     0     15144
+034    smr 1.3, clean          sign-off     +19.1   0       +8.0   64 / 30    0     15060
+035    grade 1.3, clean        sign-off     +12.9   0       +5.7   39 / 4     0     15144
+036    change 1.3.1, clean     sign-off     +12.9   0       +5.7   n/a        0     15144
+037    smr_l1 aspect 1.25      place        +53.1   0       n/a    2 / n/a    n/a   7400
+038    smr_l1 first route      route        +13.9   0       +8.9   30 / 1     2458  7560
+039    smr_l1 first pass       sign-off     +19.2   0       +9.2   30 / 1     0     7481
+040    smr_l1 input hold       sign-off     +19.0   0       +13.5  30 / 1     0     7522
+041    smr_l1 hand-off         sign-off     +19.1   0       +10.2  30 / 1     0     7481
+042    smr 1.4, clean          sign-off     +19.1   0       +8.0   64 / 30    0     15060
+043    grade 1.4, clean        sign-off     +12.9   0       +5.7   39 / 4     0     15144
+044    change 1.4, clean       sign-off     +12.9   0       +5.7   n/a        0     15144
+045    smr_l1 1.4, clean       sign-off     +19.1   0       +10.2  30 / 1     0     7481
+046    smr_eco1 change         sign-off     +19.1   0       +8.0   n/a        0     15060
+047    smr 1.3.2, clean        sign-off     +19.1   0       +8.0   64 / 30    0     15060
+048    smr_eco1 1.3.2, clean   sign-off     +19.1   0       +8.0   n/a        0     15060
+049    grade 1.3.2, clean      sign-off     +12.9   0       +5.7   39 / 4     0     15144
+050    change 1.3.1, 1.3.2     sign-off     +12.9   0       +5.7   n/a        0     15144
+051    smr_l1 1.3.2, clean     sign-off     +19.1   0       +10.2  30 / 1     0     7481
+=====  ======================  ===========  ======  ======  =====  =========  ====  ==========
 
 Runs 007 to 013 were made on the frozen RTL. Run 007 is a sign-off run of
 the bench, coverage and mutant groups, ``007_mutants.rst``. Run 008,
@@ -154,6 +160,15 @@ summaries in ``signoff_017_release_smr.txt`` to
 ``signoff_020_release_smr_l1.txt``. The released layouts equalled their
 sums, and the derivative equalled run 041.
 
+Runs 046 to 051 belong to release 1.3.2 (record ``046_release_1_3_2.rst``).
+Run 046 is the whole sign-off run of the metal-only change ``smr_eco1`` on
+``smr``'s release 1.3 in the work tree (summary ``signoff_021_smr_eco1.txt``).
+Runs 047 to 051 are the whole sign-off runs of ``smr``, ``smr_eco1``, the
+grade, its change and the derivative from one ``make signoff`` on a clean
+checkout of commit 039b33e, the commit of release 1.3.2, with their
+summaries in ``signoff_022_release_smr.txt`` to
+``signoff_026_release_smr_l1.txt``.
+
 The ECO stage runs between detailed routing and the final stage from run
 010 on (``eco_stage.rst``). The table gives its figures: the slack that it
 reads on its own extraction, and its changes.
@@ -184,6 +199,7 @@ Run    Setup ps   Hold ps   Cells    Resized   Nets
 039    +11.5      +9.0      0        0         3288
 040    +11.5      +9.0      715      30        4772
 041    +11.5      +9.0      7        0         3302
+046    n/a        n/a       0        0         3
 =====  =========  ========  =======  ========  =======
 
 From release 1.2 the stage also sizes early clock gates (three in each
@@ -203,7 +219,9 @@ buffers on the paths of 17 ends under its 12 ps hold margin and resized 30
 cells; the repair had padded ends that met the margin up to its buffer cap.
 In run 041 the derivative's stage kept 10 ps, held the inputs' own paths to
 2 ps more, and put one delay buffer in front of each of the 7 ends under
-that, in place of hold repair.
+that, in place of hold repair. In run 046 the stage is the metal-only
+change on ``smr``, which connects one spare delay cell and routes the 3 nets
+that it touched.
 
 Its two trials on run 006's routed database, one with margins raised to
 force work (1,222 buffers, 160 resized cells, 2,991 nets routed again, 0

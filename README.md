@@ -21,7 +21,7 @@ compared, and a figure in bold misses its target.
 |---|---|---|
 | Setup at SS 0.63 V 100 C | 740.7 ps, 22 ps uncertainty, 5% OCV, at least +10 ps | +19.1 ps (+22.3) |
 | Hold at SS and FF | 8 ps uncertainty | +8.0 ps (FF), +25.4 ps (SS) |
-| Input hold margin at FF | at least 10 ps at every input, with 1% of the arc on top (`make abstract-check`) | **8.8 ps** (`s_axis_tdata[13]`) |
+| Input hold margin at FF | at least 10 ps at every input, with 1% of the arc on top (`make abstract-check`) | **8.8 ps** (`s_axis_tdata[13]`); 13.34 ps (`scan_in[10]`) in `smr_eco1`, where `s_axis_tdata[13]` has 51.23 ps |
 | Row-sweep loops at SS | met, SLVT share reported | +17.1 to +24.3 ps, 3.1 to 3.5% SLVT |
 | Throughput | two 128-pixel rows every 136 cycles | 136 cycles |
 | Placed cells | about 78,000, ceiling 156,000 | 65,243 (57,257 synthesized), 1,088 of them spare |
@@ -38,15 +38,25 @@ compared, and a figure in bold misses its target.
 | Power at TT | at most 196.6 mW, release 1.2 plus 1.0 mW | 195.6 mW (195.6), spare cells 0.03 mW |
 | Recovery targets of release 1.2 | hold buffers 1,500 (300 on SRAM pins), power 192.6 mW, logic 62.0, clock 13.0, skew 20 ps in each region | **3,080 (1,225)**, **195.6**, **65.1**, **13.7 mW**, **20.3 ps** in the south-west |
 
-The input hold margin row is taken up by the metal-only change `smr_eco1` (release
-1.3.2), and its figures will follow in the release record once it is signed off.
+Release 1.3.2 lifts the input hold margin on metal: `smr_eco1` puts a spare delay
+cell of an island beside the west port channel into the path of
+`s_axis_tdata[13]`, with no cell added, removed, moved or resized, the LEF of
+release 1.3, its SDC within 0.01 ps and every other figure above unchanged (run 046,
+record `runs/046_release_1_3_2.rst`).
 Power and every figure that involves the SRAM macros rest on the macros'
 typical-only timing view and an estimate of 1.0 mW a macro.
 
 ## 2 Releases
 
 Each released configuration below was built and signed off by one `make signoff` on
-a clean checkout of its commit beside the locked files.
+a clean checkout of its commit beside the locked files. The last, on commit 039b33e,
+built and signed off all five in 7,183 s (runs 047 to 051), every project check
+passing, with the released layouts and their built GDS, netlist and SPEF equal to
+their sums in `signoff/released_layouts.sha256`. CI (`.ci/run`) passed on a clean checkout of
+commit 958801a in 1,417 s. That commit adds `smr_eco1`'s sums and the sign-off
+summaries to the release commit and fixes the limits path of the early check,
+which `make signoff` does not run. Later commits change only documents and run
+records.
 
 | Release | Configuration | What it is | Commit | Sign-off run | Verdict |
 |---|---|---|---|---|---|
@@ -54,15 +64,16 @@ a clean checkout of its commit beside the locked files.
 | 1.3 | `smr_1500` | the 1.5 GHz grade | 7d7630a | 035 | SIGNOFF PASS |
 | 1.3.1 | `smr_1500_eco1` | metal-only change on `smr_1500` | 7d7630a | 036 | SIGNOFF PASS |
 | 1.4 | `smr_l1` | one-lane derivative | b9fc83e | 045, repeating run 041 | SIGNOFF PASS |
-| 1.3.2 | `smr_eco1` | metal-only change on `smr`'s release 1.3 for its thin input `s_axis_tdata[13]` | not yet released | not yet released | open |
+| 1.3.2 | `smr_eco1` | metal-only change on `smr`'s release 1.3 for its thin input `s_axis_tdata[13]` | 039b33e | 048 | SIGNOFF PASS |
 
 Release 1.2 can still be built from commit a6d6f53, release 1.1 from 2db67a4 and
 release 1.0 from af78e90.
 
 ## 3 Open points
 
-Apart from the input hold margin of section 1, every target that is still missed has
-a row of its own in `signoff/pending`.
+The thin input hold margin of `smr`'s release 1.3 (section 1) is closed on metal by
+`smr_eco1`. Every target that is still missed has a row of its own in
+`signoff/pending`, and the rows of `smr` hold for `smr_eco1` with the same figures.
 
 | Row | Figure |
 |---|---|
@@ -79,12 +90,19 @@ that the pins can be reached, not that they line up with a real neighbour's. The
 draws cover about half of each grade's die and two thirds of the derivative's.
 Sign-off 1.6d did not show the failing cases of rows E2 (spare flip-flops with tied
 clock pins) and L2 (toggle coverage at one lane) of Noakhali-SMR Design Review.
+`smr_eco1`'s integration SDC differs from release 1.3's by 0.01 ps in each port
+delay, because another register stands nearest the unchanged mean clock arrival.
+The derivative's input slice is placed about 50 um east of its pins, with every
+port of its stream within budget; a floorplan change waits for a later release
+of the derivative (`runs/041_release_1_4.rst`).
 
 ## 4 Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It builds the configurations
-side by side from the RTL through GDS with their views and checks, runs every check
-against its bad inputs and compares the released layouts with their sums.
+side by side from the RTL through GDS with their views and checks, builds
+`smr_eco1` once `smr`'s final database stands, beside the rest of `smr`'s chain
+and the check cases, runs every check against its bad inputs and compares the
+released layouts and their built views with their sums.
 `make signoff` is the release run.
 
 `GRADE=` selects `smr` (the default), `smr_1500`, `smr_1500_eco1`, `smr_eco1` or
