@@ -1,0 +1,84 @@
+# smr_eco2 sign-off configuration, the functional change on smr_eco1
+
+include = "signoff/smr.limits.toml"
+design  = "design_eco2.json"
+
+# The chip keeps 0.75% of the 3% drop limit for its own grid, so the block's
+# own drop stays within 2.25% on each rail. A second ir_drop_pct beside the
+# included one is refused, so the bound stands as a goal on the same figure.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.25
+
+# logic power, the whole less the SRAM group, recorded beside the groups
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+
+# the change holds power at TT within 1 mW of release 1.3.2's 195.6 mW
+[[goal]]
+figure = "power_mw"
+max    = 196.6
+
+# functional mode first: it is the main mode
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# the synthesis of the patched RTL, against which equivalence proves the
+# changed layout
+[files]
+synth = "build/smr_eco2/synth.v"
+def   = "build/smr_eco2/final.def"
+gds   = "build/smr_eco2/final.gds"
+
+# Release 1.3.2's final layout is the start. The change adds cells on fill
+# sites, so the base layers differ, and its function differs, so the logic
+# does; no start cell moves, and the pins, outline and clock tree stay, but
+# for the added flip-flops on the enabled spare gate.
+[frozen]
+start  = "build/smr_eco1/final.def"
+keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "V8", "M9"]
+except = ["u_sequencer.rest_count*", "u_sequencer.held*"]
+reason = "a functional change on release 1.3.2 that adds cells where fill stood: it needs nine flip-flops, and the one spare island on an ungated clock leaf holds two; the nine added flip-flops hang on that island's enabled clock gate, so they are new sinks, while the tree's buffers, their places and the other sinks stay"
+
+# the four top bits of each lane's half of an output beat
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]",
+          "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]"]
+reason = "the interface defines bits 16k+15 to 16k+12 of m_axis_tdata as zero"
+
+# scan flip-flops are swapped in after the floorplan and stitched after placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added by the layout flow, after synthesis"
+
+# hand-off text views: make GRADE=smr_eco2 views builds them, make GRADE=smr_eco2 copy-views
+# refreshes the committed copies; the GDS, netlist and SPEF are held by their sums
+[[rebuilt]]
+committed = "views/smr_eco2/smr.lef"
+built     = "build/smr_eco2/views/smr.lef"
+
+[[rebuilt]]
+committed = "views/smr_eco2/smr_*.lib"
+built     = "build/smr_eco2/views/smr_*.lib"
+
+[[rebuilt]]
+committed = "views/smr_eco2/smr_*.sdc"
+built     = "build/smr_eco2/views/smr_*.sdc"
+
+[[rebuilt]]
+committed = "views/smr_eco2/smr_loops_ss.txt"
+built     = "build/smr_eco2/views/smr_loops_ss.txt"
