@@ -13,7 +13,7 @@ patterns=64
 # A second netlist with the same flip-flops can be simulated against the
 # response computed from the first, which is how a changed copy is refused.
 simulated="${3:-$netlist}"
-out="build/scan_capture/${FLOW_BUILD:-${FLOW_GRADE:-smr}}/$(basename "${simulated:-none}" .v)"
+out="${SCAN_OUT:-build/scan_capture/${FLOW_BUILD:-${FLOW_GRADE:-smr}}}/$(basename "${simulated:-none}" .v)"
 limit_s=600
 flow_home="${FLOW_HOME:-/opt/orfs/flow}"
 models="$flow_home/platforms/asap7/verilog/stdcell"
@@ -29,6 +29,7 @@ command -v python3 >/dev/null || fail "python3 not found"
 [ -f "$simulated" ] || fail "no netlist $simulated"
 [ -d "$models" ] || fail "no cell models in $models"
 [ -d "$liberty" ] || fail "no Liberty in $liberty"
+[ -z "${CHANGE_LIST:-}" ] || [ -f "$CHANGE_LIST" ] || fail "CHANGE_LIST names no file: $CHANGE_LIST"
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -74,9 +75,13 @@ EOF
 # Patterns and expected unload
 # ============================================================================
 
+# A change's used spares and added cells are functional cells.
+change=()
+[ -z "${CHANGE_LIST:-}" ] || change=(--changes "$CHANGE_LIST")
+
 evaluate() {
     timeout "$limit_s" python3 scripts/scan_capture.py "$1" "$netlist" "$out" --liberty "$liberty" \
-        --macro "$macro" --patterns "$patterns" --seed "$seed"
+        --macro "$macro" --patterns "$patterns" --seed "$seed" "${change[@]}"
 }
 
 status=0
