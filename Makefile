@@ -23,34 +23,41 @@ SHELL            := /bin/bash
 # 1.5 GHz grade into its own folder, with its own sign-off configuration.
 # GRADE=smr_eco1 and GRADE=smr_1500_eco1 are the metal-only changes on the
 # final databases of smr and smr_1500: they have no stages of their own
-# before the change. GRADE=smr_l1 builds the one-lane derivative, a design
-# of its own.
+# before the change. GRADE=smr_eco2 is the functional change on smr_eco1's
+# final database, with its patched RTL and bench. GRADE=smr_l1 builds the
+# one-lane derivative, a design of its own.
 GRADE            ?= smr
-GRADES           := smr smr_eco1 smr_1500 smr_1500_eco1 smr_l1
+GRADES           := smr smr_eco1 smr_eco2 smr_1500 smr_1500_eco1 smr_l1
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE is '$(GRADE)', not one of $(GRADES))
 endif
 
 DESIGN           := $(if $(filter smr_l1,$(GRADE)),smr_l1,smr)
-BASE             := $(GRADE:_eco1=)
-CHANGE           := $(filter %_eco1,$(GRADE))
+BASE             := $(patsubst %_eco2,%,$(GRADE:_eco1=))
+CHANGE           := $(filter %_eco1 %_eco2,$(GRADE))
+FUNCTIONAL       := $(filter %_eco2,$(GRADE))
+START_smr_eco2   := smr_eco1
+START            := $(or $(START_$(GRADE)),$(BASE))
 BUILD            := build/$(GRADE)
 CONFIG           := signoff/$(GRADE).toml
 LIMITS           := signoff/$(BASE).limits.toml
 FUNC_SDC_smr     := constraints/func.sdc
 FUNC_SDC_smr_eco1 := constraints/func.sdc
+FUNC_SDC_smr_eco2 := constraints/func.sdc
 FUNC_SDC_smr_1500 := constraints/func_1500.sdc
 FUNC_SDC_smr_1500_eco1 := constraints/func_1500.sdc
 FUNC_SDC_smr_l1  := constraints/func.sdc
 FUNC_SDC         := $(FUNC_SDC_$(GRADE))
 DESIGN_JSON_smr  := design.json
 DESIGN_JSON_smr_eco1 := design.json
+DESIGN_JSON_smr_eco2 := design_eco2.json
 DESIGN_JSON_smr_1500 := design_1500.json
 DESIGN_JSON_smr_1500_eco1 := design_1500.json
 DESIGN_JSON_smr_l1 := design_l1.json
 DESIGN_JSON      := $(DESIGN_JSON_$(GRADE))
 LAYOUT_PNG_smr   := doc/smr_layout.png
 LAYOUT_PNG_smr_eco1 := doc/smr_eco1_layout.png
+LAYOUT_PNG_smr_eco2 := doc/smr_eco2_layout.png
 LAYOUT_PNG_smr_1500 := doc/smr_1500_layout.png
 LAYOUT_PNG_smr_1500_eco1 := doc/smr_1500_eco1_layout.png
 LAYOUT_PNG_smr_l1 := doc/smr_l1_layout.png
@@ -110,6 +117,32 @@ constraints/func_1500.sdc: constraints/func.sdc
 	 } | sed -e '2s/func\.sdc : functional mode constraints of smr/func_1500.sdc : functional mode constraints of smr_1500/' > $@.new
 	@grep -q '^create_clock -name clk -period 666.6 ' $@.new || { rm -f $@.new; echo "no period in $<" >&2; false; }
 	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
+
+# ============================================================================
+# RTL and bench of the functional change
+# ============================================================================
+
+# The released RTL and bench stay as they are: the change's patches are
+# applied to copies in its build folder, which its design description names.
+ECO2_BUILD       := build/smr_eco2
+ECO2_PATCHES     := eco/smr_eco2_rtl.patch eco/smr_eco2_tb.patch
+ECO2_SOURCES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tb/smr_tb.sv
+ECO2_COPIES      := $(addprefix $(ECO2_BUILD)/,$(ECO2_SOURCES))
+
+$(ECO2_BUILD)/patched.sum: $(ECO2_SOURCES) $(ECO2_PATCHES) FORCE
+	$(call inputs,$(ECO2_SOURCES) $(ECO2_PATCHES),patch -p1)
+
+$(ECO2_COPIES) &: $(ECO2_BUILD)/patched.sum
+	@rm -rf $(ECO2_BUILD)/rtl $(ECO2_BUILD)/tb
+	@mkdir -p $(ECO2_BUILD)/rtl $(ECO2_BUILD)/tb
+	@cp $(ECO2_SOURCES) --parents -t $(ECO2_BUILD)
+	@for patch in $(ECO2_PATCHES); do \
+	    (cd $(ECO2_BUILD) && patch -p1 --quiet --no-backup-if-mismatch) < $$patch || exit 1; \
+	done
+	@echo "patched: $(ECO2_PATCHES) applied to copies in $(ECO2_BUILD)"
+
+.PHONY: patched
+patched: $(ECO2_COPIES)
 
 # ============================================================================
 # Synthesis
@@ -214,25 +247,28 @@ $(BUILD)/5_eco.odb $(BUILD)/5_eco.def $(BUILD)/5_eco_changes.txt &: $(BUILD)/5_e
 else
 
 # ============================================================================
-# Metal-only change on the grade's final database
+# Change on a released final database
 # ============================================================================
 
-# The base's release database is built by its own rules and never edited:
-# the change is a list of connections on its spare cells, applied to a copy.
-# With BASE_BUILT=1 the base's files must stand already, and no make runs
-# in the base's folder, so that the base's own chain can go on beside the
-# change.
-ECO_BASE         := build/$(BASE)
+# The start's release database is built by its own rules and never edited:
+# the change is a list of connections, and for a functional change of added
+# cells, applied to a copy. With BASE_BUILT=1 the start's files must stand
+# already, and no make runs in the start's folder, so that the start's own
+# chain can go on beside the change.
+ECO_BASE         := build/$(START)
 ECO_CHANGES      := eco/$(GRADE).txt
 BASE_BUILT       ?= 0
+START_FILES      := $(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_BASE)/final.v $(FIGURES)
 
 ifeq ($(BASE_BUILT),1)
-$(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_BASE)/synth.v $(ECO_BASE)/synth_figures.txt:
+$(START_FILES):
 	@test -f $@ || { echo "$@ is missing, and BASE_BUILT=1 builds no base"; false; }
 else
-$(ECO_BASE)/final.odb $(ECO_BASE)/final.def $(ECO_BASE)/synth.v $(ECO_BASE)/synth_figures.txt: FORCE
-	@$(MAKE) --no-print-directory GRADE=$(BASE) final
+$(START_FILES): FORCE
+	@$(MAKE) --no-print-directory GRADE=$(START) final
 endif
+
+ifeq ($(FUNCTIONAL),)
 
 METAL_ECO_INPUTS := $(ECO_BASE)/final.odb $(LOAD) flow/lib/metal_eco.tcl $(SETTINGS)/clock.tcl $(ECO_CHANGES)
 
@@ -243,6 +279,40 @@ $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(BUILD)/5_eco.sum
 	$(call timed,metal-eco,FLOW_DB=$(ECO_BASE)/final.odb FLOW_CHANGES=$(ECO_CHANGES) FLOW_OUT=$(BUILD)/5_eco \
 	    $(LAYOUT) flow/lib/metal_eco.tcl > $(BUILD)/5_eco.log 2>&1 || { tail -5 $(BUILD)/5_eco.log; false; })
 	@grep -E "^metal eco" $(BUILD)/5_eco.log
+
+else
+
+# The start's final netlist with the change list applied is proved equal to
+# the patched RTL before the layout is touched.
+ECO_NETLIST_INPUTS := $(ECO_BASE)/final.v $(ECO_CHANGES) scripts/eco_netlist.py
+
+$(BUILD)/eco_netlist.sum: $(ECO_NETLIST_INPUTS) FORCE
+	$(call inputs,$(ECO_NETLIST_INPUTS),eco_netlist)
+
+$(BUILD)/eco_netlist.v: $(BUILD)/eco_netlist.sum
+	@scripts/eco_netlist.py $(ECO_CHANGES) $(ECO_BASE)/final.v $@
+
+ECO_PROOF_INPUTS := $(BUILD)/eco_netlist.v $(RTL) $(DESIGN_JSON) tools/eqcheck.sh tools/eqcheck.yaml tools/eqcheck_synth.tcl
+
+$(BUILD)/eco_netlist_proof.sum: $(ECO_PROOF_INPUTS) FORCE
+	$(call inputs,$(ECO_PROOF_INPUTS),$(EQUIV_CHECK))
+
+$(BUILD)/eco_netlist_proof.log: $(BUILD)/eco_netlist_proof.sum
+	$(call timed,eco-netlist-proof,EQCHECK_DESIGN=$(DESIGN_JSON) $(EQUIV_CHECK) $(BUILD)/eco_netlist.v $(GRADE)_netlist \
+	    > $@.run 2>&1 || { tail -5 $@.run; false; })
+	@mv $@.run $@; tail -1 $@
+
+FUNCTIONAL_ECO_INPUTS := $(ECO_BASE)/final.odb $(LOAD) flow/lib/functional_eco.tcl $(SETTINGS)/clock.tcl $(ECO_CHANGES)
+
+$(BUILD)/5_eco.sum: $(FUNCTIONAL_ECO_INPUTS) FORCE
+	$(call inputs,$(FUNCTIONAL_ECO_INPUTS),$(LAYOUT) $(SETTINGS))
+
+$(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(BUILD)/5_eco.sum | $(BUILD)/eco_netlist_proof.log
+	$(call timed,functional-eco,FLOW_DB=$(ECO_BASE)/final.odb FLOW_CHANGES=$(ECO_CHANGES) FLOW_OUT=$(BUILD)/5_eco \
+	    $(LAYOUT) flow/lib/functional_eco.tcl > $(BUILD)/5_eco.log 2>&1 || { tail -5 $(BUILD)/5_eco.log; false; })
+	@grep -E "^functional eco: [0-9]" $(BUILD)/5_eco.log
+
+endif
 
 endif
 
@@ -377,8 +447,11 @@ $(BUILD)/check_floorplan.log: $(BUILD)/check_floorplan.sum
 	    $(VIEWER) $(FLOORPLAN_CHECK) > $@.run 2>&1 || { grep -E "^(check|FAIL)" $@.run; false; }
 	@mv $@.run $@; grep -E "^check" $@
 
-# the same targets, the spare islands and their reach in the final layout
-CHECK_FINAL_INPUTS := $(BUILD)/final.def $(FIGURES) flow/lib/settings.tcl $(SETUP) $(FLOORPLAN_CHECK)
+# the same targets, the spare islands and their reach in the final layout;
+# a functional change's checks read its list, whose flip-flops are on chains
+CHANGE_ENV       := $(if $(FUNCTIONAL),CHANGE_LIST=$(ECO_CHANGES))
+CHECK_FINAL_INPUTS := $(BUILD)/final.def $(FIGURES) flow/lib/settings.tcl $(SETUP) $(FLOORPLAN_CHECK) \
+                      $(if $(FUNCTIONAL),$(ECO_CHANGES))
 
 check-floorplan-final: $(BUILD)/check_floorplan_final.log
 
@@ -386,7 +459,7 @@ $(BUILD)/check_floorplan_final.sum: $(CHECK_FINAL_INPUTS) FORCE
 	$(call inputs,$(CHECK_FINAL_INPUTS),$(VIEWER))
 
 $(BUILD)/check_floorplan_final.log: $(BUILD)/check_floorplan_final.sum
-	@FLOW_DEF=$(BUILD)/final.def FLOW_FIGURES=$(FIGURES) \
+	@$(CHANGE_ENV) FLOW_DEF=$(BUILD)/final.def FLOW_FIGURES=$(FIGURES) \
 	    $(VIEWER) $(FLOORPLAN_CHECK) > $@.run 2>&1 || { grep -E "^(check|FAIL)" $@.run; false; }
 	@mv $@.run $@; grep -E "^check" $@
 
@@ -415,11 +488,11 @@ buffer-test:
 
 # shift through every chain of the final netlist
 scan-shift: $(BUILD)/final.odb
-	@SCAN_LENGTHS=stitched tools/scan_shift.sh $(BUILD)/final.v
+	@$(CHANGE_ENV) SCAN_LENGTHS=stitched tools/scan_shift.sh $(BUILD)/final.v
 
 # load, one functional capture and unload of every chain of the final netlist
 scan-capture: $(BUILD)/final.odb
-	@tools/scan_capture.sh $(BUILD)/final.v
+	@$(CHANGE_ENV) tools/scan_capture.sh $(BUILD)/final.v
 
 # worst slack and SLVT share of the row-sweep loops at SS
 loop-report: $(BUILD)/final.odb
@@ -450,7 +523,7 @@ unit-size: $(BUILD)/synth.v
 
 # every project check against its bad inputs
 check-cases:
-	@EQUIV_CHECK=$(EQUIV_CHECK) tests/check_cases.sh
+	@EQUIV_CHECK=$(EQUIV_CHECK) LAYOUT_TOOL=$(LAYOUT_TOOL) tests/check_cases.sh
 
 # final netlist against the RTL
 EQUIV_DESIGN     := $(if $(DERIVATIVE),EQCHECK_DESIGN=$(DESIGN_JSON))
@@ -458,9 +531,32 @@ EQUIV_DESIGN     := $(if $(DERIVATIVE),EQCHECK_DESIGN=$(DESIGN_JSON))
 equivalence: $(BUILD)/final.odb
 	@$(EQUIV_DESIGN) $(EQUIV_CHECK) $(BUILD)/final.v $(GRADE)
 
+# clock arrival and slack at SS and FF of every path through the cells of
+# a functional change
+.PHONY: change-timing
+change-timing: $(BUILD)/final.odb
+	@test -n "$(FUNCTIONAL)" || { echo "change-timing: GRADE=$(GRADE) is no functional change"; false; }
+	@CHECK_TOOL=$(LAYOUT_TOOL) FLOW_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef CHECK_CHANGES=$(ECO_CHANGES) \
+	    CHECK_REPORT=$(BUILD)/change_timing.txt scripts/run_check.sh change_timing
+
+# The functional change's RTL against the released RTL, port by port and
+# cycle by cycle on every scenario of the locked bench, with each difference
+# after a flush named, and the change's own bench scenarios on its final
+# netlist.
+.PHONY: lockstep gate-sim
+lockstep: $(ECO2_COPIES)
+	@LOCKSTEP_OUT=build/lockstep tools/lockstep.sh
+
+GATE_SIM_RUNS    := $(shell python3 -c 'import json, sys; print(" ".join("\x27" + a + "\x27" for a in json.load(open("design_eco2.json"))["bench"]["plusargs"] if "held" in a))')
+
+gate-sim: $(BUILD)/final.odb $(ECO2_COPIES)
+	@test -n "$(FUNCTIONAL)" || { echo "gate-sim: GRADE=$(GRADE) is no functional change"; false; }
+	@GATE_SIM_OUT=build/gate_sim/$(GRADE) tools/gate_sim.sh $(BUILD)/final.v $(ECO2_BUILD)/tb/smr_tb.sv $(GATE_SIM_RUNS)
+
 # The RTL and testbench groups of sign-off, in their own folder. The grades
 # share the RTL and the bench, so coverage and mutants run for smr alone.
 FUNCTION_GROUPS_smr      := lock,design,bench,coverage,mutants
+FUNCTION_GROUPS_smr_eco2 := lock,design,bench,coverage,mutants
 FUNCTION_GROUPS_smr_1500 := lock,design,bench
 FUNCTION_GROUPS_smr_l1   := lock,design,bench,coverage,mutants
 
@@ -478,7 +574,7 @@ power-budget:
 
 # the whole sign-off run of one grade or of a change, with the figures
 # recorded
-CHANGE_CHECKS    := $(if $(CHANGE),change-lef change-margin-case)
+CHANGE_CHECKS    := $(if $(CHANGE),change-lef change-margin-case) $(if $(FUNCTIONAL),change-timing lockstep gate-sim)
 
 signoff-grade: gds views check-final check-floorplan-final clock-report loop-report vt-share hold-report \
                scan-shift scan-capture xcheck buffer-test equivalence abstract-check $(CHANGE_CHECKS)
@@ -486,13 +582,13 @@ signoff-grade: gds views check-final check-floorplan-final clock-report loop-rep
 	@scripts/ir_share.sh build/signoff/$(GRADE)/report.json $(IR_SHARE)
 	@$(MAKE) --no-print-directory power-budget
 
-# each grade's release followed by its metal-only change, then the
-# derivative, one whole sign-off run at a time, and the rebuilt layouts and
+# each grade's release followed by its changes, then the derivative, one whole sign-off run at a time, and the rebuilt layouts and
 # views against their releases
 .PHONY: signoff-grade released-sums
 signoff:
 	$(MAKE) GRADE=smr signoff-grade
 	$(MAKE) GRADE=smr_eco1 signoff-grade
+	$(MAKE) GRADE=smr_eco2 signoff-grade
 	$(MAKE) GRADE=smr_1500 signoff-grade
 	$(MAKE) GRADE=smr_1500_eco1 signoff-grade
 	$(MAKE) signoff-derivative
@@ -547,6 +643,8 @@ CHANGE_CASE_VIEWS_smr_1500_eco1 := views/smr_1500
 CHANGE_CASE_PORT_smr_1500_eco1 := s_axis_tdata[64]
 CHANGE_CASE_VIEWS_smr_eco1 := views/smr_eco1
 CHANGE_CASE_PORT_smr_eco1 := scan_in[10]
+CHANGE_CASE_VIEWS_smr_eco2 := views/smr_eco2
+CHANGE_CASE_PORT_smr_eco2 := scan_in[10]
 CHANGE_CASE_VIEWS := $(CHANGE_CASE_VIEWS_$(GRADE))
 CHANGE_CASE_PORT := $(CHANGE_CASE_PORT_$(GRADE))
 
@@ -584,16 +682,16 @@ eco-list:
 # Each layout stage keeps its thread count, so the layouts do not depend on
 # what runs beside them.
 ci:
-	$(MAKE) -j4 --output-sync=target ci-smr_1500 ci-cases ci-smr_eco1
+	$(MAKE) -j4 --output-sync=target ci-smr_1500 ci-cases ci-smr_eco1 ci-smr_eco2
 	$(MAKE) released-sums
 
-# the check cases read the builds of smr and the derivative, not the grade's,
-# so they run beside the end of the grade's chain
+# the check cases read the builds of smr, smr_eco1 and the derivative, not
+# the grade's, so they run beside the end of the grade's chain
 .PHONY: ci-cases
-ci-cases: ci-smr ci-smr_l1
+ci-cases: ci-smr ci-smr_l1 ci-smr_eco1-final
 	$(MAKE) check-cases
 
-.PHONY: ci-smr-final ci-smr ci-smr_eco1 ci-smr_1500 ci-smr_l1 ci-derivative
+.PHONY: ci-smr-final ci-smr ci-smr_eco1-final ci-smr_eco1 ci-smr_eco2 ci-smr_1500 ci-smr_l1 ci-derivative
 ci-smr-final:
 	$(MAKE) -j1 GRADE=smr final
 
@@ -602,8 +700,16 @@ ci-smr: ci-smr-final
 
 # The change reads smr's final database and synthesis beside smr's own
 # chain, which no longer writes them, and runs no make in smr's folder.
-ci-smr_eco1: ci-smr-final
+ci-smr_eco1-final: ci-smr-final
+	$(MAKE) -j1 GRADE=smr_eco1 BASE_BUILT=1 final
+
+ci-smr_eco1: ci-smr_eco1-final
 	$(MAKE) -j1 GRADE=smr_eco1 BASE_BUILT=1 ci-change
+
+# The functional change starts from smr_eco1's final database, beside the
+# rest of smr_eco1's chain.
+ci-smr_eco2: ci-smr_eco1-final
+	$(MAKE) -j1 GRADE=smr_eco2 BASE_BUILT=1 ci-change change-timing lockstep gate-sim signoff-function
 
 ci-smr_1500:
 	$(MAKE) -j1 GRADE=smr_1500 ci-layout

@@ -110,6 +110,8 @@ copy-views: $(addprefix $(VIEWS)/,$(notdir $(COMMITTED_VIEWS)))
 # derivative's inputs keep the same margin.
 INPUT_HOLD_MARGIN_smr_eco1 := 10
 INPUT_HOLD_TOLERANCE_smr_eco1 := 1
+INPUT_HOLD_MARGIN_smr_eco2 := 10
+INPUT_HOLD_TOLERANCE_smr_eco2 := 1
 INPUT_HOLD_MARGIN_smr_1500_eco1 := 10
 INPUT_HOLD_TOLERANCE_smr_1500_eco1 := 1
 INPUT_HOLD_MARGIN_smr_l1 := 10

@@ -51,6 +51,44 @@ foreach name {cell_area_um2 registers logic_cells} {
     if {![dict exists $figures $name]} { stop "$::env(FLOW_FIGURES) has no $name" }
 }
 
+# change list of a functional change, one operation a line
+set changed [expr {[info exists ::env(CHANGE_LIST)] && $::env(CHANGE_LIST) ne ""}]
+set change_operations 0
+set change_used  [dict create]
+set change_added [dict create]
+set change_pins  [dict create]
+set change_frees [dict create]
+if {$changed} {
+    set change_list $::env(CHANGE_LIST)
+    if {![file isfile $change_list]} { stop "CHANGE_LIST names no file: $change_list" }
+    set number 0
+    set file [open $change_list]
+    foreach line [split [read $file] \n] {
+        incr number
+        set fields [regexp -all -inline {\S+} [regsub {#.*} $line {}]]
+        if {[llength $fields] == 0} continue
+        lassign $fields operation first second
+        if {$operation eq "add" && [llength $fields] in {5 6}
+            && [string is double -strict [lindex $fields 3]] && [string is double -strict [lindex $fields 4]]} {
+            dict set change_added $first $second
+        } elseif {$operation in {free cut connect} && [llength $fields] == 3
+                  && [regexp {^(.+)/([^/]+)$} $first -> name pin]} {
+            if {[string match spare_* $name]} { dict set change_used $name 1 }
+            dict set change_pins $first 1
+
+            # a pin freed and then connected back to its tie stays on it
+            if {$operation eq "free"} { dict set change_frees $first $second }
+            if {$operation eq "connect" && [dict exists $change_frees $first]
+                && [dict get $change_frees $first] eq $second} { dict unset change_frees $first }
+        } else {
+            stop "$change_list line $number is no add, free, cut or connect operation: [string trim $line]"
+        }
+        incr change_operations
+    }
+    close $file
+    if {$change_operations == 0} { stop "$change_list holds no operation" }
+}
+
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
@@ -108,7 +146,7 @@ foreach inst [$block getInsts] {
         incr logic_cells
         if {[string match *_SL [$master getName]]} { incr slvt }
     }
-    if {![string match spare_* [$inst getName]]
+    if {![string match spare_* [$inst getName]] && ![dict exists $change_added [$inst getName]]
         && [regexp {^SDFH(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> size flavor]} {
         set plain [[ord::get_db] findMaster DFFHQN${size}_$flavor]
         if {$plain eq "NULL"} { stop "no plain twin of [$master getName]" }
@@ -360,6 +398,7 @@ verdict pins [expr {[llength $faults] == 0 && $ports > 0}] "$ports signal pins, 
 
 # Loads reached from a net through buffers and inverters that repair added
 proc reached {net} {
+    global change_used
     set found {}
     set nets [list $net]
     while {[llength $nets]} {
@@ -374,7 +413,7 @@ proc reached {net} {
             if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 lappend nets [[$inst findITerm Y] getNet]
             } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-                if {[string match spare_* [$inst getName]]} {
+                if {[string match spare_* [$inst getName]] && ![dict exists $change_used [$inst getName]]} {
                     lappend found [list spare $inst]
                 } else {
                     lappend found [list flop $inst]
@@ -383,6 +422,26 @@ proc reached {net} {
         }
     }
     return $found
+}
+
+set change_faults {}
+set change_flops [dict create]
+foreach name [dict keys $change_used] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend change_faults "no spare $name"
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict set change_flops $name {}
+    }
+}
+dict for {name master} $change_added {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend change_faults "no added cell $name"
+        continue
+    }
+    if {[[$inst getMaster] getName] ne $master} { lappend change_faults "$name is [[$inst getMaster] getName], not $master" }
+    if {[string match SDFH* $master]} { dict set change_flops $name {} }
 }
 
 set faults {}
@@ -411,6 +470,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             if {$item ne "scan_out\[$chain\]"} { lappend faults "chain $chain ends at $item" }
             break
         }
+        if {[dict exists $change_flops [$item getName]]} { dict set change_flops [$item getName] [list $chain $length] }
         incr length
         set net [[$item findITerm QN] getNet]
         if {$length > 100000} { lappend faults "chain $chain loops"; break }
@@ -421,16 +481,28 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set flops 0
 set plain 0
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} continue
+    if {[string match spare_* [$inst getName]] && ![dict exists $change_used [$inst getName]]} continue
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} { incr flops }
     if {[string match DFF* $master]} { incr plain }
 }
 if {$on_chain != $flops} { lappend faults "$on_chain of $flops scan flip-flops on the chains" }
 if {$plain} { lappend faults "$plain flip-flops without scan" }
-if {$flops != [dict get $figures registers]} { lappend faults "$flops scan flip-flops for [dict get $figures registers] registers" }
-if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+set registers [expr {[dict get $figures registers] + [dict size $change_flops]}]
+if {$flops != $registers} { lappend faults "$flops scan flip-flops for $registers registers" }
+if {!$changed && [llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     lappend faults "lengths from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+}
+
+# A clock gate that a change uses may instead be held open by its island's
+# tie-high net on ENA, and then its SE is not counted.
+set open_gates [dict create]
+foreach name [dict keys $change_used] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [[$inst findITerm ENA] getNet]
+    regexp {^spare_([0-9]+)_} $name -> label
+    if {$enable ne "NULL" && [$enable getName] eq "spare_${label}_tie_high"} { dict set open_gates $name 1 }
 }
 
 # scan_en reaches every SE of the flip-flops and clock gates, through buffers
@@ -448,7 +520,7 @@ while {[llength $nets]} {
             lappend nets [[$inst findITerm Y] getNet] $parity
         } elseif {[regexp {^(INV|CKINV)} $master]} {
             lappend nets [[$inst findITerm Y] getNet] [expr {!$parity}]
-        } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+        } elseif {[[$iterm getMTerm] getName] eq "SE" && ![dict exists $open_gates [$inst getName]]} {
             incr enabled
             incr inverted $parity
         }
@@ -456,13 +528,37 @@ while {[llength $nets]} {
 }
 set gates 0
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr gates }
+    if {[string match ICG* [[$inst getMaster] getName]]
+        && (![string match spare_* [$inst getName]] || [dict exists $change_used [$inst getName]])
+        && ![dict exists $open_gates [$inst getName]]} { incr gates }
 }
 if {$enabled != $flops + $gates || $inverted} {
     lappend faults "scan_en reaches $enabled of [expr {$flops + $gates}] SE pins, $inverted inverted"
 }
 verdict scan [expr {[llength $faults] == 0}] \
     "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], faults: [lrange $faults 0 4]"
+
+# Change: each of its flip-flops on a chain, and one balance rule. The
+# released chains differ by one at most, and each change flip-flop joins the
+# chain nearest it, so the spread can grow by one a flip-flop.
+if {$changed} {
+    verdict change_list [expr {[llength $change_faults] == 0}] \
+        "$change_list, $change_operations operations, [dict size $change_used] spares used,\
+         [dict size $change_added] cells added, [dict size $change_flops] change flip-flops, faults: [lrange $change_faults 0 4]"
+    dict for {name place} $change_flops {
+        if {$place eq {}} {
+            verdict change_flop 0 "$name on no chain"
+        } else {
+            lassign $place chain position
+            verdict change_flop 1 "$name on chain $chain at position $position of [lindex $lengths $chain]"
+        }
+    }
+    set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
+    set allowed [expr {1 + [dict size $change_flops]}]
+    verdict scan_balance [expr {$spread >= 0 && $spread <= $allowed}] \
+        "longest and shortest chain differ by $spread, at most 1 plus [dict size $change_flops] change flip-flops,\
+         lengths $lengths"
+}
 
 # ============================================================================
 # Spare islands
@@ -525,15 +621,22 @@ for {set island 0} {$island < $islands} {incr island} {
     set low  [net_of [dict get $members tielo,0] L]
     set gate [dict get $members icg,0]
     set gclk [net_of $gate GCLK]
-    if {$high ne "spare_${label}_tie_high" || $low ne "spare_${label}_tie_low"} { lappend faults "island $label ties $high $low" }
+    set ties_used [expr {[dict exists $change_used spare_${label}_tiehi_0] || [dict exists $change_used spare_${label}_tielo_0]}]
+    if {!$ties_used && ($high ne "spare_${label}_tie_high" || $low ne "spare_${label}_tie_low")} {
+        lappend faults "island $label ties $high $low"
+    }
     foreach pin {ENA SE} {
+        if {[dict exists $change_used spare_${label}_icg_0]} continue
         if {[net_of $gate $pin] ne $low} { lappend faults "spare_${label}_icg_0/$pin on '[net_of $gate $pin]'" }
     }
     if {[net_of $gate CLK] eq ""} { lappend faults "spare_${label}_icg_0 has no clock" }
     foreach n {0 1} {
         if {![dict exists $members sdff,$n]} continue
         set flop [dict get $members sdff,$n]
-        if {[net_of $flop CLK] ne $gclk || $gclk eq ""} { lappend faults "spare_${label}_sdff_$n clock on '[net_of $flop CLK]'" }
+        if {![dict exists $change_pins spare_${label}_sdff_$n/CLK] && ([net_of $flop CLK] ne $gclk || $gclk eq "")} {
+            lappend faults "spare_${label}_sdff_$n clock on '[net_of $flop CLK]'"
+        }
+        if {[dict exists $change_used spare_${label}_sdff_$n]} continue
         foreach pin {D SE SI} {
             if {[net_of $flop $pin] ne $low} { lappend faults "spare_${label}_sdff_$n/$pin on '[net_of $flop $pin]'" }
         }
@@ -549,6 +652,13 @@ for {set island 0} {$island < $islands} {incr island} {
 set named 0
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} { incr named }
+}
+
+# A pin that the change list frees, and connects to no tie again, is off it.
+dict for {path net} $change_frees {
+    regexp {^(.+)/([^/]+)$} $path -> name pin
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [net_of $inst $pin] eq $net} { lappend faults "$name/$pin still on $net, which the change list frees" }
 }
 set expected [expr {$islands * [llength $kinds] / 2}]
 if {$named != $expected} { lappend faults "$named cells named spare_* for $expected" }

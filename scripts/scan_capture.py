@@ -583,12 +583,47 @@ def macro_outputs(paths):
 
 
 # ============================================================================
+# Change list
+# ============================================================================
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+class Change:
+    def __init__(self, path):
+        self.path = path
+        self.used = {}
+        self.added = {}
+        self.operations = 0
+        if not os.path.isfile(path):
+            raise CheckError(f"no change list {path}")
+        for number, line in enumerate(open(path), 1):
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if fields[0] == "add" and len(fields) in (5, 6) and all(re.fullmatch(r"-?\d+(\.\d*)?", field)
+                                                               for field in fields[3:5]):
+                self.added[plain(fields[1])] = fields[2]
+            elif fields[0] in ("free", "cut", "connect") and len(fields) == 3 and "/" in fields[1]:
+                name = plain(fields[1].rsplit("/", 1)[0])
+                if name.startswith(SPARE_PREFIX):
+                    self.used[name] = True
+            else:
+                raise CheckError(f"{path} line {number} is no add, free, cut or connect operation: {line.strip()}")
+            self.operations += 1
+        if not self.operations:
+            raise CheckError(f"{path} holds no operation")
+
+
+# ============================================================================
 # Design model
 # ============================================================================
 
 class Design:
-    def __init__(self, netlist_path, liberty_dir, macro_paths):
+    def __init__(self, netlist_path, liberty_dir, macro_paths, change=None):
         netlist = Netlist(netlist_path)
+        self.change = change
         self.macros = macro_outputs(macro_paths)
         types = {instance.cell for instance in netlist.instances
                  if instance.cell not in self.macros and instance.pins}
@@ -658,7 +693,8 @@ class Design:
                     raise CheckError(f"{instance.name}: input {pin} is unconnected")
             # Spare cells are on no chain and keep their ties: their gates
             # and flip-flops are left out of the chains and the captures.
-            spare = instance.name.startswith(SPARE_PREFIX)
+            # The spares that a change uses are functional cells.
+            spare = self.is_spare(instance)
             if model.kind == "gate":
                 if model.output in pins:
                     drive(pins[model.output], ("gate", instance, model.output))
@@ -676,6 +712,47 @@ class Design:
                 self.flops.append(instance)
             else:
                 self.combinational.append(instance)
+
+    def is_spare(self, instance):
+        return instance.name.startswith(SPARE_PREFIX) and not (self.change and plain(instance.name) in self.change.used)
+
+    # A clock gate that a change uses may be held open by tie-high enables
+    # instead of scan_en.
+    def held_open(self, gate):
+        if not (self.change and plain(gate.name) in self.change.used):
+            return False
+        model = self.cells[gate.cell]
+        values = []
+        for pin in model.enables:
+            if pin == SCAN_ENABLE_PIN:
+                values.append(0)
+                continue
+            (kind, instance, detail), inversion = self.trace_back(gate.pins[pin])
+            tie = self.cells.get(instance.cell) if kind == "combinational" else None
+            if tie is None or tie.inputs or tie.outputs[detail](1) ^ inversion != 1:
+                return False
+            values.append(1)
+        return model.enable(1, values) == 1
+
+    # flip-flops of a change: its used spare flip-flops and added scan flip-flops
+    def change_flops(self):
+        if not self.change:
+            return []
+        names = {plain(instance.name): instance for instance in self.flops + self.spares + self.gates}
+        masters = {plain(instance.name): instance.cell for instance in self.combinational}
+        masters.update({name: instance.cell for name, instance in names.items()})
+        flops = []
+        for name in self.change.used:
+            if name not in masters:
+                raise CheckError(f"no spare {name} of the change list in the netlist")
+            if name in names and names[name] in self.flops:
+                flops.append(names[name])
+        for name, master in self.change.added.items():
+            if masters.get(name) != master:
+                raise CheckError(f"added cell {name} is {masters.get(name, 'missing')} in the netlist, not {master}")
+            if master.startswith("SDFH"):
+                flops.append(names[name])
+        return flops
 
     # ------------------------------------------------------------------------
     # Scan chains from the SI connections
@@ -711,7 +788,7 @@ class Design:
                 if chain in starts:
                     raise CheckError(f"{SCAN_IN}[{chain}] feeds two flip-flops")
                 starts[chain] = (flop, inversion)
-            elif kind == "flop" and instance.name.startswith(SPARE_PREFIX):
+            elif kind == "flop" and self.is_spare(instance):
                 raise CheckError(f"spare {instance.name} is on a chain, before {flop.name}")
             elif kind == "flop":
                 model = self.cells[instance.cell]
@@ -727,6 +804,8 @@ class Design:
                 [(gate, SCAN_ENABLE_PIN) for gate in self.gates]:
             (kind, _, detail), inversion = self.trace_back(instance.pins[pin])
             if kind != "input" or detail != SCAN_ENABLE or inversion:
+                if instance in self.gates and self.held_open(instance):
+                    continue
                 raise CheckError(f"{pin} of {instance.name} does not follow {SCAN_ENABLE}")
 
         chains = []
@@ -751,6 +830,9 @@ class Design:
             out_link = inversion ^ self.output_inversion(self.cells[instance.cell], detail)
             chains.append(Chain(chain, members, out_link, self.cells))
         missed = [flop.name for flop in self.flops if flop not in placed]
+        for flop in self.change_flops():
+            if flop not in placed:
+                print(f"scan_capture: change flip-flop {plain(flop.name)}: on no chain")
         if missed:
             raise CheckError(f"{len(missed)} flip-flops on no chain, first {missed[0]}")
         return chains
@@ -782,6 +864,8 @@ class Design:
                 return gates
             if kind != "gate":
                 raise CheckError(f"clock of {owner} comes from {kind} {detail}")
+            if self.is_spare(instance):
+                raise CheckError(f"clock of {owner} passes the idle spare {instance.name}")
             gates.append(instance)
             net = instance.pins[self.cells[instance.cell].clock]
         raise CheckError(f"clock of {owner} passes more than 100 gates")
@@ -1035,10 +1119,30 @@ def write_probes(path, design):
 # Commands
 # ============================================================================
 
+def report_change(design, chains):
+    flops = design.change_flops()
+    places = {flop: (chain, position) for chain in chains for position, flop in enumerate(chain.flops)}
+    for flop in flops:
+        chain, position = places[flop]
+        print(f"scan_capture: change flip-flop {plain(flop.name)}: chain {chain.index}, position {position}"
+              f" of {chain.length}")
+
+    # The change's flip-flops join the chains nearest them, so the spread may
+    # grow by one for each.
+    lengths = [chain.length for chain in chains]
+    spread = max(lengths) - min(lengths)
+    print(f"scan_capture: balance rule: the longest and shortest chain differ by at most 1 plus {len(flops)}"
+          f" change flip-flops, here by {spread}, lengths {' '.join(str(length) for length in lengths)}")
+    if spread > 1 + len(flops):
+        raise CheckError(f"chains differ by {spread}, more than {1 + len(flops)}")
+
+
 def prepare(arguments):
-    design = Design(arguments.netlist, arguments.liberty, arguments.macro)
+    design = Design(arguments.netlist, arguments.liberty, arguments.macro, arguments.change)
     check_ports(design)
     chains = design.chains()
+    if design.change:
+        report_change(design, chains)
     shifts = write_patterns(os.path.join(arguments.out, "patterns.txt"), chains, arguments.patterns,
                             arguments.seed)
     write_probes(os.path.join(arguments.out, "scan_capture_sram.svh"), design)
@@ -1067,7 +1171,7 @@ def check_ports(design):
 
 
 def compare(arguments):
-    design = Design(arguments.netlist, arguments.liberty, arguments.macro)
+    design = Design(arguments.netlist, arguments.liberty, arguments.macro, arguments.change)
     check_ports(design)
     chains = design.chains()
     shifts, patterns = read_patterns(os.path.join(arguments.out, "patterns.txt"))
@@ -1098,8 +1202,10 @@ def main():
     parser.add_argument("--macro", action="append", default=[], help="Verilog model of a macro")
     parser.add_argument("--patterns", type=int, default=64)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--changes", help="change list whose spares and added cells are functional")
     arguments = parser.parse_args()
     try:
+        arguments.change = Change(arguments.changes) if arguments.changes else None
         if arguments.command == "prepare":
             prepare(arguments)
             return 0

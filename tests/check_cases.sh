@@ -206,5 +206,41 @@ expect unit_size_one_register_short fail "unit_size: FAIL: totals 29087 cells an
     scripts/unit_size.py build/smr_l1/synth.v tests/cases/unit_size_one_register_short.txt $log_dir/unit_size.txt \
     $lefs/asap7sc7p5t_28_L_1x_220121a.lef $lefs/asap7sc7p5t_28_SL_1x_220121a.lef $lefs/fakeregfile_128x64.lef
 
+# the functional change smr_eco2: its lock-step run, its scan and floorplan
+# checks on a change list, and its timing record
+expect lockstep_hold_wait_8 pass "LOCKSTEP PASS: 12 of 12 scenarios, flushes in reset_5 2, reset_6 2, random_12 8" \
+    env LOCKSTEP_OUT=$log_dir/lockstep tools/lockstep.sh tests/cases/lockstep_hold_wait_8.patch
+
+expect lockstep_hold_wait_8_no_flush fail "reset_5: 2 flushes, none expected" \
+    env LOCKSTEP_OUT=$log_dir/lockstep LOCKSTEP_FLUSHES=none tools/lockstep.sh tests/cases/lockstep_hold_wait_8.patch
+
+expect lockstep_unreported_flush fail "reset_5: 205 cycles differ before any flush (m_axis_tdata,m_axis_tlast,m_axis_tvalid)" \
+    env LOCKSTEP_OUT=$log_dir/lockstep tools/lockstep.sh tests/cases/lockstep_unreported_flush.patch
+
+eco2_figures=build/smr/synth_figures.txt
+
+expect eco2_floorplan_spare_stitched pass "check change_flop: pass, spare_36_sdff_0 on chain 8 at position 285 of 843" \
+    tests/cases/eco2_case.sh tests/cases/eco2_spare_stitched.txt build/smr_eco1/final.def $eco2_figures
+
+expect eco2_floorplan_spare_off_chain fail "FAIL change_flop: spare_36_sdff_0 on no chain" \
+    tests/cases/eco2_case.sh tests/cases/eco2_spare_off_chain.txt build/smr_eco1/final.def $eco2_figures
+
+expect eco2_scan_shift_spare_stitched pass "scan_shift: change flip-flop spare_36_sdff_0: chain 8, position 285" \
+    tests/cases/eco2_case.sh tests/cases/eco2_spare_stitched.txt build/smr_eco1/final.v tools/scan_shift.sh
+
+expect eco2_scan_shift_spare_off_chain fail "scan_shift: change flip-flop spare_36_sdff_0: on no chain" \
+    tests/cases/eco2_case.sh tests/cases/eco2_spare_off_chain.txt build/smr_eco1/final.v tools/scan_shift.sh
+
+expect eco2_scan_capture_spare_stitched pass "scan_capture: change flip-flop spare_36_sdff_0: chain 8, position 285 of 843" \
+    tests/cases/eco2_case.sh tests/cases/eco2_spare_stitched.txt build/smr_eco1/final.v tools/scan_capture.sh
+
+expect eco2_scan_capture_spare_off_chain fail "scan_capture: change flip-flop spare_36_sdff_0: on no chain" \
+    tests/cases/eco2_case.sh tests/cases/eco2_spare_off_chain.txt build/smr_eco1/final.v tools/scan_capture.sh
+
+expect eco2_change_timing_missing_cell fail "change_timing: FAIL: no cell eco2_missing_gate in the netlist" \
+    env FLOW_SETTINGS=flow/smr FLOW_GRADE=smr CHECK_TOOL=$LAYOUT_TOOL FLOW_DB=build/smr_eco1/final.odb CHECK_SPEF=build/smr_eco1/final.spef \
+    CHECK_CHANGES=tests/cases/eco2_timing_missing_cell.txt CHECK_REPORT=$log_dir/change_timing.txt \
+    CHECK_LOG=$log_dir/change_timing.run scripts/run_check.sh change_timing
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
