@@ -14,7 +14,9 @@ release 1.2, E1 to E5 from the review of the spare cells and the metal-only
 change of releases 1.3 and 1.3.1, L1 to L4 from the review of the one-lane
 derivative ``smr_l1``, L5 to L9 from a reading of its first pass as a
 hand-off before release 1.4, and M1 to M3 from the review of the metal-only
-change on ``smr`` and the released views of release 1.3.2. Every fix is part of Noakhali-SMR Specification. A finding
+change on ``smr`` and the released views of release 1.3.2, and F1 to F5 from the
+review of the functional change for the held row of release 1.3.3. Every fix is
+part of Noakhali-SMR Specification. A finding
 is closed when the run named beside it passes. The findings are these.
 
 .. list-table::
@@ -394,3 +396,60 @@ is closed when the run named beside it passes. The findings are these.
        final database stands, beside the rest of ``smr``'s chain and the check
        cases, with nothing compressed
      - the timed clean CI run in the release 1.3.2 record
+   * - F1
+     - high
+     - After the R-only period of a flush the sequencer rests with has_forward 1,
+       has_return 0 and step 0, so ``sequencer_busy`` is 0 and ``sts_busy``
+       falls inside a strip, which the locked bench refuses ("sts_busy low
+       while a strip is inside") in every row of a waiting source.
+     - ``held`` keeps ``sts_busy`` high from the flush until the next row's
+       F-only period steps, and interface section 8 gives the case; a waiting
+       source counts output beats
+     - the locked monitors on the patched RTL in the change's bench scenario,
+       at RTL and on the final netlist (``make GRADE=smr_eco2 gate-sim``)
+   * - F2
+     - high
+     - The floorplan check refuses a chain that reaches ``spare_*`` and holds
+       every spare to its ties, and the scan shift check counts 13,470
+       flip-flops without spares, so a change whose flip-flops are on chains
+       fails CI, and no balance rule was stated for a change.
+     - the change's floorplan, scan shift and scan capture checks read its
+       change list, count its flip-flops (used spares and added cells) as
+       functional scan flip-flops, drop the tie rules for the used spares
+       alone, name the chain of each and hold the chains to one rule: longest
+       and shortest differ by at most 1 plus the change's flip-flops
+     - ``check-floorplan-final``, ``scan-shift`` and ``scan-capture`` of
+       ``smr_eco2``, and the cases ``eco2_floorplan_spare_off_chain``,
+       ``eco2_scan_shift_spare_off_chain`` and ``eco2_scan_capture_spare_off_chain``
+   * - F3
+     - high
+     - A row of 428 beats at full rate drops 300 beats after column 127, and the
+       sequencer rests at s = 0 for about 292 cycles with no column at the
+       head, so a trigger on source pauses alone would miss it and a trigger at
+       W near 136 would flush in the locked random scenario.
+     - the trigger counts the sequencer's rest, whatever its cause, with W =
+       256; the lock-step run names each case after a flush from a probe
+     - the lock-step run on every locked scenario (longest rest 65 cycles, no
+       flush), its cases ``lockstep_unreported_flush`` and
+       ``lockstep_hold_wait_8_no_flush``, and the bench scenario's long row
+   * - F4
+     - high
+     - A spare counter behind a gate on a gated leaf (a lane's forward gate,
+       whose enable is the step) gets no edge while the sequencer rests, never
+       reaches W, and the source waits for ever.
+     - the change's flip-flops hang only on the gate of island 36, the one
+       island on an ungated leaf (``clknet_leaf_3_clknet_region_se``), enabled
+       on metal; the island's leaf, the flip-flops' clock arrival and the
+       slack through every cell of the change are recorded
+     - ``make GRADE=smr_eco2 change-timing``, the gate-level run of the bench
+       scenario and sign-off's timing of ``smr_eco2``
+   * - F5
+     - high
+     - The released netlist is the post-layout one, and a resynthesis of the
+       patched RTL names and maps thousands of cells differently, so a change
+       list drawn from their difference fits on no spare cells.
+     - the change list is written on ``smr_eco1``'s final netlist by its own
+       nets, and the changed netlist is proved equal to the patched RTL before
+       the layout stage; the resynthesis serves only as sign-off's reference
+     - the netlist proof of ``make GRADE=smr_eco2 eco``, and sign-off's
+       ``equiv`` and ``rtl`` checks of ``smr_eco2``

@@ -78,6 +78,9 @@ foreach addition $additions {
     lassign $addition number name master_name x y
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { error "functional eco: line $number: no master $master_name" }
+    # the database keeps bus brackets of instance names escaped, as the
+    # netlist reader does
+    set name [string map {[ \\[ ] \\]} $name]
     if {[$block findInst $name] ne "NULL"} { error "functional eco: line $number: $name exists" }
     set width [$master getWidth]
     set target_x [expr {round($x * $dbu)}]
@@ -141,7 +144,8 @@ proc find_iterm {block path} {
     if {![regexp {^(.+)/([^/]+)$} $path -> name pin]} {
         error "functional eco: '$path' is not INSTANCE/PIN"
     }
-    set inst [$block findInst $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} { set inst [$block findInst $name] }
     if {$inst eq "NULL"} { error "functional eco: no instance $name" }
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "functional eco: $name has no pin $pin" }
@@ -201,7 +205,7 @@ puts "functional eco: [llength $changes] connections changed, [dict size $used] 
 # (a clock gate's enable on its island's tie high), and every added cell and
 # used spare has every signal pin connected.
 set checked [dict keys $used]
-foreach addition $additions { lappend checked [lindex $addition 1] }
+foreach addition $additions { lappend checked [string map {[ \\[ ] \\]} [lindex $addition 1]] }
 foreach name $checked {
     foreach iterm [[$block findInst $name] getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
