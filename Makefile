@@ -526,7 +526,7 @@ check-cases:
 	@EQUIV_CHECK=$(EQUIV_CHECK) LAYOUT_TOOL=$(LAYOUT_TOOL) tests/check_cases.sh
 
 # final netlist against the RTL
-EQUIV_DESIGN     := $(if $(DERIVATIVE),EQCHECK_DESIGN=$(DESIGN_JSON))
+EQUIV_DESIGN     := $(if $(DERIVATIVE)$(FUNCTIONAL),EQCHECK_DESIGN=$(DESIGN_JSON))
 
 equivalence: $(BUILD)/final.odb
 	@$(EQUIV_DESIGN) $(EQUIV_CHECK) $(BUILD)/final.v $(GRADE)
@@ -574,7 +574,8 @@ power-budget:
 
 # the whole sign-off run of one grade or of a change, with the figures
 # recorded
-CHANGE_CHECKS    := $(if $(CHANGE),change-lef change-margin-case) $(if $(FUNCTIONAL),change-timing lockstep gate-sim)
+CHANGE_CHECKS    := $(if $(CHANGE),change-lef change-margin-case) \
+                    $(if $(FUNCTIONAL),$(BUILD)/synth.v change-timing lockstep gate-sim)
 
 signoff-grade: gds views check-final check-floorplan-final clock-report loop-report vt-share hold-report \
                scan-shift scan-capture xcheck buffer-test equivalence abstract-check $(CHANGE_CHECKS)
@@ -709,7 +710,7 @@ ci-smr_eco1: ci-smr_eco1-final
 # The functional change starts from smr_eco1's final database, beside the
 # rest of smr_eco1's chain.
 ci-smr_eco2: ci-smr_eco1-final
-	$(MAKE) -j1 GRADE=smr_eco2 BASE_BUILT=1 ci-change change-timing lockstep gate-sim signoff-function
+	$(MAKE) -j1 GRADE=smr_eco2 BASE_BUILT=1 ci-change synth change-timing lockstep gate-sim signoff-function
 
 ci-smr_1500:
 	$(MAKE) -j1 GRADE=smr_1500 ci-layout

@@ -3,15 +3,6 @@
 # cell on fill sites next to the point given, without moving a cell.
 
 # ----------------------------------------------------------------------------
-# Clock of the change: island 36's gate hangs on clknet_leaf_3_clknet_region_se,
-# an ungated leaf, and is enabled; its test enable stays low
-# ----------------------------------------------------------------------------
-free     spare_36_icg_0/ENA                           spare_36_tie_low
-connect  spare_36_icg_0/ENA                           spare_36_tie_high
-free     spare_36_icg_0/SE                            spare_36_tie_low
-connect  spare_36_icg_0/SE                            spare_36_tie_low
-
-# ----------------------------------------------------------------------------
 # Rest: has_forward, has_return and step 0 next cycle, no column at the head
 # (_056995_, _061680_ and _061312_ are the D nets of has_forward, has_return
 # and first_column, _043613_ is the complement of column_ready_next)
@@ -24,7 +15,9 @@ connect  eco2_rest_gate/D                             _043613_
 connect  eco2_rest_gate/Y                             eco2_rest
 
 # ----------------------------------------------------------------------------
-# Rest counter, 8 bits, cleared by any cycle that is not a rest
+# Rest counter, 8 bits, cleared by any cycle that is not a rest. The change's
+# flip-flops hang on clknet_leaf_3_clknet_region_se, an ungated leaf beside
+# island 36, so that they count every cycle of a rest
 # ----------------------------------------------------------------------------
 add      u_sequencer.rest_count[0]$_DFF_P_  SDFHx1_ASAP7_75t_L         96.00   80.50
 add      u_sequencer.rest_count[1]$_DFF_P_  SDFHx1_ASAP7_75t_L         97.40   80.50
@@ -42,14 +35,14 @@ connect  u_sequencer.rest_count[4]$_DFF_P_/QN         eco2_count_n_4
 connect  u_sequencer.rest_count[5]$_DFF_P_/QN         eco2_count_n_5
 connect  u_sequencer.rest_count[6]$_DFF_P_/QN         eco2_count_n_6
 connect  u_sequencer.rest_count[7]$_DFF_P_/QN         eco2_count_n_7
-connect  u_sequencer.rest_count[0]$_DFF_P_/CLK        spare_36_gclk
-connect  u_sequencer.rest_count[1]$_DFF_P_/CLK        spare_36_gclk
-connect  u_sequencer.rest_count[2]$_DFF_P_/CLK        spare_36_gclk
-connect  u_sequencer.rest_count[3]$_DFF_P_/CLK        spare_36_gclk
-connect  u_sequencer.rest_count[4]$_DFF_P_/CLK        spare_36_gclk
-connect  u_sequencer.rest_count[5]$_DFF_P_/CLK        spare_36_gclk
-connect  u_sequencer.rest_count[6]$_DFF_P_/CLK        spare_36_gclk
-connect  u_sequencer.rest_count[7]$_DFF_P_/CLK        spare_36_gclk
+connect  u_sequencer.rest_count[0]$_DFF_P_/CLK        clknet_leaf_3_clknet_region_se
+connect  u_sequencer.rest_count[1]$_DFF_P_/CLK        clknet_leaf_3_clknet_region_se
+connect  u_sequencer.rest_count[2]$_DFF_P_/CLK        clknet_leaf_3_clknet_region_se
+connect  u_sequencer.rest_count[3]$_DFF_P_/CLK        clknet_leaf_3_clknet_region_se
+connect  u_sequencer.rest_count[4]$_DFF_P_/CLK        clknet_leaf_3_clknet_region_se
+connect  u_sequencer.rest_count[5]$_DFF_P_/CLK        clknet_leaf_3_clknet_region_se
+connect  u_sequencer.rest_count[6]$_DFF_P_/CLK        clknet_leaf_3_clknet_region_se
+connect  u_sequencer.rest_count[7]$_DFF_P_/CLK        clknet_leaf_3_clknet_region_se
 add      eco2_count_gate_0                  AND2x2_ASAP7_75t_L         97.00   79.50
 connect  eco2_count_gate_0/A                          eco2_rest
 connect  eco2_count_gate_0/B                          eco2_count_n_0
@@ -183,7 +176,7 @@ connect  u_sequencer.has_forward$_DFF_P_/D            eco2_has_forward_next
 # of the internal reset)
 # ----------------------------------------------------------------------------
 add      u_sequencer.held$_DFF_P_           SDFHx1_ASAP7_75t_L         95.00   81.50
-connect  u_sequencer.held$_DFF_P_/CLK                 spare_36_gclk
+connect  u_sequencer.held$_DFF_P_/CLK                 clknet_leaf_3_clknet_region_se
 connect  u_sequencer.held$_DFF_P_/QN                  eco2_held_n
 add      eco2_held_inv                      INVx1_ASAP7_75t_L          86.00   84.00
 connect  eco2_held_inv/A                              eco2_held_n
@@ -238,8 +231,8 @@ connect  u_output.sts_busy$_DFF_P_/D                  eco2_busy_next
 # ----------------------------------------------------------------------------
 # Scan: the change's flip-flops join the chain between
 # u_input.entry_data[0][121] and u_input.entry_data[1][120], behind the
-# island's delay cell and both its buffers, since the island's gate delays
-# their clock by about 50 ps
+# delay cell and both buffers of island 36, which keep the link's hold at FF
+# clear of the skew between the two leaves
 # ----------------------------------------------------------------------------
 free     spare_36_delay_0/A                           spare_36_tie_low
 connect  spare_36_delay_0/A                           _007755_

@@ -58,6 +58,11 @@ set change_used  [dict create]
 set change_added [dict create]
 set change_pins  [dict create]
 set change_frees [dict create]
+# names as the database holds them, with bus brackets escaped
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
+}
+
 if {$changed} {
     set change_list $::env(CHANGE_LIST)
     if {![file isfile $change_list]} { stop "CHANGE_LIST names no file: $change_list" }
@@ -70,9 +75,11 @@ if {$changed} {
         lassign $fields operation first second
         if {$operation eq "add" && [llength $fields] in {5 6}
             && [string is double -strict [lindex $fields 3]] && [string is double -strict [lindex $fields 4]]} {
-            dict set change_added $first $second
+            dict set change_added [db_name $first] $second
         } elseif {$operation in {free cut connect} && [llength $fields] == 3
                   && [regexp {^(.+)/([^/]+)$} $first -> name pin]} {
+            set name [db_name $name]
+            set first $name/$pin
             if {[string match spare_* $name]} { dict set change_used $name 1 }
             dict set change_pins $first 1
 

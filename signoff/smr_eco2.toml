@@ -43,13 +43,13 @@ gds   = "build/smr_eco2/final.gds"
 # Release 1.3.2's final layout is the start. The change adds cells on fill
 # sites, so the base layers differ, and its function differs, so the logic
 # does; no start cell moves, and the pins, outline and clock tree stay, but
-# for the added flip-flops on the enabled spare gate.
+# for the added flip-flops on an ungated leaf.
 [frozen]
 start  = "build/smr_eco1/final.def"
 keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "V8", "M9"]
 except = ["u_sequencer.rest_count*", "u_sequencer.held*"]
-reason = "a functional change on release 1.3.2 that adds cells where fill stood: it needs nine flip-flops, and the one spare island on an ungated clock leaf holds two; the nine added flip-flops hang on that island's enabled clock gate, so they are new sinks, while the tree's buffers, their places and the other sinks stay"
+reason = "a functional change on release 1.3.2 that adds cells where fill stood: it needs nine flip-flops that count every cycle, and the one spare island on an ungated clock leaf holds two; the nine added flip-flops hang on that leaf, clknet_leaf_3_clknet_region_se, so they are new sinks, while the tree's buffers, their places and the other sinks stay"
 
 # the four top bits of each lane's half of an output beat
 [[allow]]
