@@ -1307,6 +1307,10 @@ in ``signoff/released_layouts.sha256``. The configurations are these.
      - 1.3.2
      - ``views/smr_eco1/``
      - as ``smr``
+   * - ``smr_eco2``
+     - 1.3.3
+     - ``views/smr_eco2/``
+     - as ``smr``
    * - ``smr_1500``
      - 1.3
      - ``views/smr_1500/``
@@ -1347,3 +1351,28 @@ share a sum.
    06bd9ecb40c6f85f00155566b6cad40de114f95f9fd4a088b7f3efb3955fe885  build/smr_l1/views/smr_l1.v
    9f5e00650c3ba44624c611a3bc17ee53e65550ea58e9717ae83656b03001a540  build/smr_l1/views/smr_l1_ss.spef
    9f5e00650c3ba44624c611a3bc17ee53e65550ea58e9717ae83656b03001a540  build/smr_l1/views/smr_l1_ff.spef
+
+17 Release 1.3.3
+================
+
+Release 1.3.3 is a functional change on ``smr_eco1`` (release 1.3.2),
+``smr_eco2``. Inside a strip, a row held by a pause of the source now leaves the
+block on its own once the block has rested for 256 cycles (specification section
+21, interface sections 7 and 8). A source may therefore send a strip row by row and
+wait for each row's output before it sends the next. Such a source must count the
+row's output beats up to ``m_axis_tlast``, because ``sts_busy`` stays high from the
+flush until the strip's last row has left. A source whose rows start fewer than 392
+cycles apart sees release 1.3.2's behaviour at every port and in every cycle.
+
+The change needs nine flip-flops on an ungated clock, and the spare cells of
+release 1.3 hold two such flip-flops, so the change adds 44 cells on fill sites and
+the chip takes new base layers. No start cell moves, and the outline, pins, LEF and
+clock tree stay. The nine flip-flops are new sinks on the leaf
+``clknet_leaf_3_clknet_region_se``. The chip reloads the GDS, the netlist, both SPEF
+files and both Liberty views (``views/smr_eco2/`` and the build's views folder),
+and keeps the LEF and the balance of ``clk``. The mean arrival at the registers is
+191.69 ps at SS and 127.25 ps at FF against release 1.3's 191.63 and 127.22 ps, so
+the integration SDC files move each port delay by at most 0.08 ps at SS and 0.44 ps
+at FF, and the chip can keep release 1.3's SDC. The least input hold margin at FF
+stays at ``scan_in[10]``, 12.91 ps in the change's FF view, against a limit of
+10 ps plus 1% of its arc (views of the work-tree build, run 052).

@@ -277,6 +277,19 @@ next row of the same strip. A pause at the end of a strip holds nothing back. Th
 last row of the strip leaves in full, whether or not beats of the next strip have
 arrived.
 
+From release 1.3.3 (``smr_eco2``) a held row leaves on its own. Once the block has
+rested for W = 256 consecutive cycles between two rows of a strip, with no row beat
+at the head of its input queue, it finishes the held row, whose output then leaves
+in full. Cycles in which the block drops beats after column 127 of a long row, or
+takes configuration beats, count toward W. Cycles in which a row beat waits only for
+output room do not. The held row leaves within W + 136 cycles plus the pipeline
+latency after the block comes to rest, given ``m_axis_tready``. A source of
+``smr_eco2`` may therefore wait for a row's output before it sends the next row of
+the same strip. Rows that start fewer than 392 cycles apart never cause a flush, so
+a source that keeps its rows closer sees exactly the behaviour of release 1.3.2.
+The strip's next row keeps the strip's configuration, and configuration beats sent
+in the pause apply to the next strip, as before.
+
 8 Status and error outputs
 ==========================
 
@@ -286,6 +299,12 @@ beat, or the output FIFO is not empty. It follows these conditions one cycle lat
 takes the first row beat and falls one cycle after the edge that takes the last
 output beat. Configuration beats alone never make the block busy. ``sts_busy`` is low once every output beat of
 every row taken has left and no column waits.
+
+In ``smr_eco2``, ``sts_busy`` stays high from the flush of a held row (section 7)
+until the strip's last row has left, because a strip is still open in the block.
+A source that waits for a row's output before it sends the next row must therefore
+count the row's output beats (up to the beat with ``m_axis_tlast``), not watch
+``sts_busy``.
 
 ``err_cfg`` and ``err_row`` are high for exactly one cycle for each event, so the
 number of cycles in which one of them is high equals the number of its events, even

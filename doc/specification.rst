@@ -1258,3 +1258,109 @@ The targets are those of ``smr`` where the derivative does not change them.
      - one tile row every 136 cycles
    * - die area
      - 11,736.0 to 11,736.5 um², the fixed outline
+
+21 Held row of a paused strip (smr_eco2)
+========================================
+
+Release 1.3.3 (``smr_eco2``) changes the sequencer so that a row held by a pause
+inside a strip leaves the block on its own. Inside a strip the next period must
+have F and R, and it starts only when a column is at the head of the input queue
+(section 7), so the previous row's return sweep, and with it the row's output,
+waits for the next row. The change lets a source send a strip row by row as its
+own buffer frees, and wait for each row's output before it sends the next.
+
+21.1 Flush
+----------
+
+A rest cycle is a cycle t in which the sequencer will be at s = 0 in cycle t+1,
+in a period with F and R, with no column at the head of the input queue in cycle
+t+1. The sequencer counts consecutive rest cycles, whatever their cause: a pause of
+the source, beats dropped after column 127 of a long row, or configuration entries
+between rows. A cycle in which a column is at the head but output room is lacking
+is no rest cycle, and it clears the count like any other. The W-th consecutive
+rest cycle, with W = 256, is the flush. It clears ``has_forward`` at its register.
+No step is taken in that cycle, because no column is at the head, so no other
+register sees the flush.
+
+After the flush the period is an R-only period for the held row, which starts as
+soon as output room allows, and the row's output leaves in full. At its end the
+existing period rules give an F-only period for the strip's next row, which starts
+when that row's first column is at the head. The F-only period keeps the strip's
+active configuration, row count, serpentine parity and first-row state: the held
+flag suppresses the load of the pending configuration, so the start counts the row
+as any other row of the strip. The downward messages written by the R-only period
+stay in their buffer and serve the next F and R period. The strip then goes on with
+F and R periods, and its last row ends it with an R-only period as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - register
+     - reset
+     - function
+   * - ``rest_count``
+     - 0
+     - consecutive rest cycles, 8 bits, cleared by any other cycle
+   * - ``held``
+     - 0
+     - set by the flush, cleared once the next row's F-only period has taken its
+       first step; suppresses the load of the pending configuration and keeps
+       ``sts_busy`` high
+
+Configuration beats in the pause go to the pending configuration and apply to the
+next strip. Short rows, ``err_cfg``, ``err_row``, reset, lanes and back-pressure
+follow sections 5 to 11 unchanged. A reset in the R-only period or in the F-only
+period after it clears ``rest_count`` and ``held`` with the rest of the sequencer.
+
+21.2 Figures
+------------
+
+A row of 128 columns at full rate keeps the sequencer busy for 136 cycles, so rows
+that start fewer than 136 + 256 = 392 cycles apart never cause a flush, and the
+sustained rate (``FIGURE row_cycles`` 136) is untouched. A held row leaves within
+W plus one period plus the pipeline latency of section 10 after the sequencer comes
+to rest, given output room. On every scenario of the locked testbench the longest
+run of rest cycles is 65 cycles, so none of them flushes, and ``smr_eco2`` equals
+``smr_eco1`` at every port in every cycle.
+
+21.3 Implementation
+-------------------
+
+The change is made on ``smr_eco1``'s final layout, and it keeps that layout's
+outline, pins, placement and clock tree. It needs nine flip-flops that see every
+clock edge of a rest: the counter and ``held``. A spare island's flip-flops hang on
+the island's own clock gate, and that gate hangs on the nearest leaf of its region.
+Only island 36 hangs on an ungated leaf (``clknet_leaf_3_clknet_region_se``); every
+other island hangs on a lane's gated clock, which stops with the steps, so a counter
+there would never reach W. Island 36 holds two flip-flops, so the spare flip-flops
+ran out, and the change adds its cells on fill sites instead, with new base layers.
+No cell of the start moves, and only fill is taken out under the added cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - cells
+   * - rest counter and ``held``
+     - 9 ``SDFHx1`` named as the RTL's registers (``u_sequencer.rest_count[0..7]``,
+       ``u_sequencer.held``), on ``clknet_leaf_3_clknet_region_se``
+   * - rest condition, count, flush, ``held``
+     - 32 added gates next to island 36 and the sequencer
+   * - load suppression, ``sts_busy``
+     - 2 added gates in the sequencer's load cone, 1 before ``sts_busy``
+   * - scan link into the change
+     - island 36's delay cell and both its buffers
+   * - cells added, moved, removed or resized
+     - 44, 0, 0 and 0 (252 fill cells taken out)
+
+The change list ``eco/smr_eco2.txt`` is written on ``smr_eco1``'s final netlist by
+its own nets: the D nets of ``has_forward``, ``has_return`` and ``first_column``,
+the complement of ``column_ready_next``, the load of the pending configuration and
+its hold term, and the D net of ``sts_busy``. The changed netlist is proved equal to
+the patched RTL before the layout stage runs. The nine flip-flops join scan chain 9
+between ``u_input.entry_data[0][121]`` and ``u_input.entry_data[1][120]``, so chain 9
+holds 851 flip-flops and the others 841 or 842. The chains of a functional change
+are held to one rule: the longest and the shortest differ by at most 1 plus the
+change's own flip-flops. The LEF stays byte for byte release 1.3's.
