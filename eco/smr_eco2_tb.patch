@@ -340,12 +340,16 @@
    // Run
    // --------------------------------------------------------------------------
    initial begin
-@@ -762,6 +1095,8 @@
+@@ -762,6 +1095,12 @@
        "row_length": test_row_length();
        "pause":      test_pause();
        "random":     test_random();
 +      "held_row":   test_held_row();
 +      "held_reset": test_held_reset();
++      "held": begin
++        test_held_row();
++        test_held_reset();
++      end
        default:      fail($sformatf("unknown test %s", test_name));
      endcase
  
