@@ -1325,7 +1325,8 @@ in ``signoff/released_layouts.sha256``. The configurations are these.
      - ``smr_l1.gds``, ``smr_l1.v``, ``smr_l1_ss.spef``, ``smr_l1_ff.spef``
 
 The sums of the built views follow, as the sums file holds them. Release
-1.3.2's run (runs 047 to 051) built every one of them equal. The two SPEF
+1.3.2's run (runs 047 to 051) built every one of them equal, and release 1.3.3's
+run (runs 053 to 058) built ``smr_eco2``, whose sums joined from it. The two SPEF
 files of a configuration are one extraction under two names (section 2), so they
 share a sum.
 
@@ -1339,6 +1340,10 @@ share a sum.
    0757d8df349a5f373d6f1c81e700b2ab52abd227133c61c56c19c5be6fccf851  build/smr_eco1/views/smr.v
    36b16fecc1d6dc2e67986fa28076c2221b1870fc680a16a36754296f5bf9a10f  build/smr_eco1/views/smr_ss.spef
    36b16fecc1d6dc2e67986fa28076c2221b1870fc680a16a36754296f5bf9a10f  build/smr_eco1/views/smr_ff.spef
+   38033ebc5f75c3dd3b64fe50c6bb7f6a3c827742b1c05346ae1fc806a39bf2cd  build/smr_eco2/views/smr.gds
+   a89d508cb9ac5a0191b4a03d0034d1c674f17c822f5e9eafe3ce99218119f283  build/smr_eco2/views/smr.v
+   457a26c21c9506dfb4276e9d7f37795b0f8beb56b4a0f586e4e30d4701ba67dd  build/smr_eco2/views/smr_ss.spef
+   457a26c21c9506dfb4276e9d7f37795b0f8beb56b4a0f586e4e30d4701ba67dd  build/smr_eco2/views/smr_ff.spef
    41b14a19c648bbc674ead53c27cf6deda6b1cf8fbf194bb1068ef7c472d40757  build/smr_1500/views/smr.gds
    317a12153c8ce6b23066add9b1560abb9959dbc8bf367a50d1efe7d22f1750fd  build/smr_1500/views/smr.v
    28f2eecceadcacc70e01892eac4efb97003a47bf3605338b89db3a3da02a8969  build/smr_1500/views/smr_ss.spef
