@@ -1322,7 +1322,8 @@ sustained rate (``FIGURE row_cycles`` 136) is untouched. A held row leaves withi
 W plus one period plus the pipeline latency of section 10 after the sequencer comes
 to rest, given output room. On every scenario of the locked testbench the longest
 run of rest cycles is 65 cycles, so none of them flushes, and ``smr_eco2`` equals
-``smr_eco1`` at every port in every cycle.
+``smr_eco1`` at every port in every cycle (lock-step run of ``make GRADE=smr_eco2
+lockstep``, runs 052 and 055).
 
 21.3 Implementation
 -------------------

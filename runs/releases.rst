@@ -435,3 +435,88 @@ of ``smr`` (run 034).
 The record is Runs 046 to 051: metal-only change on smr and the released views,
 release 1.3.2, with the summaries ``signoff_021_smr_eco1.txt`` to
 ``signoff_026_release_smr_l1.txt``.
+
+5 Release 1.3.3
+===============
+
+Release 1.3.3 is the functional change ``smr_eco2`` on ``smr_eco1``'s release
+1.3.2. Inside a strip, a row held by a pause of the source leaves the block once
+the sequencer has rested for 256 cycles with a return owed and no column at the
+head, so a source may wait for a row's output before it sends the next row of the
+strip (Noakhali-SMR Specification section 21). The change needs nine flip-flops on
+an ungated clock, and the spare cells hold two, so it adds 44 cells on fill sites
+with no start cell moved and takes new base layers.
+
+5.1 Sign-off
+------------
+
+One ``make signoff`` on a clean checkout of commit f3e9cd9 beside the locked files
+built all six layouts and signed them off in 10,225 s, each with its
+views, the project's own checks, the drop share and the power budget:
+
+- ``smr``: **SIGNOFF PASS**, 29 checks (run 053).
+- ``smr_eco1``: **SIGNOFF PASS**, 30 checks (run 054).
+- ``smr_eco2``: **SIGNOFF PASS**, 30 checks, ``[frozen]`` with release 1.3.2's
+  final DEF as start included (run 055).
+- ``smr_1500``: **SIGNOFF PASS**, 29 checks (run 056).
+- ``smr_1500_eco1``: **SIGNOFF PASS**, 30 checks (run 057).
+- ``smr_l1``: **SIGNOFF PASS**, 29 checks (run 058).
+
+The released layouts and the built GDS, netlist and SPEF of the five earlier
+releases equalled their sums (25 files), and ``smr_eco2``'s five files from this
+run then joined the sums.
+
+5.2 smr_eco2
+------------
+
+The figures come from run 055, the change's own checks of the same build and the
+load check of its views, against release 1.3.2 (run 048).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - target
+     - specification
+     - measured
+   * - sign-off
+     - SIGNOFF PASS with ``[frozen]``: placement, pins, pin order, outline, clock
+       tree but for the added flip-flops, and M8 to M9; equivalence with the
+       resynthesized patched RTL, RTL check against the patched RTL
+     - SIGNOFF PASS, 30 checks, frozen 9 of 9 items
+   * - cells
+     - no start cell moved; added cells on fill sites
+     - 44 added, 0 moved, removed or resized; 3 spare cells used
+   * - function
+     - every port equal to ``smr_eco1``'s cycle for cycle on the locked scenarios,
+       but after a flush; the held scenario bit-exact against the model
+     - lock-step 12 of 12, no flush; scenario ``held`` passes at RTL, on the
+       final netlist and in sign-off's gate-level runs
+   * - ``FIGURE row_cycles``
+     - 136
+     - 136
+   * - coverage and mutants on the patched RTL
+     - 90% lines and branches, 85% of mutants, 70% of control
+     - 100% and 100%, 100% and 85% (17 of 20 control)
+   * - LEF
+     - byte for byte release 1.3's (``make change-lef``)
+     - equal
+   * - input hold margin at FF
+     - at least 10 ps plus 1% of the arc at every input
+     - 12.91 ps least (``scan_in[10]``)
+   * - every arc within its budget at SS and FF
+     - load check on the change's views
+     - pass
+   * - setup at SS
+     - at least +10 ps
+     - +19.1 ps (+19.1)
+   * - hold at SS and FF
+     - met
+     - +25.6 and +8.0 ps (+25.4 and +8.0)
+   * - power at TT
+     - at most 196.6 mW
+     - 195.6 mW (195.6)
+
+The record is Runs 052 to 058: functional change for the held row, release 1.3.3,
+with the summaries ``signoff_027_release_smr.txt`` to
+``signoff_032_release_smr_l1.txt``.

@@ -65,6 +65,13 @@ Run    Name                    Stage        WNS     TNS     Hold   Overflow   DR
 049    grade 1.3.2, clean      sign-off     +12.9   0       +5.7   39 / 4     0     15144
 050    change 1.3.1, 1.3.2     sign-off     +12.9   0       +5.7   n/a        0     15144
 051    smr_l1 1.3.2, clean     sign-off     +19.1   0       +10.2  30 / 1     0     7481
+052    smr_eco2 change         sign-off     +19.1   0       +8.0   n/a        0     15067
+053    smr 1.3.3, clean        sign-off     +19.1   0       +8.0   64 / 30    0     15060
+054    smr_eco1 1.3.3, clean   sign-off     +19.1   0       +8.0   n/a        0     15060
+055    smr_eco2 1.3.3, clean   sign-off     +19.1   0       +8.0   n/a        0     15067
+056    grade 1.3.3, clean      sign-off     +12.9   0       +5.7   39 / 4     0     15144
+057    change 1.3.1, 1.3.3     sign-off     +12.9   0       +5.7   n/a        0     15144
+058    smr_l1 1.3.3, clean     sign-off     +19.1   0       +10.2  30 / 1     0     7481
 =====  ======================  ===========  ======  ======  =====  =========  ====  ==========
 
 Runs 007 to 013 were made on the frozen RTL. Run 007 is a sign-off run of
@@ -169,6 +176,15 @@ checkout of commit 039b33e, the commit of release 1.3.2, with their
 summaries in ``signoff_022_release_smr.txt`` to
 ``signoff_026_release_smr_l1.txt``.
 
+Runs 052 to 058 belong to release 1.3.3 (record ``052_release_1_3_3.rst``).
+Run 052 is the functional change ``smr_eco2`` on ``smr_eco1``'s release in the
+work tree: its make targets and every sign-off group, run in parts with
+``--only``. Runs 053 to 058 are the whole sign-off runs of ``smr``,
+``smr_eco1``, ``smr_eco2``, the grade, its change and the derivative from one
+``make signoff`` on a clean checkout of commit f3e9cd9, the commit of release
+1.3.3, with their summaries in ``signoff_027_release_smr.txt`` to
+``signoff_032_release_smr_l1.txt``.
+
 The ECO stage runs between detailed routing and the final stage from run
 010 on (``eco_stage.rst``). The table gives its figures: the slack that it
 reads on its own extraction, and its changes.
@@ -200,6 +216,7 @@ Run    Setup ps   Hold ps   Cells    Resized   Nets
 040    +11.5      +9.0      715      30        4772
 041    +11.5      +9.0      7        0         3302
 046    n/a        n/a       0        0         3
+052    n/a        n/a       44       0         61
 =====  =========  ========  =======  ========  =======
 
 From release 1.2 the stage also sizes early clock gates (three in each

@@ -55,6 +55,20 @@ smr_eco1,setup_slack_ns,0.019106
 smr_eco1,synth_cells,57257
 smr_eco1,timed_endpoints,56444
 smr_eco1,wire_length_um,447172
+smr_eco2,bench_row_cycles,136
+smr_eco2,cell_area_um2,10414.7
+smr_eco2,core_area_um2,30046.8
+smr_eco2,die_area_um2,30800.2
+smr_eco2,excepted_endpoints,0
+smr_eco2,exceptions,2
+smr_eco2,hold_slack_ns,0.007954
+smr_eco2,logic_power_mw,65.1389
+smr_eco2,period_ns,0.7407
+smr_eco2,power_mw,195.622
+smr_eco2,setup_slack_ns,0.019084
+smr_eco2,synth_cells,57270
+smr_eco2,timed_endpoints,56480
+smr_eco2,wire_length_um,447579
 smr_l1,bench_row_cycles,136
 smr_l1,cell_area_um2,5234.32
 smr_l1,core_area_um2,11270.2

@@ -6,7 +6,9 @@ least belief with an 8-bit margin, by semi-global min-sum message passing over t
 of 128 columns. It is one flat ASAP7 hard macro at 1.35 GHz with two lanes and 16
 two-port SRAM macros. The outline is an L, because the north-east quarter is notched
 for the ISP statistics block. The same RTL gives a 1.5 GHz grade (`smr_1500`) and,
-behind a top of its own, a one-lane derivative (`smr_l1`).
+behind a top of its own, a one-lane derivative (`smr_l1`). Changes on released
+layouts (`smr_eco1`, `smr_1500_eco1`, `smr_eco2`) carry fixes to chips that
+hold a release.
 
 <img src="doc/smr_layout.png" width="320" alt="routed smr layout">
 
@@ -43,20 +45,26 @@ cell of an island beside the west port channel into the path of
 `s_axis_tdata[13]`, with no cell added, removed, moved or resized, the LEF of
 release 1.3, its SDC within 0.01 ps and every other figure above unchanged (run 046,
 record `runs/046_release_1_3_2.rst`).
+Release 1.3.3 (`smr_eco2`) changes the function on top of `smr_eco1`: a row held
+by a pause inside a strip leaves the block after 256 cycles of rest, so a source
+may wait for a row's output before it sends the next (Noakhali-SMR Specification
+section 21). It adds 44 cells on fill sites with no start cell moved, keeps the LEF
+of release 1.3, setup +19.1 ps, hold +8.0 ps, power 195.6 mW and the least input
+hold margin at 12.91 ps (`scan_in[10]`), and equals `smr_eco1` at every port in
+every cycle of the twelve locked scenarios (runs 052 and 055, record
+`runs/052_release_1_3_3.rst`).
 Power and every figure that involves the SRAM macros rest on the macros'
 typical-only timing view and an estimate of 1.0 mW a macro.
 
 ## 2 Releases
 
 Each released configuration below was built and signed off by one `make signoff` on
-a clean checkout of its commit beside the locked files. The last, on commit 039b33e,
-built and signed off all five in 7,183 s (runs 047 to 051), every project check
-passing, with the released layouts and their built GDS, netlist and SPEF equal to
-their sums in `signoff/released_layouts.sha256`. CI (`.ci/run`) passed on a clean checkout of
-commit 958801a in 1,417 s. That commit adds `smr_eco1`'s sums and the sign-off
-summaries to the release commit and fixes the limits path of the early check,
-which `make signoff` does not run. Later commits change only documents and run
-records.
+a clean checkout of its commit beside the locked files. The last, on commit f3e9cd9,
+built and signed off all six in 10,225 s (runs 053 to 058), every project
+check passing, with the released layouts and their built GDS, netlist and SPEF equal
+to their sums in `signoff/released_layouts.sha256` (25 files; `smr_eco2`'s five from
+that run then joined them, commit 2d565c5). CI_SENTENCE Later commits change only
+documents, run records and the sign-off summaries.
 
 | Release | Configuration | What it is | Commit | Sign-off run | Verdict |
 |---|---|---|---|---|---|
@@ -65,6 +73,7 @@ records.
 | 1.3.1 | `smr_1500_eco1` | metal-only change on `smr_1500` | 7d7630a | 036 | SIGNOFF PASS |
 | 1.4 | `smr_l1` | one-lane derivative | b9fc83e | 045, repeating run 041 | SIGNOFF PASS |
 | 1.3.2 | `smr_eco1` | metal-only change on `smr`'s release 1.3 for its thin input `s_axis_tdata[13]` | 039b33e | 048 | SIGNOFF PASS |
+| 1.3.3 | `smr_eco2` | functional change on `smr_eco1`: a row held by a pause inside a strip leaves the block; 44 added cells, new base layers | f3e9cd9 | 055 | SIGNOFF PASS |
 
 Release 1.2 can still be built from commit a6d6f53, release 1.1 from 2db67a4 and
 release 1.0 from af78e90.
@@ -92,6 +101,14 @@ Sign-off 1.6d did not show the failing cases of rows E2 (spare flip-flops with t
 clock pins) and L2 (toggle coverage at one lane) of Noakhali-SMR Design Review.
 `smr_eco1`'s integration SDC differs from release 1.3's by 0.01 ps in each port
 delay, because another register stands nearest the unchanged mean clock arrival.
+`smr_eco2` needs new base layers, because the spare cells hold two flip-flops on an
+ungated clock and the change needs nine. Its integration SDC moves port delays by
+at most 0.44 ps against release 1.3's. Sign-off holds a bench to twelve runs, so
+`smr_eco2`'s bench list holds its scenario and eleven locked runs, and the twelfth
+(`lane_costs`) runs on the patched RTL only in the lock-step run. Its chains differ
+by 10 (chain 9 holds its nine flip-flops), against 1 in the other layouts. The
+exact timing of the flush was measured with a probe of the sequencer during the
+writing of its scenario; the committed scenario judges it from the ports.
 The derivative's input slice is placed about 50 um east of its pins, with every
 port of its stream within budget; a floorplan change waits for a later release
 of the derivative (`runs/041_release_1_4.rst`).
@@ -100,13 +117,14 @@ of the derivative (`runs/041_release_1_4.rst`).
 
 The test command is `make ci`, which `.ci/run` calls. It builds the configurations
 side by side from the RTL through GDS with their views and checks, builds
-`smr_eco1` once `smr`'s final database stands, beside the rest of `smr`'s chain
-and the check cases, runs every check against its bad inputs and compares the
+`smr_eco1` once `smr`'s final database stands and `smr_eco2` once `smr_eco1`'s
+stands, beside the rest of `smr`'s chain and the check cases, with the lock-step
+run and the gate-level run of `smr_eco2`, runs every check against its bad inputs and compares the
 released layouts and their built views with their sums.
 `make signoff` is the release run.
 
-`GRADE=` selects `smr` (the default), `smr_1500`, `smr_1500_eco1`, `smr_eco1` or
-`smr_l1`, each built under `build/GRADE/`. `build/` may be a link to a cache folder.
+`GRADE=` selects `smr` (the default), `smr_1500`, `smr_1500_eco1`, `smr_eco1`,
+`smr_eco2` or `smr_l1`, each built under `build/GRADE/`. `build/` may be a link to a cache folder.
 A stage runs again only when the content of its inputs changes. The main targets are
 these.
 
@@ -121,6 +139,7 @@ these.
 | `make GRADE=smr_1500_eco1 eco-list`, `GRADE=smr_eco1 eco-list` | the change list of release 1.3.1 from `smr_1500`'s committed views, and of release 1.3.2 from `smr`'s |
 | `make layout-image`, `GRADE=smr_l1 placement-picture` | the routed layout picture `doc/GRADE_layout.png`, and `doc/smr_l1_placement.png` of placed cells by unit |
 | `make GRADE=smr_l1 unit-size` | cells, flip-flops and area of the synthesized netlist by unit |
+| `make GRADE=smr_eco2 lockstep`, `gate-sim`, `change-timing` | the released against the patched RTL on every locked scenario, the change's bench scenario on its final netlist, and the slack and clock arrival through every cell of the change |
 | `make signoff-grade` | the whole sign-off run of one configuration, with the project's own checks, the drop share and the power budget |
 | `make signoff` | the whole sign-off run of every configuration in turn, then `released-sums` |
 | `make released-sums` | the rebuilt released layouts against their sums |
