@@ -200,13 +200,27 @@ CI
 
 CI builds ``smr_eco2`` in a target of its own (``ci-smr_eco2``) once
 ``smr_eco1``'s final database stands, beside the rest of ``smr_eco1``'s chain,
-the grade's and the derivative's chains and the check cases. It runs the change's
-stage with its netlist proof, every project check of its layout, the equivalence,
-the load check, the change timing, the lock-step run, the gate-level run of the
-scenario and sign-off's function groups. The check cases (59) now wait for
-``smr_eco1``'s final database as well.
+the grade's and the derivative's chains and the check cases, which now wait for
+``smr_eco1``'s final database as well (59 cases).
 
-CI_TEXT
+The timed clean CI ran on commit 2d565c5 (the release commit with ``smr_eco2``'s
+sums) with an empty home folder, started while the release run was in the
+derivative's part, so the two shared the machine for its first 21 minutes. It ran
+``smr_eco2``'s whole chain: the stage with its netlist proof, every project check
+of its layout, the equivalence, the load check, the change timing, the lock-step
+run, the gate-level run of the scenario and sign-off's function groups. It passed
+in 1,827 s::
+
+    59 passed, 0 failed
+    released-sums: PASS, 30 files equal their releases
+    exit 0 after 1827 s
+
+That is 27 s over the 30-minute aim. CI now keeps for ``smr_eco2`` only the
+change's stage with its netlist proof, the equivalence, the lock-step run and the
+load check of its views, and leaves its other checks, the gate-level run and its
+sign-off to ``make signoff``, where the release run passed them. The trimmed
+target was run in the work tree on the built change (45 s, all passing), and no
+clean CI was timed with it.
 
 Not checked
 -----------
