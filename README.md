@@ -82,7 +82,9 @@ release 1.0 from af78e90.
 
 The thin input hold margin of `smr`'s release 1.3 (section 1) is closed on metal by
 `smr_eco1`. Every target that is still missed has a row of its own in
-`signoff/pending`, and the rows of `smr` hold for `smr_eco1` with the same figures.
+`signoff/pending`, and the rows of `smr` hold for `smr_eco1` and `smr_eco2` with
+the same figures. The README's figures come from commits f3e9cd9 (release 1.3.3's
+run) and 2d565c5 (its CI).
 
 | Row | Figure |
 |---|---|
@@ -90,7 +92,7 @@ The thin input hold margin of `smr`'s release 1.3 (section 1) is closed on metal
 | `smr_power`, `smr_1500_power` | at TT 195.6 mW against 192.6, logic 65.1 against 62.0 and clock 13.7 against 13.0, and 217.4 mW against 213.7, 72.6 against 69.0 and 15.2 against 14.0 |
 | `smr_region_skew`, `smr_1500_region_skew` | at SS 20.3 ps in the south-west region and 21.1 ps in the south-east, against 20 ps |
 | `project:route_overflow`, `smr_1500_route_overflow` | 30 and 4 edges over at the start of detailed routing, routed clean |
-| `project:control_mutants` | 17 of 20 control mutants caught in `smr` and in `smr_l1`, no survivor changing a port |
+| `project:control_mutants` | 17 of 20 control mutants caught in `smr`, `smr_eco2` and `smr_l1`, no survivor changing a port |
 
 Some checks cover less than their names suggest. The equivalence proof folds the
 SRAM gates' copies back after a structural check, and the scan capture takes the
