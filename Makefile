@@ -709,11 +709,12 @@ ci-smr_eco1: ci-smr_eco1-final
 
 # The functional change starts from smr_eco1's final database, beside the
 # rest of smr_eco1's chain. CI keeps its stage with the netlist proof, the
-# equivalence, the lock-step run and the load check of its views; its other
-# checks and sign-off run in make signoff, since the whole chain took CI past
-# its 30 minutes (release 1.3.3 record).
+# equivalence, the lock-step run and the load check of its views, and builds
+# the GDS, netlist and SPEF that the released sums hold; its other checks and
+# sign-off run in make signoff, since the whole chain took CI past its 30
+# minutes (release 1.3.3 record).
 ci-smr_eco2: ci-smr_eco1-final
-	$(MAKE) -j1 GRADE=smr_eco2 BASE_BUILT=1 final equivalence lockstep abstract-check
+	$(MAKE) -j1 GRADE=smr_eco2 BASE_BUILT=1 final equivalence lockstep abstract-check sum-views
 
 ci-smr_1500:
 	$(MAKE) -j1 GRADE=smr_1500 ci-layout

@@ -19,9 +19,16 @@ COMMITTED_VIEWS  := $(addprefix $(VIEWS_DIR)/,$(VIEW_NAME).lef $(VIEW_NAME)_loop
                         $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).lib $(VIEW_NAME)_func_$(corner).sdc \
                             $(VIEW_NAME)_shift_$(corner).sdc))
 
-.PHONY: views copy-views abstract-check
+.PHONY: views sum-views copy-views abstract-check
 
 views: $(VIEW_FILES) $(LOOPS_VIEW)
+
+# the views that are not committed but held by the released sums: the GDS,
+# the netlist and the SPEF of both corners
+SUM_VIEW_FILES   := $(VIEWS)/$(VIEW_NAME).gds $(VIEWS)/$(VIEW_NAME).v \
+                    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).spef)
+
+sum-views: $(SUM_VIEW_FILES)
 
 # ============================================================================
 # LEF abstract
