@@ -219,8 +219,17 @@ That is 27 s over the 30-minute aim. CI now keeps for ``smr_eco2`` only the
 change's stage with its netlist proof, the equivalence, the lock-step run and the
 load check of its views, and leaves its other checks, the gate-level run and its
 sign-off to ``make signoff``, where the release run passed them. The trimmed
-target was run in the work tree on the built change (45 s, all passing), and no
-clean CI was timed with it.
+target was run in the work tree on the built change (45 s, all passing).
+
+The first clean CI with the trimmed target, on commit fc92215, failed after
+1,694 s at the comparison of the released sums: it had not built ``smr_eco2``'s
+GDS, netlist and SPEF views, so 4 of 30 files were missing. The target now builds
+them as well (``make sum-views``, commit 3af08f1), and the clean CI of that commit,
+with an empty home folder and the machine to itself, passed in 1,683 s::
+
+    59 passed, 0 failed
+    released-sums: PASS, 30 files equal their releases
+    real 28m3.033s
 
 Not checked
 -----------

@@ -63,8 +63,8 @@ a clean checkout of its commit beside the locked files. The last, on commit f3e9
 built and signed off all six in 10,225 s (runs 053 to 058), every project
 check passing, with the released layouts and their built GDS, netlist and SPEF equal
 to their sums in `signoff/released_layouts.sha256` (25 files; `smr_eco2`'s five from
-that run then joined them, commit 2d565c5). CI (`.ci/run`) passed on a clean checkout of commit 2d565c5, the release commit with `smr_eco2`'s sums, in 1,827 s, beside the last 21 minutes of the release run, which is 27 s over the 30-minute aim, so CI now keeps only `smr_eco2`'s stage with its netlist proof, the equivalence, the lock-step run and the load check, and leaves its other checks and sign-off to `make signoff`. Later commits change only
-documents, run records and the sign-off summaries.
+that run then joined them, commit 2d565c5). CI (`.ci/run`) passed on a clean checkout of commit 2d565c5, the release commit with `smr_eco2`'s sums, in 1,827 s, beside the last 21 minutes of the release run, which is 27 s over the 30-minute aim, so CI now keeps only `smr_eco2`'s stage with its netlist proof, the equivalence, the lock-step run, the load check and the GDS, netlist and SPEF that the sums hold, and leaves its other checks and sign-off to `make signoff`. The first trimmed CI, on commit fc92215, failed at the sums comparison (4 of 30 files missing: those four views were not built); with them built (commit 3af08f1) the clean CI passed in 1,683 s with the machine to itself (59 cases, 30 files equal). Later commits change only
+the Makefile's CI target, documents, run records and the sign-off summaries.
 
 | Release | Configuration | What it is | Commit | Sign-off run | Verdict |
 |---|---|---|---|---|---|
@@ -84,7 +84,7 @@ The thin input hold margin of `smr`'s release 1.3 (section 1) is closed on metal
 `smr_eco1`. Every target that is still missed has a row of its own in
 `signoff/pending`, and the rows of `smr` hold for `smr_eco1` and `smr_eco2` with
 the same figures. The README's figures come from commits f3e9cd9 (release 1.3.3's
-run) and 2d565c5 (its CI).
+run), 2d565c5 (its CI) and 3af08f1 (the trimmed CI).
 
 | Row | Figure |
 |---|---|
@@ -122,7 +122,8 @@ side by side from the RTL through GDS with their views and checks, builds
 `smr_eco1` once `smr`'s final database stands and `smr_eco2` once `smr_eco1`'s
 stands, beside the rest of `smr`'s chain and the check cases. For `smr_eco2` CI
 runs only the change's stage with its netlist proof, the equivalence, the
-lock-step run and the load check of its views; its other project checks, the
+lock-step run, the load check of its views and the GDS, netlist and SPEF views
+that the sums hold (`make sum-views`); its other project checks, the
 gate-level run of its scenario and its sign-off run in `make signoff`. CI runs every check against its bad inputs and compares the
 released layouts and their built views with their sums.
 `make signoff` is the release run.
@@ -135,7 +136,7 @@ these.
 | Command | Result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final`, `gds` | one stage each, under `build/GRADE/` |
-| `make views`, `copy-views`, `abstract-check` | every view of a configuration under `build/GRADE/views/`, the committed copies, their load check |
+| `make views`, `sum-views`, `copy-views`, `abstract-check` | every view of a configuration under `build/GRADE/views/`, the GDS, netlist and SPEF alone, the committed copies, their load check |
 | `make unit-timing`, `loop-report`, `vt-share`, `clock-report`, `hold-report` | reports of the final layout |
 | `make check-floorplan`, `check-floorplan-final` | floorplan, spare and scan targets of the placed and of the final layout |
 | `make scan-shift`, `scan-capture` | shift, and load, capture and unload, through every chain of the final netlist |
