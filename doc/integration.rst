@@ -607,8 +607,10 @@ The chip team must do the following.
 5. Keep each port path within its budget, drive every input with at least the
    strength of a ``BUFx2_ASAP7_75t_L`` and buffer every output next to its pin to
    keep its load within 3 fF.
-6. Send each strip without waiting for its output, because inside a strip a row
-   leaves only as the next row arrives (Noakhali-SMR Interface, section 7).
+6. With ``smr``, ``smr_eco1``, ``smr_1500``, ``smr_1500_eco1`` or ``smr_l1``, send
+   each strip without waiting for its output, because inside a strip a row leaves
+   only as the next row arrives (Noakhali-SMR Interface, section 7). With
+   ``smr_eco2`` a source may wait (section 17).
 7. Connect the 16 scan chains and ``scan_en``, allowing for the polarity of each
    chain, and time shift with the netlist, the SPEF and the shift SDC.
 8. Time the chip with the Liberty views at SS and FF, with its own derates and

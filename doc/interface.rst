@@ -180,7 +180,8 @@ Every input row gives one output row of 128 beats in descending column order. Co
 order of their input rows. Inside a strip the return sweep of row r advances with
 the input of row r+1, one column of each per step, so the output of row r is paced
 by the input of row r+1. The last row of a strip leaves without any further input.
-With no stall, the first beat of an output row is valid 23 cycles after the edge
+With ``s_axis_tvalid`` and ``m_axis_tready`` always high and no configuration beat
+between the rows, the first beat of an output row is valid 23 cycles after the edge
 that takes column 0 of the next input row, or for the last row of a strip 24 cycles
 after the edge that takes its own column 127. From an idle block, the first output
 beat of a strip of two or more rows is taken 152 edges after the edge that takes
@@ -222,10 +223,12 @@ these outcomes.
 
 The output beats of zero-filled columns are the results of those zero costs.
 ``err_row`` is high for the cycle after the edge at which the beat that ends the row
-leaves the head of the input queue. With no stall this is two cycles after the edge
-that takes the short row's last beat, or column 127 of a long row. Dropped beats do
-not raise it. A configuration beat that ends a row raises ``err_row`` in the cycle
-after it reaches the head of the queue.
+leaves the head of the input queue. This is two cycles after the edge that takes the
+short row's last beat, or column 127 of a long row, when that beat and the two row
+beats before it are taken on consecutive edges. Dropped beats do not raise it. A
+configuration beat that ends a row raises ``err_row`` in the cycle after the first
+cycle in which it stands at the head of the queue, two cycles after the edge that
+takes it when the row beats before it are taken on consecutive edges.
 
 6 Configuration beats
 =====================
@@ -236,8 +239,9 @@ This depends on stream order only, never on timing. The configuration of a strip
 holds for all its rows, their return sweeps and their output beats. An illegal beat
 is taken and dropped, and the configuration that would apply is unchanged.
 ``err_cfg`` is high for the cycle after the edge at which the beat leaves the head
-of the input queue, which is one cycle after the edge that takes it when the queue
-is empty.
+of the input queue. This is one cycle after the edge that takes it when nothing is
+ahead of it in the queue after that edge, so back-to-back illegal beats pulse in
+consecutive cycles.
 The place of a beat in the stream decides its outcome as follows.
 
 .. list-table::
@@ -287,6 +291,8 @@ latency after the block comes to rest, given ``m_axis_tready``. A source of
 ``smr_eco2`` may therefore wait for a row's output before it sends the next row of
 the same strip. Rows that start fewer than 392 cycles apart never cause a flush, so
 a source that keeps its rows closer sees exactly the behaviour of release 1.3.2.
+After a row taken at full rate, the held row is flushed when the next row's column 0
+is taken 265 or more edges after the row's column 127, and never at 264 or fewer.
 The strip's next row keeps the strip's configuration, and configuration beats sent
 in the pause apply to the next strip, as before.
 
@@ -297,7 +303,8 @@ in the pause apply to the next strip, as before.
 sequencer is in a row period or owes a return sweep, the belief unit holds a valid
 beat, or the output FIFO is not empty. It follows these conditions one cycle later. It rises one cycle after the edge that
 takes the first row beat and falls one cycle after the edge that takes the last
-output beat. Configuration beats alone never make the block busy. ``sts_busy`` is low once every output beat of
+output beat. Configuration beats alone never make the block busy, and beats dropped
+after column 127 of a long row never do either. ``sts_busy`` is low once every output beat of
 every row taken has left and no column waits.
 
 In ``smr_eco2``, ``sts_busy`` stays high from the flush of a held row (section 7)
@@ -429,5 +436,6 @@ Their bits are these.
      - zero
 
 A configuration beat with lanes enabled 00, 10 or 11 is illegal: it is dropped and
-``err_cfg`` pulses, as section 3 gives for ``LANES`` = 1. Every other rule of
+``err_cfg`` pulses, as section 3 gives for ``LANES`` = 1. ``smr_l1`` has no flush
+(section 7), so a held row waits for the next row of its strip. Every other rule of
 sections 4 to 10 holds as written, with one lane.

@@ -1274,9 +1274,9 @@ own buffer frees, and wait for each row's output before it sends the next.
 
 A rest cycle is a cycle t in which the sequencer will be at s = 0 in cycle t+1,
 in a period with F and R, with no column at the head of the input queue in cycle
-t+1. The sequencer counts consecutive rest cycles, whatever their cause: a pause of
-the source, beats dropped after column 127 of a long row, or configuration entries
-between rows. A cycle in which a column is at the head but output room is lacking
+t+1, where a beat taken at edge t+1 is not counted. The sequencer counts
+consecutive rest cycles, whatever their cause: a pause of the source, beats dropped
+after column 127 of a long row, or configuration entries between rows. A cycle in which a column is at the head but output room is lacking
 is no rest cycle, and it clears the count like any other. The W-th consecutive
 rest cycle, with W = 256, is the flush. It clears ``has_forward`` at its register.
 No step is taken in that cycle, because no column is at the head, so no other
