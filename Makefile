@@ -479,8 +479,8 @@ check-final: $(BUILD)/final.odb
 	@scripts/check_final.sh $(BUILD)/final.log signoff/pending $(GRADE)
 
 # four-state run: no control output unknown after reset
-xcheck:
-	@tools/xcheck.sh 1
+xcheck: $(if $(FUNCTIONAL),$(ECO2_COPIES))
+	@tools/xcheck.sh $(DESIGN_JSON) 1
 
 # wrapper of the SRAM model: plain writes, held read data
 buffer-test:
@@ -522,7 +522,7 @@ unit-size: $(BUILD)/synth.v
 	@scripts/unit_size.py $(BUILD)/synth.v $(BUILD)/synth_figures.txt $(BUILD)/unit_size.txt $(KIT_LEFS)
 
 # every project check against its bad inputs
-check-cases:
+check-cases: $(ECO2_COPIES)
 	@EQUIV_CHECK=$(EQUIV_CHECK) LAYOUT_TOOL=$(LAYOUT_TOOL) tests/check_cases.sh
 
 # final netlist against the RTL
@@ -598,7 +598,7 @@ signoff:
 # The derivative's checks and its whole sign-off run all go ahead, and the
 # target fails after them if any of them failed.
 DERIVATIVE_CHECKS := gds views check-final check-floorplan-final clock-report loop-report vt-share hold-report \
-                     scan-shift scan-capture equivalence abstract-check unit-size
+                     scan-shift scan-capture xcheck equivalence abstract-check unit-size
 
 .PHONY: signoff-derivative
 signoff-derivative:
@@ -624,7 +624,7 @@ ci-layout: gds views check-final check-floorplan check-floorplan-final early clo
 
 # the derivative's layout from the RTL to GDS, with its checks
 ci-derivative: gds views check-final check-floorplan check-floorplan-final early clock-report loop-report vt-share \
-               hold-report scan-shift scan-capture equivalence abstract-check unit-size signoff-function
+               hold-report scan-shift scan-capture xcheck equivalence abstract-check unit-size signoff-function
 
 # a change on its base's final database, with the checks of its layout
 ci-change: gds views check-final check-floorplan-final clock-report loop-report vt-share hold-report \
@@ -709,12 +709,13 @@ ci-smr_eco1: ci-smr_eco1-final
 
 # The functional change starts from smr_eco1's final database, beside the
 # rest of smr_eco1's chain. CI keeps its stage with the netlist proof, the
-# equivalence, the lock-step run and the load check of its views, and builds
+# four-state check, the equivalence, the lock-step run and the load check of
+# its views, and builds
 # the GDS, netlist and SPEF that the released sums hold; its other checks and
 # sign-off run in make signoff, since the whole chain took CI past its 30
 # minutes (release 1.3.3 record).
 ci-smr_eco2: ci-smr_eco1-final
-	$(MAKE) -j1 GRADE=smr_eco2 BASE_BUILT=1 final equivalence lockstep abstract-check sum-views
+	$(MAKE) -j1 GRADE=smr_eco2 BASE_BUILT=1 final xcheck equivalence lockstep abstract-check sum-views
 
 ci-smr_1500:
 	$(MAKE) -j1 GRADE=smr_1500 ci-layout

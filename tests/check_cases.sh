@@ -49,8 +49,17 @@ expect settings_unset fail "settings: FLOW_SETTINGS is not set" \
 expect settings_lacking_file fail "settings: no clock.tcl in build/check_cases/settings_lacking" \
     tests/cases/settings_missing.sh lacking
 
+expect xcheck_no_design fail "xcheck: FAIL: no design description given" \
+    tools/xcheck.sh
+
 expect xcheck_tvalid_unreset fail "m_axis_tvalid unknown" \
-    tools/xcheck.sh 1 tests/cases/xcheck_tvalid_unreset.patch
+    tools/xcheck.sh design.json 1 tests/cases/xcheck_tvalid_unreset.patch
+
+expect xcheck_l1_tvalid_unreset fail "m_axis_tvalid unknown" \
+    tools/xcheck.sh design_l1.json 1 tests/cases/xcheck_tvalid_unreset.patch
+
+expect xcheck_eco2_held_unreset fail "sts_busy unknown" \
+    tools/xcheck.sh design_eco2.json 1 tests/cases/xcheck_held_unreset.patch
 
 expect loop_report_no_loop fail "matches no L register" \
     env CHECK_DB=tests/cases/small_block.def CHECK_LOG=$log_dir/loop_report.run scripts/run_check.sh loop_report
