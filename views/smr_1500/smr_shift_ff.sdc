@@ -16,10 +16,6 @@ create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Mode: scan_en is held high for the whole of scan shift, so every flip-flop
-# takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # ============================================================================
 # Derates
 # ============================================================================
@@ -43,7 +39,9 @@ set_load 3 [all_outputs]
 # Port budgets, from the clock edge at clk
 # ============================================================================
 
-# every port, 40% of the period
+# Every port has 40% of the period. scan_en is timed like the others, because
+# it falls after the last shift edge and must reach every SE pin and clock
+# gate before the capture edge one period later, and no earlier than hold.
 
 set_input_delay -clock clk -max 2140.76 [get_ports {s_axis_tdata[*] s_axis_tuser s_axis_tlast s_axis_tvalid m_axis_tready rst_n scan_en scan_in[*]}]
 set_input_delay -clock clk -min 120.45 [get_ports {s_axis_tdata[*] s_axis_tuser s_axis_tlast s_axis_tvalid m_axis_tready rst_n scan_en scan_in[*]}]
