@@ -494,6 +494,17 @@ scan-shift: $(BUILD)/final.odb
 scan-capture: $(BUILD)/final.odb
 	@$(CHANGE_ENV) tools/scan_capture.sh $(BUILD)/final.v
 
+# setup and hold of every SE pin from scan_en in scan shift, at SS and FF,
+# one session a corner
+.PHONY: scan-enable
+scan-enable: $(BUILD)/final.odb
+	@rm -f $(BUILD)/scan_enable.txt
+	@for corner in ss ff; do \
+	    CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_CORNER=$$corner CHECK_NAME=$(GRADE) \
+	        CHECK_REPORT=$(BUILD)/scan_enable.txt CHECK_LOG=build/checks/$(GRADE)/scan_enable_$$corner.log \
+	        scripts/run_check.sh scan_enable || exit 1; \
+	done
+
 # worst slack and SLVT share of the row-sweep loops at SS
 loop-report: $(BUILD)/final.odb
 	@CHECK_DB=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef CHECK_REPORT=$(BUILD)/loop_report.txt \
@@ -578,7 +589,7 @@ CHANGE_CHECKS    := $(if $(CHANGE),change-lef change-margin-case) \
                     $(if $(FUNCTIONAL),$(BUILD)/synth.v change-timing lockstep gate-sim)
 
 signoff-grade: gds views check-final check-floorplan-final clock-report loop-report vt-share hold-report \
-               scan-shift scan-capture xcheck buffer-test equivalence abstract-check $(CHANGE_CHECKS)
+               scan-shift scan-capture scan-enable xcheck buffer-test equivalence abstract-check $(CHANGE_CHECKS)
 	signoff run $(CONFIG) --record
 	@scripts/ir_share.sh build/signoff/$(GRADE)/report.json $(IR_SHARE)
 	@$(MAKE) --no-print-directory power-budget
@@ -598,7 +609,7 @@ signoff:
 # The derivative's checks and its whole sign-off run all go ahead, and the
 # target fails after them if any of them failed.
 DERIVATIVE_CHECKS := gds views check-final check-floorplan-final clock-report loop-report vt-share hold-report \
-                     scan-shift scan-capture xcheck equivalence abstract-check unit-size
+                     scan-shift scan-capture scan-enable xcheck equivalence abstract-check unit-size
 
 .PHONY: signoff-derivative
 signoff-derivative:

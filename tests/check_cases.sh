@@ -61,6 +61,14 @@ expect xcheck_l1_tvalid_unreset fail "m_axis_tvalid unknown" \
 expect xcheck_eco2_held_unreset fail "sts_busy unknown" \
     tools/xcheck.sh design_eco2.json 1 tests/cases/xcheck_held_unreset.patch
 
+expect scan_enable_held fail "flop SE pins are untimed at SS" \
+    tests/cases/scan_enable_held.sh smr ss
+
+expect scan_enable_miss_unlisted fail "1 scan_en checks miss at SS" \
+    env CHECK_DB=build/smr/final.def CHECK_SPEF=build/smr/final.spef CHECK_CORNER=ss CHECK_NAME=smr \
+    CHECK_PENDING=tests/cases/check_final/empty_pending CHECK_LOG=$log_dir/scan_enable_miss.run \
+    scripts/run_check.sh scan_enable
+
 expect loop_report_no_loop fail "matches no L register" \
     env CHECK_DB=tests/cases/small_block.def CHECK_LOG=$log_dir/loop_report.run scripts/run_check.sh loop_report
 
