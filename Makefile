@@ -25,18 +25,25 @@ SHELL            := /bin/bash
 # final databases of smr and smr_1500: they have no stages of their own
 # before the change. GRADE=smr_eco2 is the functional change on smr_eco1's
 # final database, with its patched RTL and bench. GRADE=smr_l1 builds the
-# one-lane derivative, a design of its own.
+# one-lane derivative, a design of its own. GRADE=smr_eco3, smr_1500_eco2 and
+# smr_l1_eco1 are the metal-only changes of the scan enable tree on smr_eco2,
+# smr_1500_eco1 and smr_l1.
 GRADE            ?= smr
-GRADES           := smr smr_eco1 smr_eco2 smr_1500 smr_1500_eco1 smr_l1
+GRADES           := smr smr_eco1 smr_eco2 smr_eco3 smr_1500 smr_1500_eco1 smr_1500_eco2 smr_l1 smr_l1_eco1
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE is '$(GRADE)', not one of $(GRADES))
 endif
 
-DESIGN           := $(if $(filter smr_l1,$(GRADE)),smr_l1,smr)
-BASE             := $(patsubst %_eco2,%,$(GRADE:_eco1=))
-CHANGE           := $(filter %_eco1 %_eco2,$(GRADE))
-FUNCTIONAL       := $(filter %_eco2,$(GRADE))
+DESIGN           := $(if $(filter smr_l1%,$(GRADE)),smr_l1,smr)
+BASE             := $(firstword $(subst _eco, ,$(GRADE)))
+CHANGE           := $(if $(findstring _eco,$(GRADE)),$(GRADE))
+FUNCTIONAL       := $(filter smr_eco2,$(GRADE))
+# the configurations whose RTL is the patched copy of the functional change
+PATCHED          := $(filter smr_eco2 smr_eco3,$(GRADE))
 START_smr_eco2   := smr_eco1
+START_smr_eco3   := smr_eco2
+START_smr_1500_eco2 := smr_1500_eco1
+START_smr_l1_eco1 := smr_l1
 START            := $(or $(START_$(GRADE)),$(BASE))
 BUILD            := build/$(GRADE)
 CONFIG           := signoff/$(GRADE).toml
@@ -44,23 +51,32 @@ LIMITS           := signoff/$(BASE).limits.toml
 FUNC_SDC_smr     := constraints/func.sdc
 FUNC_SDC_smr_eco1 := constraints/func.sdc
 FUNC_SDC_smr_eco2 := constraints/func.sdc
+FUNC_SDC_smr_eco3 := constraints/func.sdc
 FUNC_SDC_smr_1500 := constraints/func_1500.sdc
 FUNC_SDC_smr_1500_eco1 := constraints/func_1500.sdc
+FUNC_SDC_smr_1500_eco2 := constraints/func_1500.sdc
 FUNC_SDC_smr_l1  := constraints/func.sdc
+FUNC_SDC_smr_l1_eco1 := constraints/func.sdc
 FUNC_SDC         := $(FUNC_SDC_$(GRADE))
 DESIGN_JSON_smr  := design.json
 DESIGN_JSON_smr_eco1 := design.json
 DESIGN_JSON_smr_eco2 := design_eco2.json
+DESIGN_JSON_smr_eco3 := design_eco2.json
 DESIGN_JSON_smr_1500 := design_1500.json
 DESIGN_JSON_smr_1500_eco1 := design_1500.json
+DESIGN_JSON_smr_1500_eco2 := design_1500.json
 DESIGN_JSON_smr_l1 := design_l1.json
+DESIGN_JSON_smr_l1_eco1 := design_l1.json
 DESIGN_JSON      := $(DESIGN_JSON_$(GRADE))
 LAYOUT_PNG_smr   := doc/smr_layout.png
 LAYOUT_PNG_smr_eco1 := doc/smr_eco1_layout.png
 LAYOUT_PNG_smr_eco2 := doc/smr_eco2_layout.png
+LAYOUT_PNG_smr_eco3 := doc/smr_eco3_layout.png
 LAYOUT_PNG_smr_1500 := doc/smr_1500_layout.png
 LAYOUT_PNG_smr_1500_eco1 := doc/smr_1500_eco1_layout.png
+LAYOUT_PNG_smr_1500_eco2 := doc/smr_1500_eco2_layout.png
 LAYOUT_PNG_smr_l1 := doc/smr_l1_layout.png
+LAYOUT_PNG_smr_l1_eco1 := doc/smr_l1_eco1_layout.png
 LAYOUT_PNG       := $(LAYOUT_PNG_$(GRADE))
 # A change has the synthesis and the settings of its base, so the flow
 # settings see the base's grade. Checks write under the build's own name.
@@ -448,10 +464,12 @@ $(BUILD)/check_floorplan.log: $(BUILD)/check_floorplan.sum
 	@mv $@.run $@; grep -E "^check" $@
 
 # the same targets, the spare islands and their reach in the final layout;
-# a functional change's checks read its list, whose flip-flops are on chains
-CHANGE_ENV       := $(if $(FUNCTIONAL),CHANGE_LIST=$(ECO_CHANGES))
+# the checks of the functional change and of the change on it read its list,
+# whose flip-flops are on chains
+ADDED_LIST       := $(if $(PATCHED),eco/smr_eco2.txt)
+CHANGE_ENV       := $(if $(ADDED_LIST),CHANGE_LIST=$(ADDED_LIST))
 CHECK_FINAL_INPUTS := $(BUILD)/final.def $(FIGURES) flow/lib/settings.tcl $(SETUP) $(FLOORPLAN_CHECK) \
-                      $(if $(FUNCTIONAL),$(ECO_CHANGES))
+                      $(ADDED_LIST)
 
 check-floorplan-final: $(BUILD)/check_floorplan_final.log
 
@@ -479,7 +497,7 @@ check-final: $(BUILD)/final.odb
 	@scripts/check_final.sh $(BUILD)/final.log signoff/pending $(GRADE)
 
 # four-state run: no control output unknown after reset
-xcheck: $(if $(FUNCTIONAL),$(ECO2_COPIES))
+xcheck: $(if $(PATCHED),$(ECO2_COPIES))
 	@tools/xcheck.sh $(DESIGN_JSON) 1
 
 # wrapper of the SRAM model: plain writes, held read data
@@ -537,9 +555,9 @@ check-cases: $(ECO2_COPIES)
 	@EQUIV_CHECK=$(EQUIV_CHECK) LAYOUT_TOOL=$(LAYOUT_TOOL) tests/check_cases.sh
 
 # final netlist against the RTL
-EQUIV_DESIGN     := $(if $(DERIVATIVE)$(FUNCTIONAL),EQCHECK_DESIGN=$(DESIGN_JSON))
+EQUIV_DESIGN     := $(if $(DERIVATIVE)$(PATCHED),EQCHECK_DESIGN=$(DESIGN_JSON))
 
-equivalence: $(BUILD)/final.odb
+equivalence: $(BUILD)/final.odb $(if $(PATCHED),$(ECO2_COPIES))
 	@$(EQUIV_DESIGN) $(EQUIV_CHECK) $(BUILD)/final.v $(GRADE)
 
 # clock arrival and slack at SS and FF of every path through the cells of
@@ -601,9 +619,12 @@ signoff:
 	$(MAKE) GRADE=smr signoff-grade
 	$(MAKE) GRADE=smr_eco1 signoff-grade
 	$(MAKE) GRADE=smr_eco2 signoff-grade
+	$(MAKE) GRADE=smr_eco3 signoff-grade
 	$(MAKE) GRADE=smr_1500 signoff-grade
 	$(MAKE) GRADE=smr_1500_eco1 signoff-grade
+	$(MAKE) GRADE=smr_1500_eco2 signoff-grade
 	$(MAKE) signoff-derivative
+	$(MAKE) GRADE=smr_l1_eco1 signoff-grade
 	$(MAKE) released-sums
 
 # The derivative's checks and its whole sign-off run all go ahead, and the
@@ -643,28 +664,36 @@ ci-change: gds views check-final check-floorplan-final clock-report loop-report 
 
 # A metal-only change keeps the abstract of its base byte for byte.
 .PHONY: change-lef change-margin-case
-change-lef: $(BUILD)/views/smr.lef
-	@cmp $< views/$(BASE)/smr.lef && echo "change-lef: PASS, $< equals views/$(BASE)/smr.lef"
+change-lef: $(BUILD)/views/$(DESIGN).lef
+	@cmp $< views/$(BASE)/$(DESIGN).lef && echo "change-lef: PASS, $< equals views/$(BASE)/$(DESIGN).lef"
 
 # The change's input hold margin must refuse a set of committed views, with
 # their own integration constraints, once one input is made 5 ps thinner.
 # The grade's change takes its base's views and the input that it changed.
 # smr's base views already hold an input under the margin, so smr's change
-# takes its own views and its input of least margin after the change.
+# takes its own views and its input of least margin after the change, and so
+# do the later changes, which touch no input path.
 CHANGE_CASE_VIEWS_smr_1500_eco1 := views/smr_1500
 CHANGE_CASE_PORT_smr_1500_eco1 := s_axis_tdata[64]
 CHANGE_CASE_VIEWS_smr_eco1 := views/smr_eco1
 CHANGE_CASE_PORT_smr_eco1 := scan_in[10]
 CHANGE_CASE_VIEWS_smr_eco2 := views/smr_eco2
 CHANGE_CASE_PORT_smr_eco2 := scan_in[10]
+CHANGE_CASE_VIEWS_smr_eco3 := views/smr_eco3
+CHANGE_CASE_PORT_smr_eco3 := scan_in[10]
+CHANGE_CASE_VIEWS_smr_1500_eco2 := views/smr_1500_eco2
+CHANGE_CASE_PORT_smr_1500_eco2 := s_axis_tdata[30]
+CHANGE_CASE_VIEWS_smr_l1_eco1 := views/smr_l1_eco1
+CHANGE_CASE_PORT_smr_l1_eco1 := s_axis_tdata[47]
 CHANGE_CASE_VIEWS := $(CHANGE_CASE_VIEWS_$(GRADE))
 CHANGE_CASE_PORT := $(CHANGE_CASE_PORT_$(GRADE))
 
 change-margin-case:
 	@if CHECK_OUT=$(BUILD)/margin_case CHECK_INPUT_HOLD_MARGIN=$(INPUT_HOLD_MARGIN_$(GRADE)) \
-	    CHECK_INPUT_HOLD_TOLERANCE=$(INPUT_HOLD_TOLERANCE_$(GRADE)) CHECK_LEF=$(CHANGE_CASE_VIEWS)/smr.lef \
-	    CHECK_LIB_SS=$(CHANGE_CASE_VIEWS)/smr_ss.lib CHECK_SDC_DIR=$(CHANGE_CASE_VIEWS) \
-	    tests/cases/abstract_thin_input.sh $(CHANGE_CASE_VIEWS)/smr_ff.lib '$(CHANGE_CASE_PORT)' scripts/abstract_check.sh \
+	    CHECK_INPUT_HOLD_TOLERANCE=$(INPUT_HOLD_TOLERANCE_$(GRADE)) CHECK_LEF=$(CHANGE_CASE_VIEWS)/$(DESIGN).lef \
+	    CHECK_LIB_SS=$(CHANGE_CASE_VIEWS)/$(DESIGN)_ss.lib CHECK_SDC_DIR=$(CHANGE_CASE_VIEWS) \
+	    CHECK_NAME=$(DESIGN) $(ABSTRACT_NETLIST) \
+	    tests/cases/abstract_thin_input.sh $(CHANGE_CASE_VIEWS)/$(DESIGN)_ff.lib '$(CHANGE_CASE_PORT)' scripts/abstract_check.sh \
 	    > $(BUILD)/margin_case.log 2>&1; then \
 	    echo "change-margin-case: FAIL, the thinner input keeps the hold margin"; false; fi
 	@grep -m1 -F "input $(CHANGE_CASE_PORT) hold is" $(BUILD)/margin_case.log \
@@ -694,16 +723,17 @@ eco-list:
 # Each layout stage keeps its thread count, so the layouts do not depend on
 # what runs beside them.
 ci:
-	$(MAKE) -j4 --output-sync=target ci-smr_1500 ci-cases ci-smr_eco1 ci-smr_eco2
+	$(MAKE) -j4 --output-sync=target ci-smr_1500 ci-cases ci-smr_eco1 ci-smr_eco2 ci-smr_eco3 ci-smr_l1_eco1
 	$(MAKE) released-sums
 
-# the check cases read the builds of smr, smr_eco1 and the derivative, not
-# the grade's, so they run beside the end of the grade's chain
+# the check cases read the builds of smr, smr_eco1, smr_eco2 and the
+# derivative, not the grade's, so they run beside the end of the grade's chain
 .PHONY: ci-cases
-ci-cases: ci-smr ci-smr_l1 ci-smr_eco1-final
+ci-cases: ci-smr ci-smr_l1 ci-smr_eco1-final ci-smr_eco2-final
 	$(MAKE) check-cases
 
-.PHONY: ci-smr-final ci-smr ci-smr_eco1-final ci-smr_eco1 ci-smr_eco2 ci-smr_1500 ci-smr_l1 ci-derivative
+.PHONY: ci-smr-final ci-smr ci-smr_eco1-final ci-smr_eco1 ci-smr_eco2-final ci-smr_eco2 ci-smr_eco3 ci-smr_1500 \
+        ci-smr_l1-final ci-smr_l1 ci-smr_l1_eco1 ci-derivative
 ci-smr-final:
 	$(MAKE) -j1 GRADE=smr final
 
@@ -725,17 +755,35 @@ ci-smr_eco1: ci-smr_eco1-final
 # the GDS, netlist and SPEF that the released sums hold; its other checks and
 # sign-off run in make signoff, since the whole chain took CI past its 30
 # minutes (release 1.3.3 record).
-ci-smr_eco2: ci-smr_eco1-final
-	$(MAKE) -j1 GRADE=smr_eco2 BASE_BUILT=1 final xcheck equivalence lockstep abstract-check sum-views
+ci-smr_eco2-final: ci-smr_eco1-final
+	$(MAKE) -j1 GRADE=smr_eco2 BASE_BUILT=1 final
+
+ci-smr_eco2: ci-smr_eco2-final
+	$(MAKE) -j1 GRADE=smr_eco2 BASE_BUILT=1 xcheck equivalence lockstep abstract-check sum-views
+
+# The metal-only changes of the scan enable tree keep in CI their stage, the
+# scan enable timing, the equivalence, the abstract and the views that the
+# released sums hold; their other checks and sign-off run in make signoff.
+CI_SCAN_ENABLE_CHANGE := final scan-enable equivalence change-lef sum-views
+
+ci-smr_eco3: ci-smr_eco2-final
+	$(MAKE) -j1 GRADE=smr_eco3 BASE_BUILT=1 $(CI_SCAN_ENABLE_CHANGE)
 
 ci-smr_1500:
 	$(MAKE) -j1 GRADE=smr_1500 ci-layout
 	$(MAKE) -j1 GRADE=smr_1500_eco1 ci-change
+	$(MAKE) -j1 GRADE=smr_1500_eco2 BASE_BUILT=1 $(CI_SCAN_ENABLE_CHANGE)
 
 # The derivative's chain runs beside the released ones at its own pinned
 # count of 4 threads (flow/smr_l1/setup.tcl), with its own RTL checks.
-ci-smr_l1:
+ci-smr_l1-final:
+	$(MAKE) -j1 GRADE=smr_l1 final
+
+ci-smr_l1: ci-smr_l1-final
 	$(MAKE) -j1 GRADE=smr_l1 ci-derivative
+
+ci-smr_l1_eco1: ci-smr_l1-final
+	$(MAKE) -j1 GRADE=smr_l1_eco1 BASE_BUILT=1 $(CI_SCAN_ENABLE_CHANGE)
 
 clean:
 	rm -rf $(BUILD)

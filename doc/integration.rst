@@ -241,7 +241,7 @@ own stream. The delays are these.
      - mode
      - input delay
      - output delay
-   * - ``s_axis_*``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``s_axis_*``, ``rst_n``, ``scan_in``, ``scan_out``
      - func
      - 296 ps
      - 296 ps
@@ -258,6 +258,9 @@ own stream. The delays are these.
      - 2.0 ns (40%)
      - 2.0 ns (40%)
 
+The functional mode holds ``scan_en`` at 0, so it has a budget in shift only. There
+it falls after the last shift edge, and every SE pin and clock gate must see the
+fall before the capture edge, one shift period later, and not before its hold time.
 Every input goes to a register and every output comes from one, so no path runs
 through the macro from port to port. Bits 16k+12 to 16k+15 of ``m_axis_tdata`` are
 zero (Noakhali-SMR Interface, section 2) and driven by tie cells. Sign-off times the
@@ -336,8 +339,8 @@ All figures are in ps. The least margins are 19.1 ps for input hold at SS and
 15.0 ps at FF (both ``s_axis_tdata[20]``), 40.3 ps for the early clock to output at
 FF (``m_axis_tdata[0]``) and 38.8 ps for the setup of ``m_axis_tready`` at SS. In scan
 shift the same limits hold with P = 5,000 ps and D = 2,000 ps. The Liberty views
-carry no shift arcs, so shift is timed with the netlist, the SPEF and the shift SDC,
-and sign-off gave +2,622 ps of setup and +9.4 ps of hold slack in shift (run 020).
+carry no shift arcs, so shift is timed with the netlist, the SPEF and the shift SDC.
+Section 18 gives the shift slack of ``scan_en`` in every release.
 
 ``make abstract-check`` loads the committed LEF and Liberty views as a chip would. A
 fresh OpenROAD session reads the kit's technology and cell LEFs, ``views/smr/smr.lef``
@@ -412,8 +415,10 @@ chip must drive it from a register on ``clk``, hold it low for at least 2 cycles
 the logic is in reset neither stream accepts a transfer (Noakhali-SMR Interface,
 section 9).
 
-``scan_en`` is held at 0 in the functional mode and at 1 in shift, and it enables
-every clock gate of the macro. Shift runs at 200 MHz, the clock of the shift SDC.
+``scan_en`` is held at 0 in the functional mode. It is high while the chains
+shift, falls before the capture edge and rises again for the unload, and it enables
+every clock gate of the macro. Shift runs at 200 MHz, the clock of the shift SDC,
+which times ``scan_en`` as an input with the budget of section 6.
 The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. Each scan flip-flop
 (``SDFHx*``) takes its scan input from the inverted output ``QN`` of the one before,
 so a chain inverts at every stage and a chain of odd length inverts from end to end.
@@ -607,12 +612,15 @@ The chip team must do the following.
 5. Keep each port path within its budget, drive every input with at least the
    strength of a ``BUFx2_ASAP7_75t_L`` and buffer every output next to its pin to
    keep its load within 3 fF.
-6. With ``smr``, ``smr_eco1``, ``smr_1500``, ``smr_1500_eco1`` or ``smr_l1``, send
-   each strip without waiting for its output, because inside a strip a row leaves
-   only as the next row arrives (Noakhali-SMR Interface, section 7). With
-   ``smr_eco2`` a source may wait (section 17).
+6. With ``smr``, ``smr_eco1``, ``smr_1500``, ``smr_1500_eco1``, ``smr_1500_eco2``,
+   ``smr_l1`` or ``smr_l1_eco1``, send each strip without waiting for its output,
+   because inside a strip a row leaves only as the next row arrives (Noakhali-SMR
+   Interface, section 7). With ``smr_eco2`` or ``smr_eco3`` a source may wait
+   (section 17).
 7. Connect the 16 scan chains and ``scan_en``, allowing for the polarity of each
-   chain, and time shift with the netlist, the SPEF and the shift SDC.
+   chain, and time shift with the netlist, the SPEF and the shift SDC. Only the
+   layouts of releases 1.3.4 and 1.4.1 meet the shift budget of ``scan_en``
+   (section 18).
 8. Time the chip with the Liberty views at SS and FF, with its own derates and
    uncertainty, or flat with the netlist, the SPEF and the integration SDC.
 9. Let the GDS merge keep the 16 SRAM cells empty.
