@@ -25,7 +25,7 @@ set spef_file   [env_or CHECK_SPEF ""]
 set corner      [env_or CHECK_CORNER ""]
 set sdc_file    [env_or CHECK_SDC constraints/shift.sdc]
 set report_file [env_or CHECK_REPORT ""]
-set name        [env_or CHECK_NAME ""]
+set config      [env_or CHECK_NAME ""]
 set pending     [env_or CHECK_PENDING signoff/pending]
 foreach {what file} [list database $db_file parasitics $spef_file constraints $sdc_file pending $pending] {
     if {$file eq "" || ![file exists $file]} {
@@ -205,7 +205,7 @@ if {$misses} {
     set listed 0
     set channel [open $pending]
     foreach line [split [read $channel] \n] {
-        if {$name ne "" && [regexp {^(\S+)} $line -> key] && [string match "$name:slack:hold/shift/*" $key]} {
+        if {$config ne "" && [regexp {^(\S+)} $line -> key] && [string match "$config:slack:hold/shift/*" $key]} {
             set listed 1
         }
     }

@@ -69,6 +69,10 @@ expect scan_enable_miss_unlisted fail "1 scan_en checks miss at SS" \
     CHECK_PENDING=tests/cases/check_final/empty_pending CHECK_LOG=$log_dir/scan_enable_miss.run \
     scripts/run_check.sh scan_enable
 
+expect scan_enable_miss_listed pass "1 scan_en checks miss at SS, listed as pending" \
+    env CHECK_DB=build/smr/final.def CHECK_SPEF=build/smr/final.spef CHECK_CORNER=ss CHECK_NAME=smr \
+    CHECK_LOG=$log_dir/scan_enable_listed.run scripts/run_check.sh scan_enable
+
 expect loop_report_no_loop fail "matches no L register" \
     env CHECK_DB=tests/cases/small_block.def CHECK_LOG=$log_dir/loop_report.run scripts/run_check.sh loop_report
 
