@@ -80,7 +80,8 @@ input port to an output port. The widths do not change with ``LANES``. With
    * - ``scan_en``
      - in
      - 1
-     - 0 in the functional mode, 1 in scan shift, test enable of every clock gate
+     - 0 in the functional mode, 1 while the scan chains shift, test enable of every
+       clock gate
    * - ``scan_in``
      - in
      - 16

@@ -524,9 +524,10 @@ Noakhali-SMR Interface, section 9.
 =========================
 
 The block has one clock, ``clk``. In the functional mode it runs at 1.35 GHz (740.7
-ps) with ``scan_en`` held at 0. In the scan shift mode it runs at 200 MHz with
-``scan_en`` held at 1. Setup is timed at SS (0.63 V, 100 C), hold at SS and FF (0.77
-V, 0 C), with 22 ps of setup and 8 ps of hold uncertainty and a 5% derate. The SRAM
+ps) with ``scan_en`` held at 0. In the scan shift mode it runs at 200 MHz.
+``scan_en`` is high while the chains shift and falls before the capture edge, so it
+is timed in that mode as an input with 40% of the period, as every port is. Setup
+is timed at SS (0.63 V, 100 C), hold at SS and FF (0.77 V, 0 C), with 22 ps of setup and 8 ps of hold uncertainty and a 5% derate. The SRAM
 view is typical only, so its arcs take a 10% derate (218 ps clock to output, 50 ps
 setup and hold), and figures that rest on it are estimates.
 
