@@ -1321,6 +1321,10 @@ in ``signoff/released_layouts.sha256``. The configurations are these.
      - 1.3.3
      - ``views/smr_eco2/``
      - as ``smr``
+   * - ``smr_eco3``
+     - 1.3.4
+     - ``views/smr_eco3/``
+     - as ``smr``
    * - ``smr_1500``
      - 1.3
      - ``views/smr_1500/``
@@ -1329,14 +1333,24 @@ in ``signoff/released_layouts.sha256``. The configurations are these.
      - 1.3.1
      - ``views/smr_1500_eco1/``
      - as ``smr``
+   * - ``smr_1500_eco2``
+     - 1.3.4
+     - ``views/smr_1500_eco2/``
+     - as ``smr``
    * - ``smr_l1``
      - 1.4
      - ``views/smr_l1/``
      - ``smr_l1.gds``, ``smr_l1.v``, ``smr_l1_ss.spef``, ``smr_l1_ff.spef``
+   * - ``smr_l1_eco1``
+     - 1.4.1
+     - ``views/smr_l1_eco1/``
+     - as ``smr_l1``
 
 The sums of the built views follow, as the sums file holds them. Release
 1.3.2's run (runs 047 to 051) built every one of them equal, and release 1.3.3's
-run (runs 053 to 058) built ``smr_eco2``, whose sums joined from it. The two SPEF
+run (runs 053 to 058) built ``smr_eco2``, whose sums joined from it. The sums of
+releases 1.3.4 and 1.4.1 are those of the work-tree build of commit 9125cdd, and
+the clean CI of commit 791a47c built them equal. The two SPEF
 files of a configuration are one extraction under two names (section 2), so they
 share a sum.
 
@@ -1366,6 +1380,18 @@ share a sum.
    06bd9ecb40c6f85f00155566b6cad40de114f95f9fd4a088b7f3efb3955fe885  build/smr_l1/views/smr_l1.v
    9f5e00650c3ba44624c611a3bc17ee53e65550ea58e9717ae83656b03001a540  build/smr_l1/views/smr_l1_ss.spef
    9f5e00650c3ba44624c611a3bc17ee53e65550ea58e9717ae83656b03001a540  build/smr_l1/views/smr_l1_ff.spef
+   9b7dcdff04bb8f900050b4e9e77c384d3c860ec997e892a2049738944386f193  build/smr_eco3/views/smr.gds
+   5861d4fa252e05186914b42d99a0f85ded80ae1fa37655cc7737cc7ad65ec57d  build/smr_eco3/views/smr.v
+   9b0463f5254b30c004633b5fa355160b874e34aa41f632355fe6d0debbc7f1df  build/smr_eco3/views/smr_ss.spef
+   9b0463f5254b30c004633b5fa355160b874e34aa41f632355fe6d0debbc7f1df  build/smr_eco3/views/smr_ff.spef
+   c7b54f748792174913b876c6d2f15a8ebeacf539454588778370aed85b93d0a6  build/smr_1500_eco2/views/smr.gds
+   6ea72449686aafe9746e1c6ccc41addc4677df92a95c8624e059616c6e14fddd  build/smr_1500_eco2/views/smr.v
+   b8939fddbf953b0894496c40abd2394e4c19d69a1c023b30bb920017cba1133c  build/smr_1500_eco2/views/smr_ss.spef
+   b8939fddbf953b0894496c40abd2394e4c19d69a1c023b30bb920017cba1133c  build/smr_1500_eco2/views/smr_ff.spef
+   b4da997debbe5f00b3f584bb99471b0544d1385ff7e26030c01f5fdef67d9ff2  build/smr_l1_eco1/views/smr_l1.gds
+   6782590f0fad352f34f532d58202ee78be8146ad1e5381f477be9dbb89e3c7de  build/smr_l1_eco1/views/smr_l1.v
+   690e96a20af4e5fb5dc8ed70b8982d1d6c2bcdfdd8698ea438f0285f2b503d8b  build/smr_l1_eco1/views/smr_l1_ss.spef
+   690e96a20af4e5fb5dc8ed70b8982d1d6c2bcdfdd8698ea438f0285f2b503d8b  build/smr_l1_eco1/views/smr_l1_ff.spef
 
 17 Release 1.3.3
 ================
@@ -1391,3 +1417,76 @@ the integration SDC files move each port delay by at most 0.08 ps at SS and 0.44
 at FF, and the chip can keep release 1.3's SDC. The least input hold margin at FF
 stays at ``scan_in[10]``, 12.91 ps in the change's FF view, against a limit of
 10 ps plus 1% of its arc (views of the work-tree build, run 052).
+
+18 Releases 1.3.4 and 1.4.1
+===========================
+
+The shift SDC times ``scan_en`` as an input with 2.0 ns of maximum and 0 of minimum
+delay from the mean clock arrival (section 6). The layouts of releases 1.3 to 1.4
+were built in the functional mode, in which ``scan_en`` is constant, so their tree
+has no buffer at the pin and leaves one or two SE pins on the port net itself. In
+shift these pins miss hold at every corner, and in ``smr_l1`` so do 28 more on the
+tree's first leaf net. A chip that holds one of these layouts may capture scan data
+instead of functional data at the capture edge.
+
+Releases 1.3.4 and 1.4.1 mend the tree on metal. ``smr_eco3`` is made on
+``smr_eco2`` (release 1.3.3), ``smr_1500_eco2`` on ``smr_1500_eco1`` (release
+1.3.1) and ``smr_l1_eco1`` on ``smr_l1`` (release 1.4). Each puts a spare
+``BUFx2_ASAP7_75t_L`` and the spare delay cell ``HB2xp67_ASAP7_75t_L`` of the island
+beside the ``scan_en`` pin (island 04 in both grades, island 02 in the derivative)
+between the pin and the tree, and moves the SE pins that hung on the port net to
+the leaf net of the flip-flops beside them. No cell is added, removed, moved or
+resized, and five nets are routed again. The worst slack of the ``scan_en`` checks
+in shift is the following (``make scan-enable``, ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - configuration
+     - hold SS
+     - hold FF
+     - setup SS
+     - setup FF
+   * - ``smr``, ``smr_eco1``, ``smr_eco2``
+     - -49.8
+     - -35.6
+     - 2,119.3
+     - 2,465.4
+   * - ``smr_1500``, ``smr_1500_eco1``
+     - -45.9
+     - -30.3
+     - 2,045.7
+     - 2,412.4
+   * - ``smr_l1``
+     - -41.9
+     - -29.1
+     - 2,049.0
+     - 2,439.7
+   * - ``smr_eco3``
+     - 90.1
+     - 48.4
+     - 2,031.4
+     - 2,410.5
+   * - ``smr_1500_eco2``
+     - 103.7
+     - 57.2
+     - 1,961.8
+     - 2,367.1
+   * - ``smr_l1_eco1``
+     - 81.7
+     - 39.0
+     - 1,939.2
+     - 2,382.9
+
+The clock gates' test enables keep at least 168.9 ps of hold in every layout. The
+chip reloads the netlist, both SPEF files, both Liberty views and the GDS of the
+change (``views/GRADE/`` and the build's views folder) and keeps the LEF, which is
+byte for byte the start's, and the balance of ``clk``. The integration SDC files of
+``smr_eco3`` and ``smr_1500_eco2`` equal those of their starts. Those of
+``smr_l1_eco1`` move each port delay by at most 0.30 ps at SS and 0.92 ps at FF,
+because another register stands nearest a mean arrival that the new wires move by
+0.13 ps at SS and 0.08 ps at FF. In the Liberty views the input capacitance of
+``scan_en`` falls from 3.75 to 2.02 fF in ``smr_eco3`` and every arc moves by less
+than 1 ps. ``smr_eco3`` keeps the function of
+release 1.3.3, so a source may wait for a row's output (section 17).
