@@ -520,3 +520,98 @@ load check of its views, against release 1.3.2 (run 048).
 The record is Runs 052 to 058: functional change for the held row, release 1.3.3,
 with the summaries ``signoff_027_release_smr.txt`` to
 ``signoff_032_release_smr_l1.txt``.
+
+6 Releases 1.3.4 and 1.4.1
+==========================
+
+The shift SDC held ``scan_en`` by case analysis, so its tree was timed in no mode.
+It now times ``scan_en`` as an input with 40% of the shift period. Every layout of
+releases 1.3 to 1.4 misses hold into the SE pins that the flow left on the port
+net, with no buffer at the pin. Release 1.3.4 mends the tree on metal in both grades
+(``smr_eco3`` on ``smr_eco2``, ``smr_1500_eco2`` on ``smr_1500_eco1``), and release
+1.4.1 in the derivative (``smr_l1_eco1`` on ``smr_l1``). Each puts a spare buffer
+and the spare delay cell of the island beside the pin in front of the tree, and
+moves the SE pins of the port net to their neighbours' leaf net. The four-state
+reset check now runs on each configuration's own RTL and top.
+
+6.1 Sign-off
+------------
+
+Every configuration was signed off again by ``make signoff-grade``, one at a time,
+in a checkout beside the locked files with an empty home folder, each with its
+views, the project's own checks, ``make scan-enable``, the drop share and the
+power budget. Runs 060 to 062 began on commit 6abdb1d, and the checkout moved to
+commit 791a47c, which adds the released sums and changes documents only, during
+run 062.
+
+- ``smr``: SIGNOFF OPEN, 27 checks passing, open on ``scan_en`` hold in shift and
+  the port buffer of ``scan_en`` (run 060).
+- ``smr_eco1``: SIGNOFF OPEN, 28 checks passing, on the same two rows (run 061).
+- ``smr_eco2``: SIGNOFF OPEN, 28 checks passing, on the same two rows (run 062).
+- ``smr_1500``: SIGNOFF OPEN, 27 checks passing, on the same two rows (run 063).
+- ``smr_1500_eco1``: SIGNOFF OPEN, 28 checks passing, on the same two rows
+  (run 064).
+- ``smr_l1``: SIGNOFF OPEN, 27 checks passing, on the same two rows (run 065).
+- ``smr_eco3``: **SIGNOFF PASS**, 30 checks, ``[frozen]`` with release 1.3.3's
+  final DEF as start included (run 066).
+- ``smr_1500_eco2``: **SIGNOFF PASS**, 30 checks, ``[frozen]`` with release
+  1.3.1's final DEF as start included (run 067).
+- ``smr_l1_eco1``: **SIGNOFF PASS**, 30 checks, ``[frozen]`` with release 1.4's
+  final DEF as start included (run 068).
+
+The six earlier releases took 7,561 s and the three changes 4,199 s. The released
+layouts and the built GDS, netlist and SPEF of every configuration equalled their
+45 sums, and the clean CI of commit 791a47c built them equal as well.
+
+6.2 scan_en in shift
+--------------------
+
+The table gives sign-off's worst ``scan_en`` hold in shift at SS and FF and the
+worst setup at SS, and ``make scan-enable``'s worst hold at SS and FF of the
+flip-flops' SE pins and of the clock gates' test enables, from the runs above (ps).
+
+==============  ======  ======  =======  ======  ======  =====  =====
+Configuration   Hold    Hold    Setup    SE      SE      Gate   Gate
+                SS      FF      SS       SS      FF      SS     FF
+==============  ======  ======  =======  ======  ======  =====  =====
+smr             -53.2   -32.7   2,129.9  -49.8   -35.6   291.4  168.9
+smr_eco1        -53.2   -32.7   2,129.9  -49.8   -35.6   291.4  168.9
+smr_eco2        -53.0   -32.5   2,130.1  -49.8   -35.6   291.4  168.9
+smr_eco3        +25.6   +8.0    2,045.3  +90.1   +48.4   368.3  215.3
+smr_1500        -43.6   -26.9   1,997.9  -45.9   -30.3   418.0  244.2
+smr_1500_eco1   -43.6   -27.6   1,997.9  -45.9   -30.3   418.0  244.2
+smr_1500_eco2   +20.4   +5.7    1,916.7  +103.7  +57.2   496.1  281.8
+smr_l1          -42.4   -29.8   2,063.4  -41.9   -29.1   386.5  216.2
+smr_l1_eco1     +29.8   +10.2   1,957.1  +81.7   +39.0   480.4  264.1
+==============  ======  ======  =======  ======  ======  =====  =====
+
+In the changes sign-off's worst shift hold is a scan chain link, not a
+``scan_en`` path.
+
+6.3 The changes
+---------------
+
+The figures come from runs 066 to 068 against their starts (runs 062, 064 and 065).
+
+==========================  ==============  ==============  ==============
+Figure                      smr_eco3        smr_1500_eco2   smr_l1_eco1
+==========================  ==============  ==============  ==============
+sign-off                    PASS, 30        PASS, 30        PASS, 30
+frozen, 10 items            pass            pass            pass
+cells added, moved          0, 0            0, 0            0, 0
+spare cells used            2               2               2
+nets routed again           5               5               5
+LEF                         start's         start's         start's
+setup at SS                 +19.1 (+19.1)   +12.9 (+12.9)   +19.0 (+19.1)
+hold at FF                  +8.0 (+8.0)     +5.7 (+5.7)     +10.2 (+10.2)
+power at TT, mW             195.6 (195.6)   217.4 (217.4)   97.8 (97.8)
+least input hold margin FF  12.79           11.44           13.47
+integration SDC shift       0.00 ps         0.00 ps         0.92 ps at FF
+==========================  ==============  ==============  ==============
+
+The margins of inputs are those of the load check on each change's views, and
+the SDC line gives the largest move of a port delay against the start's views.
+
+The record is Runs 059 to 068: scan enable timed in shift, releases 1.3.4 and
+1.4.1, with the summaries ``signoff_033_smr_shift.txt`` to
+``signoff_041_smr_l1_eco1.txt``.

@@ -72,6 +72,16 @@ Run    Name                    Stage        WNS     TNS     Hold   Overflow   DR
 056    grade 1.3.3, clean      sign-off     +12.9   0       +5.7   39 / 4     0     15144
 057    change 1.3.1, 1.3.3     sign-off     +12.9   0       +5.7   n/a        0     15144
 058    smr_l1 1.3.3, clean     sign-off     +19.1   0       +10.2  30 / 1     0     7481
+059    scan_en in shift        sign-off     n/a     n/a     -53.2  n/a        n/a   n/a
+060    smr, shift timed        sign-off     +19.1   0       +8.0   64 / 30    0     15060
+061    smr_eco1, shift timed   sign-off     +19.1   0       +8.0   n/a        0     15060
+062    smr_eco2, shift timed   sign-off     +19.1   0       +8.0   n/a        0     15067
+063    grade, shift timed      sign-off     +12.9   0       +5.7   39 / 4     0     15144
+064    change 1.3.1, shift     sign-off     +12.9   0       +5.7   n/a        0     15144
+065    smr_l1, shift timed     sign-off     +19.1   0       +10.2  30 / 1     0     7481
+066    smr_eco3 1.3.4          sign-off     +19.1   0       +8.0   n/a        0     15067
+067    smr_1500_eco2 1.3.4     sign-off     +12.9   0       +5.7   n/a        0     15144
+068    smr_l1_eco1 1.4.1       sign-off     +19.0   0       +10.2  n/a        0     7481
 =====  ======================  ===========  ======  ======  =====  =========  ====  ==========
 
 Runs 007 to 013 were made on the frozen RTL. Run 007 is a sign-off run of
@@ -184,6 +194,18 @@ work tree: its make targets and every sign-off group, run in parts with
 ``make signoff`` on a clean checkout of commit f3e9cd9, the commit of release
 1.3.3, with their summaries in ``signoff_027_release_smr.txt`` to
 ``signoff_032_release_smr_l1.txt``.
+
+Runs 059 to 068 time ``scan_en`` in scan shift and belong to releases 1.3.4
+and 1.4.1 (record ``059_scan_enable.rst``). Run 059 is sign-off's timing
+groups on each released layout in the work tree with the new shift SDC, and
+the trial of the three metal-only changes; its hold column is ``smr``'s
+``scan_en`` hold at SS. Runs 060 to 068 are the whole sign-off runs, by
+``make signoff-grade``, of the six released configurations and of
+``smr_eco3``, ``smr_1500_eco2`` and ``smr_l1_eco1``, one at a time in a checkout
+beside the locked files, with their summaries in
+``signoff_033_smr_shift.txt`` to ``signoff_041_smr_l1_eco1.txt``. From run 060
+the hold column is that of the functional mode at FF. The shift figures of
+each run stand in the record.
 
 The ECO stage runs between detailed routing and the final stage from run
 010 on (``eco_stage.rst``). The table gives its figures: the slack that it

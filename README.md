@@ -7,8 +7,9 @@ of 128 columns. It is one flat ASAP7 hard macro at 1.35 GHz with two lanes and 1
 two-port SRAM macros. The outline is an L, because the north-east quarter is notched
 for the ISP statistics block. The same RTL gives a 1.5 GHz grade (`smr_1500`) and,
 behind a top of its own, a one-lane derivative (`smr_l1`). Changes on released
-layouts (`smr_eco1`, `smr_1500_eco1`, `smr_eco2`) carry fixes to chips that
-hold a release.
+layouts (`smr_eco1`, `smr_1500_eco1`, `smr_eco2`, and the scan enable repairs
+`smr_eco3`, `smr_1500_eco2` and `smr_l1_eco1`) carry fixes to chips that hold a
+release.
 
 <img src="doc/smr_layout.png" width="320" alt="routed smr layout">
 
@@ -22,14 +23,15 @@ compared, and a figure in bold misses its target.
 | Target | Specification | Measured |
 |---|---|---|
 | Setup at SS 0.63 V 100 C | 740.7 ps, 22 ps uncertainty, 5% OCV, at least +10 ps | +19.1 ps (+22.3) |
-| Hold at SS and FF | 8 ps uncertainty | +8.0 ps (FF), +25.4 ps (SS) |
+| Hold at SS and FF, functional mode | 8 ps uncertainty | +8.0 ps (FF), +25.4 ps (SS) |
 | Input hold margin at FF | at least 10 ps at every input, with 1% of the arc on top (`make abstract-check`) | **8.8 ps** (`s_axis_tdata[13]`); 13.34 ps (`scan_in[10]`) in `smr_eco1`, where `s_axis_tdata[13]` has 51.23 ps |
 | Row-sweep loops at SS | met, SLVT share reported | +17.1 to +24.3 ps, 3.1 to 3.5% SLVT |
 | Throughput | two 128-pixel rows every 136 cycles | 136 cycles |
 | Placed cells | about 78,000, ceiling 156,000 | 65,243 (57,257 synthesized), 1,088 of them spare |
 | Outline | L, die area 30,800.0 to 30,800.5 um2 | 30,800.25 um2, 175.50 um square less its 87.75 um north-east quarter |
 | Static IR drop | 3% per rail, the block's own share 2.25% | 1.15% VSS, 1.07% VDD |
-| Scan | 16 chains within one flip-flop, no spare on a chain, shift at 200 MHz | 16 chains of 841 or 842, shift +2,589 ps setup and +8.0 ps hold, `make scan-shift` and `make scan-capture` pass |
+| Scan | 16 chains within one flip-flop, no spare on a chain, shift at 200 MHz | 16 chains of 841 or 842, `make scan-shift` and `make scan-capture` pass |
+| `scan_en` in shift | 2.0 ns budget, setup and hold met at every SE pin and clock gate (`make scan-enable`) | setup +2,129.9 ps, hold **-53.2 ps** at SS and **-32.7 ps** at FF into the SE pin on the port net (run 060); in release 1.3.4 (`smr_eco3`, run 066) `scan_en` hold +90.1 ps at SS and +48.4 ps at FF (`make scan-enable`), and sign-off's shift hold +25.6 and +8.0 ps over every path |
 | Router and DRC | no violation | 0 and 0 |
 | Equivalence, final netlist to RTL | proved | proved, with the gate copies checked and folded |
 | Coverage and mutants | 90% lines and branches, 26 of 30 mutants, 14 of 20 control | 100% and 100%, 100% and 85% |
@@ -53,27 +55,48 @@ of release 1.3, setup +19.1 ps, hold +8.0 ps, power 195.6 mW and the least input
 hold margin at 12.91 ps (`scan_in[10]`), and equals `smr_eco1` at every port in
 every cycle of the twelve locked scenarios (runs 052 and 055, record
 `runs/052_release_1_3_3.rst`).
+Release 1.3.4 (`smr_eco3` on `smr_eco2`, `smr_1500_eco2` on `smr_1500_eco1`)
+and release 1.4.1 (`smr_l1_eco1` on `smr_l1`) put a spare buffer and a spare delay
+cell beside the `scan_en` pin in front of its tree, on metal, and move the SE pins
+of the port net to a leaf net. Every other figure of their starts stands within
+0.1 ps, with the LEF byte for byte (runs 066 to 068, record `runs/059_scan_enable.rst`).
 Power and every figure that involves the SRAM macros rest on the macros'
 typical-only timing view and an estimate of 1.0 mW a macro.
 
 ## 2 Releases
 
-Each released configuration below was built and signed off by one `make signoff` on
-a clean checkout of its commit beside the locked files. The last, on commit f3e9cd9,
-built and signed off all six in 10,225 s (runs 053 to 058), every project
-check passing, with the released layouts and their built GDS, netlist and SPEF equal
-to their sums in `signoff/released_layouts.sha256` (25 files; `smr_eco2`'s five from
-that run then joined them, commit 2d565c5). CI (`.ci/run`) passed on a clean checkout of commit 2d565c5, the release commit with `smr_eco2`'s sums, in 1,827 s, beside the last 21 minutes of the release run, which is 27 s over the 30-minute aim, so CI now keeps only `smr_eco2`'s stage with its netlist proof, the equivalence, the lock-step run, the load check and the GDS, netlist and SPEF that the sums hold, and leaves its other checks and sign-off to `make signoff`. The first trimmed CI, on commit fc92215, failed at the sums comparison (4 of 30 files missing: those four views were not built); with them built (commit 3af08f1) the clean CI passed in 1,683 s with the machine to itself (59 cases, 30 files equal). Later commits change only
-the Makefile's CI target, documents, run records and the sign-off summaries.
+Each released configuration below was first built and signed off by one `make
+signoff` on a clean checkout of its commit beside the locked files, the last on
+commit f3e9cd9 (runs 053 to 058, 10,225 s). The shift SDC then timed `scan_en` in
+scan shift, where a case analysis had left it untimed, and every configuration was
+signed off again: `make signoff-grade` of each, one at a time, in a checkout beside
+the locked files with an empty home folder (runs 060 to 068, 11,760 s). Runs 060 to
+062 began on commit 6abdb1d, and the checkout moved during run 062 to commit
+791a47c, which adds the released sums and changes documents only.
+The six earlier layouts miss hold into the SE pins that hang on the `scan_en` port
+net, and their sign-off is OPEN on the rows of `signoff/pending`. Release 1.3.4
+(`smr_eco3`, `smr_1500_eco2`) and release 1.4.1 (`smr_l1_eco1`) mend the tree on
+metal and pass (record `runs/059_scan_enable.rst`). The released layouts and their
+built GDS, netlist and SPEF equal their sums in `signoff/released_layouts.sha256`
+(45 files). CI (`.ci/run`) passed on a clean checkout of commit 791a47c with an
+empty home folder in 2,089 s, with 65 cases and 45 files equal, while sign-off runs
+of this round shared the machine. Later commits change documents, run records and
+the sign-off summaries.
 
-| Release | Configuration | What it is | Commit | Sign-off run | Verdict |
+The table gives each configuration's release and its verdict in the run of this
+round.
+
+| Release | Configuration | What it is | Built from | Sign-off run | Verdict |
 |---|---|---|---|---|---|
-| 1.3 | `smr` | the macro at 1.35 GHz | 7d7630a | 034 | SIGNOFF PASS |
-| 1.3 | `smr_1500` | the 1.5 GHz grade | 7d7630a | 035 | SIGNOFF PASS |
-| 1.3.1 | `smr_1500_eco1` | metal-only change on `smr_1500` | 7d7630a | 036 | SIGNOFF PASS |
-| 1.4 | `smr_l1` | one-lane derivative | b9fc83e | 045, repeating run 041 | SIGNOFF PASS |
-| 1.3.2 | `smr_eco1` | metal-only change on `smr`'s release 1.3 for its thin input `s_axis_tdata[13]` | 039b33e | 048 | SIGNOFF PASS |
-| 1.3.3 | `smr_eco2` | functional change on `smr_eco1`: a row held by a pause inside a strip leaves the block; 44 added cells, new base layers | f3e9cd9 | 055 | SIGNOFF PASS |
+| 1.3 | `smr` | the macro at 1.35 GHz | 7d7630a | 060 | SIGNOFF OPEN, `scan_en` hold in shift |
+| 1.3 | `smr_1500` | the 1.5 GHz grade | 7d7630a | 063 | SIGNOFF OPEN, `scan_en` hold in shift |
+| 1.3.1 | `smr_1500_eco1` | metal-only change on `smr_1500` | 7d7630a | 064 | SIGNOFF OPEN, `scan_en` hold in shift |
+| 1.4 | `smr_l1` | one-lane derivative | b9fc83e | 065 | SIGNOFF OPEN, `scan_en` hold in shift |
+| 1.3.2 | `smr_eco1` | metal-only change on `smr`'s release 1.3 for its thin input `s_axis_tdata[13]` | 039b33e | 061 | SIGNOFF OPEN, `scan_en` hold in shift |
+| 1.3.3 | `smr_eco2` | functional change on `smr_eco1`: a row held by a pause inside a strip leaves the block; 44 added cells, new base layers | f3e9cd9 | 062 | SIGNOFF OPEN, `scan_en` hold in shift |
+| 1.3.4 | `smr_eco3` | metal-only change on `smr_eco2`: a spare buffer and delay cell in front of the `scan_en` tree | 9125cdd | 066 | SIGNOFF PASS |
+| 1.3.4 | `smr_1500_eco2` | the same change on `smr_1500_eco1` | 9125cdd | 067 | SIGNOFF PASS |
+| 1.4.1 | `smr_l1_eco1` | the same change on `smr_l1` | 9125cdd | 068 | SIGNOFF PASS |
 
 Release 1.2 can still be built from commit a6d6f53, release 1.1 from 2db67a4 and
 release 1.0 from af78e90.
@@ -81,18 +104,29 @@ release 1.0 from af78e90.
 ## 3 Open points
 
 The thin input hold margin of `smr`'s release 1.3 (section 1) is closed on metal by
-`smr_eco1`. Every target that is still missed has a row of its own in
-`signoff/pending`, and the rows of `smr` hold for `smr_eco1` and `smr_eco2` with
-the same figures. The README's figures come from commits f3e9cd9 (release 1.3.3's
-run), 2d565c5 (its CI) and 3af08f1 (the trimmed CI).
+`smr_eco1`, and the `scan_en` hold in shift by releases 1.3.4 and 1.4.1. Every
+target that is still missed has a row of its own in `signoff/pending`. The rows of
+`smr` hold for `smr_eco1`, `smr_eco2` and `smr_eco3`, and those of `smr_1500` for
+its changes, with the same figures. The README's figures come from commits 7d7630a
+(release 1.3), f3e9cd9 (release 1.3.3's run), 6abdb1d and 791a47c (the sign-off
+runs and the CI of this round), as each sentence says.
 
 | Row | Figure |
 |---|---|
+| `smr:slack:hold/shift/*`, `smr_eco1:…`, `smr_eco2:…` | `scan_en` hold in shift -53.2 ps at SS and -32.7 ps at FF into the SE pin on its port net (-53.0 and -32.5 ps in `smr_eco2`), mended in `smr_eco3` |
+| `smr_1500:slack:hold/shift/*`, `smr_1500_eco1:…` | -43.6 ps at SS and -26.9 ps at FF (-27.6 ps in `smr_1500_eco1`), two SE pins on the port net, mended in `smr_1500_eco2` |
+| `smr_l1:slack:hold/shift/*` | -42.4 ps at SS and -29.8 ps at FF, 29 SE pins, mended in `smr_l1_eco1` |
+| `GRADE:electrical:port_buffers` of the same six | the `scan_en` port net reaches an SE pin with no buffer |
 | `smr_hold_buffers`, `smr_1500_hold_buffers` | 3,080 hold buffers against 1,500 (1,225 on SRAM pins against 300), 2,934 against 1,800 (1,143 against 300) |
 | `smr_power`, `smr_1500_power` | at TT 195.6 mW against 192.6, logic 65.1 against 62.0 and clock 13.7 against 13.0, and 217.4 mW against 213.7, 72.6 against 69.0 and 15.2 against 14.0 |
 | `smr_region_skew`, `smr_1500_region_skew` | at SS 20.3 ps in the south-west region and 21.1 ps in the south-east, against 20 ps |
 | `project:route_overflow`, `smr_1500_route_overflow` | 30 and 4 edges over at the start of detailed routing, routed clean |
 | `project:control_mutants` | 17 of 20 control mutants caught in `smr`, `smr_eco2` and `smr_l1`, no survivor changing a port |
+
+The layout flow times the functional mode only, in which `scan_en` is constant, so
+it builds the `scan_en` tree without a port buffer and without hold repair. The
+released layouts are frozen, so the flow was not changed, and a new layout of any
+configuration needs both before its scan shift can pass.
 
 Some checks cover less than their names suggest. The equivalence proof folds the
 SRAM gates' copies back after a structural check, and the scan capture takes the
@@ -118,18 +152,21 @@ of the derivative (`runs/041_release_1_4.rst`).
 ## 4 Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It builds the configurations
-side by side from the RTL through GDS with their views and checks, builds
-`smr_eco1` once `smr`'s final database stands and `smr_eco2` once `smr_eco1`'s
-stands, beside the rest of `smr`'s chain and the check cases. For `smr_eco2` CI
-runs only the change's stage with its netlist proof, the equivalence, the
-lock-step run, the load check of its views and the GDS, netlist and SPEF views
-that the sums hold (`make sum-views`); its other project checks, the
-gate-level run of its scenario and its sign-off run in `make signoff`. CI runs every check against its bad inputs and compares the
-released layouts and their built views with their sums.
+side by side from the RTL through GDS with their views and checks, and each change
+once its start's final database stands, beside the rest of the start's chain and
+the check cases. For `smr_eco2` CI runs only the change's stage with its netlist
+proof, the four-state check, the equivalence, the lock-step run, the load check of
+its views and the GDS, netlist and SPEF views that the sums hold (`make
+sum-views`). For `smr_eco3`, `smr_1500_eco2` and `smr_l1_eco1` it runs the stage,
+`make scan-enable`, the equivalence, the LEF comparison and the summed views. Their
+other project checks, the gate-level run of `smr_eco2`'s scenario and every
+sign-off run are left to `make signoff`. CI runs every check against its bad inputs
+and compares the released layouts and their built views with their sums.
 `make signoff` is the release run.
 
-`GRADE=` selects `smr` (the default), `smr_1500`, `smr_1500_eco1`, `smr_eco1`,
-`smr_eco2` or `smr_l1`, each built under `build/GRADE/`. `build/` may be a link to a cache folder.
+`GRADE=` selects `smr` (the default), `smr_eco1`, `smr_eco2`, `smr_eco3`, `smr_1500`,
+`smr_1500_eco1`, `smr_1500_eco2`, `smr_l1` or `smr_l1_eco1`, each built under
+`build/GRADE/`. `build/` may be a link to a cache folder.
 A stage runs again only when the content of its inputs changes. The main targets are
 these.
 
@@ -140,6 +177,8 @@ these.
 | `make unit-timing`, `loop-report`, `vt-share`, `clock-report`, `hold-report` | reports of the final layout |
 | `make check-floorplan`, `check-floorplan-final` | floorplan, spare and scan targets of the placed and of the final layout |
 | `make scan-shift`, `scan-capture` | shift, and load, capture and unload, through every chain of the final netlist |
+| `make scan-enable` | worst setup and hold in scan shift at SS and FF of every SE pin on the `scan_en` tree, flip-flops and clock gates apart |
+| `make xcheck` | the four-state reset run on the configuration's own RTL and top |
 | `make power-budget` | power by group and cell class from the last whole sign-off run |
 | `make GRADE=smr_1500_eco1 eco-list`, `GRADE=smr_eco1 eco-list` | the change list of release 1.3.1 from `smr_1500`'s committed views, and of release 1.3.2 from `smr`'s |
 | `make layout-image`, `GRADE=smr_l1 placement-picture` | the routed layout picture `doc/GRADE_layout.png`, and `doc/smr_l1_placement.png` of placed cells by unit |
