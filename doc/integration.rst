@@ -1437,7 +1437,7 @@ beside the ``scan_en`` pin (island 04 in both grades, island 02 in the derivativ
 between the pin and the tree, and moves the SE pins that hung on the port net to
 the leaf net of the flip-flops beside them. No cell is added, removed, moved or
 resized, and five nets are routed again. The worst slack of the ``scan_en`` checks
-in shift is the following (``make scan-enable``, ps).
+in shift is the following (``make scan-enable`` in the sign-off runs 060 to 068, ps).
 
 .. list-table::
    :header-rows: 1
