@@ -173,8 +173,13 @@ folder passed while runs 061 and 062 shared the machine::
     released-sums: PASS, 45 files equal their releases
     real    34m48.907s
 
-That is 289 s over the 30-minute aim, with the machine shared. It was not timed
-alone.
+That is 289 s over the 30-minute aim, with the machine shared. A clean checkout
+of commit cb888b4, the last with a change that CI reads, passed with the machine
+to itself in 1,798 s::
+
+    65 passed, 0 failed
+    released-sums: PASS, 45 files equal their releases
+    real    29m58.310s
 
 Not checked
 -----------

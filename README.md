@@ -80,8 +80,9 @@ metal and pass (record `runs/059_scan_enable.rst`). The released layouts and the
 built GDS, netlist and SPEF equal their sums in `signoff/released_layouts.sha256`
 (45 files). CI (`.ci/run`) passed on a clean checkout of commit 791a47c with an
 empty home folder in 2,089 s, with 65 cases and 45 files equal, while sign-off runs
-of this round shared the machine. Later commits change documents, run records and
-the sign-off summaries.
+of this round shared the machine, and on a clean checkout of commit cb888b4 with
+the machine to itself in 1,798 s, with the same 65 cases and 45 files. Later
+commits change documents and run records only.
 
 The table gives each configuration's release and its verdict in the run of this
 round.
