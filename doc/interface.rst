@@ -182,11 +182,12 @@ order of their input rows. Inside a strip the return sweep of row r advances wit
 the input of row r+1, one column of each per step, so the output of row r is paced
 by the input of row r+1. The last row of a strip leaves without any further input.
 With ``s_axis_tvalid`` and ``m_axis_tready`` always high and no configuration beat
-between the rows, the first beat of an output row is valid 23 cycles after the edge
-that takes column 0 of the next input row, or for the last row of a strip 24 cycles
-after the edge that takes its own column 127. From an idle block, the first output
-beat of a strip of two or more rows is taken 152 edges after the edge that takes
-its column 0.
+between or inside the rows of the strip, the first beat of the output of a row of
+128 beats is valid 23 cycles after the edge that takes column 0 of the next input
+row, or for the last row of a strip 24 cycles after the edge that takes its own
+column 127. Under the same conditions, a strip of two or more rows that starts in an
+idle block with a row of 128 beats gives its first output beat 152 edges after the
+edge that takes its column 0.
 
 With ``s_axis_tvalid`` and ``m_axis_tready`` always high, the block takes one row
 and gives one row per row period, and a strip of n rows takes n + 1 periods
@@ -225,11 +226,12 @@ these outcomes.
 The output beats of zero-filled columns are the results of those zero costs.
 ``err_row`` is high for the cycle after the edge at which the beat that ends the row
 leaves the head of the input queue. This is two cycles after the edge that takes the
-short row's last beat, or column 127 of a long row, when that beat and the two row
-beats before it are taken on consecutive edges. Dropped beats do not raise it. A
-configuration beat that ends a row raises ``err_row`` in the cycle after the first
-cycle in which it stands at the head of the queue, two cycles after the edge that
-takes it when the row beats before it are taken on consecutive edges.
+short row's last beat, or column 127 of a long row, when that beat and the two beats
+of its own row before it are taken on consecutive edges. Dropped beats do not raise
+it. A configuration beat that ends a row raises ``err_row`` in the cycle after the
+first cycle in which it stands at the head of the queue, two cycles after the edge
+that takes it when it and the two beats of its row before it are taken on
+consecutive edges.
 
 6 Configuration beats
 =====================
